@@ -1,0 +1,476 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+from ctd_encoder import Policy, draw_config, encode_stream, row_headers
+from ctd_syntax import (
+    Config, LUMA, CHROMA, CTU_SIZE, SPLIT_QT, SPLIT_BT_VER, SPLIT_BT_HOR, SPLIT_TT_VER, SPLIT_TT_HOR,
+    REG_PIC_WIDTH, REG_PIC_HEIGHT, REG_LUMA_TREE, REG_CHROMA_TREE, REG_TOOLS, decode_stream, split_packets,
+)
+
+CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
+
+MAX_WORDS = 65536
+MAX_UNITS = 16384
+MAX_ROWS = 1024
+
+
+# CASE POLICIES
+
+class SnapshotPolicy(Policy):
+    """Ends CTU 0 and the row on a context that the next row uses early:
+    lfnst_idx bin 0 on even rows, intra_chroma_pred_mode bin 0 on odd rows."""
+
+    def forced(self, cu):
+        columns = self.config.ctu_columns()
+        column = cu.x0 // CTU_SIZE
+        first = cu.x0 == 0 and cu.y0 == self.header.ctu_row * CTU_SIZE
+        last_node = cu.x0 % CTU_SIZE >= 64 and cu.y0 % CTU_SIZE >= 64
+        return first or (cu.tree == CHROMA and last_node and column in (0, columns - 1))
+
+    def even(self):
+        return self.header.row_seq % 2 == 0
+
+    def value(self, name, cu, *args):
+        if self.forced(cu):
+            if name in ("lfnst_idx", "intra_bdpcm_chroma_flag", "cclm_mode_flag"):
+                return 0
+        return Policy.value(self, name, cu, *args)
+
+    def empty_residual_for(self, cu):
+        if self.forced(cu) and (cu.tree == LUMA or self.even()):
+            return False
+        return Policy.empty_residual_for(self, cu)
+
+    def residual_tu(self, cu):
+        if not self.forced(cu):
+            return Policy.residual_tu(self, cu)
+        if cu.tree == LUMA:
+            return 1
+        return 1 if self.even() else 0
+
+
+class UnevenPolicy(Policy):
+    """Heavy (H) and flat (F) CTUs in a fixed pattern, one string per row."""
+
+    PATTERN = ("FFFFF", "HHHHH", "FFFFF", "HHFFF", "FFFFH", "HFFFH")
+
+    def node_target(self, syntax, x0, y0, tree):
+        row = self.PATTERN[syntax.header.ctu_row % len(self.PATTERN)]
+        if row[(x0 // CTU_SIZE) % len(row)] == "H":
+            return self.rng.uniform(8.0, 10.0)
+        return 15.0
+
+
+# CASES
+
+def case_smoke(rng):
+    registers = {REG_PIC_WIDTH: 256, REG_PIC_HEIGHT: 256, REG_LUMA_TREE: 0x3652, REG_CHROMA_TREE: 0x3652,
+                 REG_TOOLS: 0x063F}
+    config = Config.from_registers(registers)
+    headers = row_headers(config, 1, 32, 0.0, rng)
+    return config, headers, Policy(rng, detail=(8.0, 12.0))
+
+
+def case_workload(rng):
+    config = draw_config(rng, 1024, 1024, tools={"mip": True, "mrl": True, "isp": True, "bdpcm": True,
+                                                  "cclm": True, "log2_max_ts": 4, "max_tb_64": True},
+                         luma=(3, 5, 5, 3), chroma=(3, 5, 5, 2))
+    headers = row_headers(config, 1, 32, 0.0, rng)
+    return config, headers, Policy(rng, detail=(6.5, 12.0))
+
+
+def case_wide8192(rng):
+    config = draw_config(rng, 8192, 192, luma=(5, 6, 6, 2), chroma=(5, 6, 6, 2))
+    headers = row_headers(config, 1, 27, 0.0, rng)
+    return config, headers, Policy(rng, detail=(12.5, 14.0), empty_residual=0.5, residual_bins=12)
+
+
+def case_one_row(rng):
+    config = draw_config(rng, 512, 128)
+    headers = row_headers(config, 1, 30, 0.0, rng)
+    return config, headers, Policy(rng, detail=(7.0, 11.0))
+
+
+def case_few_rows(rng):
+    config = draw_config(rng, 384, 256)
+    headers = row_headers(config, 1, 35, set(), rng)
+    return config, headers, Policy(rng, detail=(7.5, 11.5))
+
+
+def case_odd_size(rng):
+    config = draw_config(rng, 360, 232, luma=(5, 5, 5, 1), chroma=(4, 5, 4, 2))
+    headers = row_headers(config, 1, 29, 0.0, rng)
+    return config, headers, Policy(rng, detail=(8.0, 12.0))
+
+
+def case_two_pictures(rng):
+    config = draw_config(rng, 256, 256)
+    headers = row_headers(config, 2, (12, 51), 0.3, rng)
+    return config, headers, Policy(rng, detail=(8.0, 11.5))
+
+
+def case_snapshot(rng):
+    config = draw_config(rng, 256, 1280, tools={"bdpcm": True, "cclm": True, "log2_max_ts": 3})
+    headers = row_headers(config, 1, (0, 63), {1, 2, 5, 8}, rng)
+    return config, headers, SnapshotPolicy(rng, detail=(9.5, 12.0), empty_residual=0.4, residual_bins=20)
+
+
+def case_uneven(rng):
+    config = draw_config(rng, 640, 768, luma=(3, 5, 5, 3), chroma=(3, 5, 5, 2))
+    headers = row_headers(config, 1, 31, 0.0, rng)
+    return config, headers, UnevenPolicy(rng, residual_bins=16)
+
+
+def case_residual_mix(rng):
+    config = draw_config(rng, 256, 256, tools={"log2_max_ts": 5, "max_tb_64": True},
+                         luma=(2, 6, 6, 4), chroma=(2, 6, 6, 4))
+    headers = row_headers(config, 1, 33, 0.0, rng)
+    return config, headers, Policy(rng, detail=(5.0, 12.0), empty_residual=0.45, lfnst=0.5, mts=0.5)
+
+
+def case_chroma422(rng):
+    config = draw_config(rng, 256, 256, chroma_format=2, luma=(3, 5, 5, 3), chroma=(2, 5, 5, 4))
+    headers = row_headers(config, 1, 30, 0.0, rng)
+    return config, headers, Policy(rng, detail=(6.0, 11.0), split_weights={SPLIT_BT_VER: 4.0})
+
+
+def case_tools_off(rng):
+    tools = {"mip": False, "mrl": False, "isp": False, "bdpcm": False, "cclm": False}
+    config = draw_config(rng, 384, 256, tools=tools, luma=(3, 5, 5, 1), chroma=(3, 4, 4, 1))
+    headers = row_headers(config, 1, 26, 0.5, rng)
+    return config, headers, Policy(rng, detail=(6.0, 11.0))
+
+
+def case_deep(rng):
+    config = draw_config(rng, 128, 128, luma=(2, 6, 6, 8), chroma=(2, 6, 6, 8))
+    headers = row_headers(config, 1, 37, 0.0, rng)
+    weights = {SPLIT_QT: 0.5, SPLIT_BT_VER: 4.0, SPLIT_BT_HOR: 1.0, SPLIT_TT_VER: 2.0, SPLIT_TT_HOR: 1.0}
+    return config, headers, Policy(rng, detail=(4.0, 7.0), split_weights=weights, residual_bins=8)
+
+
+CASES = [
+    ("smoke", 1, case_smoke,
+     "One 256x256 picture (two rows of two CTUs) with the registers' reset configuration."),
+    ("workload", 2, case_workload,
+     "Sustained run: a 1024x1024 picture (eight rows of eight CTUs) with a realistic mix of coding-unit sizes. "
+     "Its bins give the throughput figure."),
+    ("wide8192", 3, case_wide8192,
+     "An 8192x192 picture (two rows of 64 CTUs, the second one half high), mostly large coding units."),
+    ("one_row", 4, case_one_row,
+     "A picture of one CTU row."),
+    ("few_rows", 5, case_few_rows,
+     "Two rows, fewer than the engines, the second continuing the slice from the snapshot."),
+    ("odd_size", 6, case_odd_size,
+     "A 360x232 picture: implicit QT and BT splits at the right and bottom edges and at the corner, "
+     "with depthOffset growing at the edges."),
+    ("two_pictures", 7, case_two_pictures,
+     "Two 256x256 pictures back to back with one configuration and drawn slice starts and QPs."),
+    ("snapshot", 8, case_snapshot,
+     "CTU 0 and each row end on lfnst_idx or intra_chroma_pred_mode contexts that the next row uses early, "
+     "with slice starts and continuations mixed (review finding R2)."),
+    ("uneven", 9, case_uneven,
+     "Heavy and flat CTUs in a fixed pattern, so that a row above finishes early or runs ahead "
+     "(review findings R3 and R4)."),
+    ("residual_mix", 10, case_residual_mix,
+     "Empty residual segments with res_rsp_tu 0 and segments of up to 40 bins with every res_rsp_tu value, "
+     "on coding units of many sizes in both trees (review finding R1)."),
+    ("chroma422", 11, case_chroma422,
+     "chroma_format_idc 2: rules N1 to N3 are off, so chroma blocks two samples wide occur."),
+    ("tools_off", 12, case_tools_off,
+     "MIP, MRL, ISP, BDPCM and CCLM disabled, MaxMttDepth 1 in both trees."),
+    ("deep", 13, case_deep,
+     "MaxMttDepth 8 and MinQtSize 4 in both trees, with many 4xN luma blocks."),
+]
+
+
+# BUILDING A CASE
+
+def build(seed, builder):
+    rng = random.Random(seed)
+    config, headers, policy = builder(rng)
+    problems = config.check()
+    if problems:
+        raise ValueError("configuration out of range: " + ", ".join(problems))
+    encoded = encode_stream(config, headers, policy)
+    return config, encoded
+
+
+def hex_lines(config, packets, decoded):
+    """The case's files as lists of lines, from the decoder's results."""
+    files = {}
+    files["config.hex"] = ["%02X%04X" % (address, value) for address, value in config.registers()] + ["FFFFFF"]
+
+    packet_lines = []
+    row_lines = []
+    unit_lines = []
+    for packet, row in zip(packets, decoded):
+        row_lines.append("%06X%04X%06X%04X%06X" % (len(packet_lines), len(packet), len(unit_lines),
+                                                  len(row["units"]), row["bins"]))
+        for index, word in enumerate(packet):
+            packet_lines.append("%09X" % ((int(index == len(packet) - 1) << 32) | word))
+        for cu in row["units"]:
+            unit_lines.append("%070X" % unit_word(cu))
+    files["packets.hex"] = packet_lines
+    files["rows.hex"] = row_lines + ["F" * 26]
+    files["cus.hex"] = unit_lines
+    files["info.hex"] = ["%04X%06X%06X" % (len(decoded), len(unit_lines), len(packet_lines))]
+    return files
+
+
+def unit_word(cu):
+    request_range, request_offset, request_bitpos = cu.request
+    response_range, response_offset, response_bitpos = cu.response
+    fields = [
+        (request_range, 9), (request_offset, 9), (request_bitpos, 32), (cu.request_word(), 48),
+        (response_range, 9), (response_offset, 9), (response_bitpos, 32), (cu.tu, 4),
+        (cu.descriptor(), 128),
+    ]
+    word = 0
+    for value, width in fields:
+        assert 0 <= value < (1 << width)
+        word = (word << width) | value
+    return word
+
+
+def compare_traces(expected_rows, decoded_rows):
+    """First difference between the encoder's intent and the decoding, or None."""
+    if len(expected_rows) != len(decoded_rows):
+        return "%d rows decoded, %d encoded" % (len(decoded_rows), len(expected_rows))
+    for index, (expected, decoded) in enumerate(zip(expected_rows, decoded_rows)):
+        for position, (want, got) in enumerate(zip(expected["trace"], decoded["trace"])):
+            if want != got:
+                return "row %d, syntax element %d: encoded %s = %s, decoded %s = %s" % (
+                    index, position, want[0], want[1], got[0], got[1])
+        if len(expected["trace"]) != len(decoded["trace"]):
+            return "row %d: %d syntax elements encoded, %d decoded" % (
+                index, len(expected["trace"]), len(decoded["trace"]))
+        if decoded["stream_error"]:
+            return "row %d: stream error while decoding" % index
+        if expected["bins"] != decoded["bins"]:
+            return "row %d: %d bins encoded, %d decoded" % (index, expected["bins"], decoded["bins"])
+        if decoded["bitpos"] != expected["bits"]:
+            return "row %d: decoding ended at bit %d, the substream has %d" % (
+                index, decoded["bitpos"], expected["bits"])
+        want_units = [cu.descriptor() for cu in expected["units"]]
+        got_units = [cu.descriptor() for cu in decoded["units"]]
+        if want_units != got_units:
+            return "row %d: descriptors differ" % index
+    return None
+
+
+def check_tiling(config, decoded):
+    """Each tree's coding units must cover every picture exactly once."""
+    columns = config.width // 4
+    coverage = {}
+    for row in decoded:
+        picture = row["header"].picture
+        for cu in row["units"]:
+            counts = coverage.setdefault((picture, cu.tree), [0] * (columns * (config.height // 4)))
+            if cu.x0 + cu.width > config.width or cu.y0 + cu.height > config.height:
+                return "picture %d: coding unit at (%d, %d) leaves the picture" % (picture, cu.x0, cu.y0)
+            for y in range(cu.y0 // 4, (cu.y0 + cu.height) // 4):
+                for x in range(cu.x0 // 4, (cu.x0 + cu.width) // 4):
+                    counts[y * columns + x] += 1
+    for (picture, tree), counts in sorted(coverage.items()):
+        if any(count != 1 for count in counts):
+            return "picture %d, tree %d: coding units do not tile the picture" % (picture, tree)
+    if len(coverage) != 2 * len({row["header"].picture for row in decoded}):
+        return "a tree of a picture has no coding units"
+    return None
+
+
+def check_limits(files):
+    problems = []
+    if len(files["packets.hex"]) > MAX_WORDS:
+        problems.append("more than %d packet words" % MAX_WORDS)
+    if len(files["cus.hex"]) > MAX_UNITS:
+        problems.append("more than %d coding units" % MAX_UNITS)
+    if len(files["rows.hex"]) - 1 > MAX_ROWS:
+        problems.append("more than %d rows" % MAX_ROWS)
+    return problems
+
+
+# READING A CASE BACK
+
+def read_lines(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def read_config(lines):
+    registers = {}
+    for line in lines:
+        if line.upper() == "FFFFFF":
+            break
+        value = int(line, 16)
+        registers[value >> 16] = value & 0xFFFF
+    return Config.from_registers(registers)
+
+
+def read_packets(lines):
+    words = [((int(line, 16) >> 32) & 1, int(line, 16) & 0xFFFFFFFF) for line in lines]
+    return split_packets(words)
+
+
+# COMMANDS
+
+def summary(name, encoded, files):
+    bins = sum(row["bins"] for row in encoded)
+    return {"name": name, "rows": len(encoded), "units": len(files["cus.hex"]),
+            "words": len(files["packets.hex"]), "bins": bins}
+
+
+def generate(selected, cases_dir):
+    summaries = []
+    for name, seed, builder, text in CASES:
+        if selected and name not in selected:
+            continue
+        config, encoded = build(seed, builder)
+        packets = [row["words"] for row in encoded]
+        scripts = [row["scripts"] for row in encoded]
+        decoded = decode_stream(config, packets, scripts)
+        difference = compare_traces(encoded, decoded) or check_tiling(config, decoded)
+        if difference:
+            raise SystemExit("%s: the model does not decode its own encoding: %s" % (name, difference))
+        files = hex_lines(config, packets, decoded)
+        problems = check_limits(files)
+        if problems:
+            raise SystemExit("%s: %s" % (name, ", ".join(problems)))
+        folder = os.path.join(cases_dir, name)
+        os.makedirs(folder, exist_ok=True)
+        for file_name, lines in files.items():
+            with open(os.path.join(folder, file_name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        summaries.append(summary(name, encoded, files))
+        print("%-13s rows %4d  coding units %6d  words %6d  engine bins %7d" % (
+            name, summaries[-1]["rows"], summaries[-1]["units"], summaries[-1]["words"], summaries[-1]["bins"]))
+    if not selected:
+        write_readme(summaries, cases_dir)
+
+
+def check(selected, cases_dir):
+    failures = 0
+    for name, seed, builder, text in CASES:
+        if selected and name not in selected:
+            continue
+        folder = os.path.join(cases_dir, name)
+        try:
+            result = check_case(folder, seed, builder)
+        except (OSError, ValueError, IndexError, KeyError, AssertionError) as error:
+            result = "%s: %s" % (type(error).__name__, error)
+        if result:
+            failures += 1
+            print("FAIL %s: %s" % (name, result))
+        else:
+            print("PASS %s" % name)
+    if failures:
+        print("%d case(s) failed" % failures)
+        return 1
+    return 0
+
+
+def check_case(folder, seed, builder):
+    config, encoded = build(seed, builder)
+    disk = {name: read_lines(os.path.join(folder, name))
+            for name in ("config.hex", "packets.hex", "rows.hex", "cus.hex", "info.hex")}
+
+    # Decode what is on disk
+    disk_config = read_config(disk["config.hex"])
+    problems = disk_config.check()
+    if problems:
+        return "config.hex out of range: " + ", ".join(problems)
+    packets = read_packets(disk["packets.hex"])
+    scripts = [row["scripts"] for row in encoded]
+    decoded = decode_stream(disk_config, packets, scripts)
+    difference = compare_traces(encoded, decoded) or check_tiling(disk_config, decoded)
+    if difference:
+        return "decoding packets.hex: " + difference
+
+    # Files derived from that decoding
+    derived = hex_lines(disk_config, packets, decoded)
+    for name, lines in derived.items():
+        if [line.upper() for line in disk[name]] != lines:
+            return "%s differs from the decoding of packets.hex" % name
+
+    # Regeneration is deterministic
+    regenerated = hex_lines(config, [row["words"] for row in encoded], decoded)
+    for name, lines in regenerated.items():
+        if [line.upper() for line in disk[name]] != lines:
+            return "%s differs from a fresh generation" % name
+    return None
+
+
+def write_bin_log(selected, cases_dir, path):
+    lines = ["# bin kind ctx range offset bitpos context_before -> value"]
+    for name, seed, builder, text in CASES:
+        if selected and name not in selected:
+            continue
+        config, encoded = build(seed, builder)
+        folder = os.path.join(cases_dir, name)
+        packets = read_packets(read_lines(os.path.join(folder, "packets.hex")))
+        lines.append("case %s" % name)
+        decode_stream(config, packets, [row["scripts"] for row in encoded], lines)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 0
+
+
+def write_readme(summaries, cases_dir):
+    descriptions = {name: text for name, _, _, text in CASES}
+    header = ("Case", "Rows", "CUs", "Bins", "Exercises")
+    table = [(item["name"], str(item["rows"]), str(item["units"]), str(item["bins"]),
+              descriptions[item["name"]]) for item in summaries]
+    widths = [max(len(header[column]), max(len(row[column]) for row in table)) for column in range(4)]
+    rule = "  ".join("=" * width for width in widths) + "  " + "=" * 40
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "Every file in this folder is generated by the reference model with",
+        "``python3 model/make_cases.py`` from fixed seeds, and",
+        "``python3 model/make_cases.py --check`` decodes each case again and compares it",
+        "with what the encoder drew. Edit the generator, never the files. The model and",
+        "the file format are described in doc/model.rst.",
+        "",
+        "Bins are the bins that the engines decode themselves (regular, bypass and",
+        "terminate), summed over the rows.",
+        "",
+        rule,
+        "  ".join(header[column].ljust(widths[column]) for column in range(4)) + "  " + header[4],
+        rule,
+    ]
+    for row in table:
+        lines.append("  ".join(row[column].ljust(widths[column]) for column in range(4)) + "  " + row[4])
+    lines.append(rule)
+    with open(os.path.join(cases_dir, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes or checks the test cases in tests/cases.")
+    parser.add_argument("--check", action="store_true", help="decode every case and compare with the encoder")
+    parser.add_argument("--dir", default=CASES_DIR, help="case folder (default tests/cases)")
+    parser.add_argument("--bins", metavar="FILE", help="write a bin-by-bin log of the named cases to FILE")
+    parser.add_argument("cases", nargs="*", help="only these cases")
+    arguments = parser.parse_args()
+    known = {name for name, _, _, _ in CASES}
+    unknown = [name for name in arguments.cases if name not in known]
+    if unknown:
+        parser.error("unknown case: " + ", ".join(unknown))
+    if arguments.bins:
+        return write_bin_log(arguments.cases, arguments.dir, arguments.bins)
+    if arguments.check:
+        return check(arguments.cases, arguments.dir)
+    generate(arguments.cases, arguments.dir)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
