@@ -46,7 +46,9 @@ is then held for two edges.
 Core reset alone (``rst_n``)
   All engines, the crossbar, the WPP and snapshot state, and the core's copy of
   the configuration return to their reset values. The contents of the SRAMs are
-  not cleared and are never read before they are written again. The core sets
+  not cleared. A row may read line-buffer words that no row has written since
+  the reset, but their data is never used, because the row above is then
+  unavailable. The core sets
   its configuration-lost bit and starts no row until a configuration arrives
   from the ring. The ring keeps its registers and keeps forwarding frames. While
   its last committed configuration exists, the ring node sends it again as soon
@@ -147,7 +149,7 @@ outstanding from its transfer until the transfer of its response.
 ``res_rsp_ready`` is 1 whenever the core is out of reset. A response that
 arrives while the engine has no request outstanding is taken and dropped. A
 returned bit position below the request's sets the stream-error status bit, and
-the engine then goes on from its own read position (see `Stream errors`_).
+the engine then goes on from its own state (see `Stream errors`_).
 
 ``res_req_cu``
 ~~~~~~~~~~~~~
@@ -227,7 +229,8 @@ bits           field
 ``[88:83]``    CTU column in the row
 ``[89]``       last coding unit of the CTU
 ``[90]``       last coding unit of the row
-``[94:91]``    ``res_rsp_tu`` of the coding unit's transform tree
+``[94:91]``    ``res_rsp_tu`` of the coding unit's transform tree, all four bits as
+               received
 ``[127:95]``   reserved, 0
 =============  =================================================================
 
@@ -348,7 +351,7 @@ wavefront. The engine sets the sticky stream-error bit and goes on as follows:
 - the syntax needs bits past the word with ``sub_tlast``: they are read as 0,
   and no word of the next packet is taken;
 - a residual response whose bit position lies below the request's: the engine
-  keeps its own read position.
+  ignores the response and goes on with its own range, offset and bit position.
 
 Where requests meet
 -------------------

@@ -1,0 +1,72 @@
+// Committed configuration from the ring to the core by request and acknowledge.
+module ctd_config_crossing
+  import ctd_pkg::*;
+(
+  // RING SIDE
+  input  logic    ring_clk,
+  input  logic    ring_reset,
+  input  logic    send_request,  // a committed set waits to be sent
+  input  config_t send_config,
+  output logic    send_taken,    // the set has been loaded for transfer
+
+  // CORE SIDE
+  input  logic    clk,
+  input  logic    core_reset,
+  output logic    config_valid,  // one cycle: config_data holds a new set
+  output config_t config_data
+);
+
+  logic    request;
+  logic    acknowledge;
+  logic    request_seen;
+  logic    acknowledge_seen;
+  config_t transfer;
+
+  // RING SIDE OF THE HANDSHAKE
+  // The transfer register has no reset and changes only when a new request
+  // starts, so a reset of either side never shows the core a partly changed set.
+  assign send_taken = send_request & !request & !acknowledge_seen & !ring_reset;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      request <= 1'b0;
+    end else if (send_taken) begin
+      request <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (send_taken) begin
+      transfer <= send_config;
+    end
+  end
+
+  ctd_sync u_acknowledge_sync (
+    .clk     (ring_clk),
+    .data_in (acknowledge),
+    .data_out(acknowledge_seen)
+  );
+
+  // CORE SIDE OF THE HANDSHAKE
+  // A request that is still up after a core reset is taken again, which
+  // stages the same set once more.
+  ctd_sync u_request_sync (
+    .clk     (clk),
+    .data_in (request),
+    .data_out(request_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  assign config_valid = request_seen & !acknowledge & !core_reset;
+  assign config_data = transfer;
+
+endmodule
