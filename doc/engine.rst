@@ -567,3 +567,233 @@ input, so its 190 data flops use hold multiplexers rather than clock gates.
 
 The same synthesis gave the unit 715 cells, 193 of them flops, and 101 um2,
 with the descriptor port budgets of the functional constraints.
+
+Syntax side
+-----------
+
+The syntax side turns bins into the coding tree, the coding units and their
+descriptors. It is built from these modules:
+
+==========================  =======================================================
+module                      function
+==========================  =======================================================
+``ctd_row_control``         row sequence, decoder commands, snapshot store,
+                            clock-gate enable, performance counters
+``ctd_tree_walker``         CTU sequence, split flags, the node stack, the search
+                            for the next node, terminate bins, the bin request
+``ctd_split_legality``      allowed splits of one node
+``ctd_context_select``      neighbor compares and coding-unit conditions of one
+                            node, without its legality
+``ctd_split_flags``         coded split flags, their contexts and the node's
+                            first request, from its registered legality
+``ctd_cu_parser``           coding-unit syntax, intra mode, residual hand-over,
+                            neighbor write, descriptor
+``ctd_mpm_list``            candModeList from candA and candB
+==========================  =======================================================
+
+The walker, the parser and the bin loop run on the engine's gated clock. The
+row control, the bitstream unit, the neighbor store and the descriptor FIFO
+run on the free clock.
+
+Request select
+~~~~~~~~~~~~~~
+
+For the bin in flight the walker prepares two requests, one for each value of
+the bin, from registered state only. ``bin_value`` comes from a register in
+the decoder, so in the decision cycle it only picks one of the two. In a cycle
+without a decision the request comes from a pending register, or from the
+registered state after a wait (the next node, a post-residual element, a
+terminate bin).
+
+=====================  ==========================================================
+source                 when it drives ``bin_req_*``
+=====================  ==========================================================
+candidate for bin 0/1  ``bin_valid`` is 1
+pending register       no decision, and a request was not taken at the last edge
+state request          no decision, nothing pending, no bin in flight
+=====================  ==========================================================
+
+A request that the decoder does not take goes into the pending register at
+the same edge, so the state may move on when its element starts. The node's
+registers, its neighbor entries and its legality are loaded at that edge too.
+
+Node pipeline
+~~~~~~~~~~~~~
+
+Every node's first bin is a regular bin, a split flag or the first flag of a
+coding unit, so two cycles pass between the edge at which a node becomes
+current and its first decision. The walker uses the first of them to register,
+for each of the five split modes, the legality of the mode's first child and
+the parts of its contexts that need no legality. The first child of every mode
+sits at the parent's position, so its neighbor entries are the parent's. In
+the decision cycle ``ctd_split_flags`` turns the registered legality into the
+child's first request, and the bin selects among the candidates. The same
+cycle registers the current node's own split contexts and coding-unit
+conditions, which the parser reads.
+
+The split-legality logic therefore ends at registers and never reaches the
+bin's final select. A node whose split is implied at the picture's edge and
+takes no flag costs two cycles per level, one to register its children and
+one to take the request of the child.
+
+The depth test uses a budget of MaxMttDepth + depthOffset - mttDepth that the
+walker carries down the tree, so the legality needs no adder for it. A quad
+child starts with MaxMttDepth, a multi-type child with its parent's budget
+less 1, and a binary child of a node that crosses the picture's edge in its
+direction keeps the parent's budget.
+
+Stack and next node
+~~~~~~~~~~~~~~~~~~~
+
+The stack holds one entry per split level below the 64x64 node: the parent's
+position, size and split mode, the next child's index, and the children's
+depths and budget. A path from a 64x64 node to a coding unit halves the width
+or the height at each level, and both are at least 4, so eight entries
+suffice.
+
+Entering a child pushes the parent with the next index 1. The entry is written
+on every split decision with the record for the decided value, and only the
+count moves on a push, so the bin drives data and not a write enable.
+
+When a coding unit starts, the walker searches its successor while the
+coding unit decodes and waits for the residual parser:
+
+=========  =========================================================================
+step       work
+=========  =========================================================================
+pop        the top entry gives the next sibling, and the entry advances or goes;
+           with an empty stack the luma tree goes on to the chroma tree of the
+           same 64x64 node, and the chroma tree to the next 64x64 node inside
+           the picture, or to the CTU's end
+check      a sibling outside the picture (QT, second BT part) goes back to pop
+lookup     after the coding unit's neighbor write: neighbor entries, legality and
+           the legality-free context parts are registered
+context    the first request is registered
+ready      the next node is taken when the coding unit's last element is decided
+=========  =========================================================================
+
+When the residual response carries no lfnst_idx, the next node's first request
+follows the response directly, and these cycles fall in the residual wait. The
+neighbor store gets ``ctu_end`` in the cycle after the last coding unit's
+write, when the search has reached the CTU's end.
+
+CTUs and terminate bins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker begins a CTU with ``ctu_begin`` once ``ctu_ready`` is 1. The swap of
+the above arrays shows one edge later, so the lookup of the CTU's first node
+comes in the cycle after ``ctu_begin``. After the CTU's last coding unit the
+walker decodes end_of_slice_segment_flag and, for the row's last CTU,
+end_of_subset_one_bit. After CTU 0 of a row whose header has
+``next_continues`` it first asks the row control for the snapshot store, so the
+snapshot holds the contexts after CTU 0's last regular bin. A flag that
+contradicts the row's structure gives a stream-error pulse, and the row goes
+on as `Gulbene-CTD interface`, "Stream errors" states.
+
+Coding-unit parser
+~~~~~~~~~~~~~~~~~~
+
+The parser takes a coding unit at the edge where the walker's request for its
+first flag is made, with the kind of that flag. It sequences the elements of
+Coding-tree syntax, "Coding unit", and like the walker it prepares the next
+request for both values of the bin from registers.
+
+The MPM candidates are looked up (lookup ports 1) and registered in the
+coding unit's first cycle, candModeList in its second, and in its third each
+list entry's value less its rank in the sorted list. A mode from
+intra_luma_mpm_remainder is then the remainder plus one plus the number of
+these values that are at most the remainder plus one, which equals the
+standard's loop over the sorted list. The earliest use comes five cycles after
+the coding unit starts.
+
+At the edge where the last flag before the transform tree is decided:
+
+#. ``res_req_valid`` rises. The range and offset come from the decoder's
+   registers, the bit position from the bitstream unit's register, and
+   ``res_req_cu`` from the node's and the parser's registers, which hold until
+   the response.
+#. The intra mode is registered in the next cycle, and the neighbor entry is
+   written in the cycle after it.
+#. The response is registered when it arrives. In the next cycle its bit
+   position is compared with the request's. If it is not below, the parser
+   pulses ``res_resume`` one cycle later. If it is below, it pulses a stream
+   error and sends no ``res_resume``, so the decoder keeps its own range,
+   offset and position, as the reference model does.
+#. The coding unit's fields are copied into the descriptor hold register once
+   the previous descriptor has left it. lfnst_idx and mts_idx are then decoded
+   into the hold register, and the walker's finish marks it complete, with the
+   last-in-CTU and last-in-row bits. A complete hold register is pushed into
+   the descriptor FIFO.
+
+No request is made in the cycle of ``res_resume``, which the decoder does not
+allow. A response with no request outstanding is taken (``res_rsp_ready`` is
+``!core_reset``) and dropped.
+
+Row control
+~~~~~~~~~~~
+
+=============  ===================================================================
+state          work
+=============  ===================================================================
+idle           ``idle`` is 1; the header is taken when ``hdr_valid`` is 1,
+               ``hold_new_rows`` is 0 and the previous engine has taken row s-1
+init           ``row_start``, ``arith_init``, and ``ctx_init`` or ``ctx_load``
+init wait      until ``ctx_busy`` is 0 (a load waits there for the snapshot flag)
+row            the walker decodes the CTUs
+snapshot       ``ctx_store`` after CTU 0, then until ``ctx_busy`` is 0
+finish         ``row_finish``, then until ``row_written``; ``row_done`` pulses
+=============  ===================================================================
+
+A row is taken only after the previous engine has published row s-1 (``d`` of
+the wavefront test is 0 to 32,767). A taken row waits for the row above, and a
+staged configuration stops new rows, so a row taken earlier could wait on a
+row that no engine will start, and the configuration would never be applied.
+
+Decoding cycles
+~~~~~~~~~~~~~~~
+
+``perf_bins`` counts ``bin_valid``. ``perf_cycles`` counts the cycles from the
+row's first ``ctu_begin`` to the decision of its last terminate bin, except
+those in which:
+
+- a residual request is transferred or outstanding, or its response has come
+  and the next request has not been taken yet;
+- the walker waits for ``ctu_ready`` while ``wait_above`` is 1;
+- a request waits while the bitstream unit's ``bits_ready`` is 0;
+- a coding unit waits for the descriptor hold register.
+
+A cycle with ``bin_valid`` always counts, so ``perf_cycles`` never falls below
+``perf_bins``. Waits for ``ctu_ready`` on the line buffer alone, snapshot
+stores and implied splits count.
+
+Clock gate
+~~~~~~~~~~
+
+The row control drives the enable of ``ctd_clock_gate`` from a register. It is
+1 while the row control is outside its idle state, or the descriptor hold
+register holds a descriptor, and it rises at the edge that takes the header,
+so the gated logic sees the first commands. The gate's test enable is
+``scan_en``, so capture cycles in test use the functional enable, and its
+force input is ``core_reset``.
+
+Synthesis figures
+~~~~~~~~~~~~~~~~~
+
+We synthesized the engine alone at SS with the kit's three threshold
+voltages, a 1,176 ps clock, 35 ps of uncertainty, the 5% derate and 470 ps on
+its ports. The figures are synthesis estimates before layout and scan.
+
+=====================  ======  =====  ==========
+part                   cells   flops  area (um2)
+=====================  ======  =====  ==========
+engine                 15,926  4,170  2,552
+``ctd_tree_walker``    4,248   719    550
+``ctd_cu_parser``      1,820   293    228
+``ctd_row_control``    408     94     53
+=====================  ======  =====  ==========
+
+The engine meets 1,176 ps with 2% SLVT cells. Built for 976 ps, 200 ps less,
+it still meets by the estimate, so the split-legality path, which ends at the
+children's registers, and the request select have at least that margin before
+layout. The request select is about 17 cells from a child's register to the
+macro's address pins.

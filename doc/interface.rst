@@ -13,18 +13,18 @@ payload before the transfer. A receiver may raise or drop ready at any time.
 Clocks, resets and test
 -----------------------
 
-==============  =====  ===========================================================
-port            dir    function
-==============  =====  ===========================================================
-``clk``         in     core clock, 850 MHz (1.176 ns)
-``ring_clk``    in     register ring clock, 100 MHz, asynchronous to ``clk``
-``rst_n``       in     core reset, active low, asserted asynchronously
-``ring_rst_n``  in     ring reset, active low, asserted asynchronously
-``test_mode``   in     1 in every test mode: bypasses the reset synchronizers
-``scan_en``     in     scan shift enable
-``scan_in[8:0]``  in   chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
-``scan_out[8:0]`` out  chain outputs
-==============  =====  ===========================================================
+=================  =====  =============================================================
+port               dir    function
+=================  =====  =============================================================
+``clk``            in     core clock, 850 MHz (1.176 ns)
+``ring_clk``       in     register ring clock, 100 MHz, asynchronous to ``clk``
+``rst_n``          in     core reset, active low, asserted asynchronously
+``ring_rst_n``     in     ring reset, active low, asserted asynchronously
+``test_mode``      in     1 in every test mode: bypasses the reset synchronizers
+``scan_en``        in     scan shift enable
+``scan_in[8:0]``   in     chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+``scan_out[8:0]``  out    chain outputs
+=================  =====  =============================================================
 
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift both
 are 1 and both clocks run at 10 ns.
@@ -152,7 +152,7 @@ returned bit position below the request's sets the stream-error status bit, and
 the engine then goes on from its own state (see `Stream errors`_).
 
 ``res_req_cu``
-~~~~~~~~~~~~~
+~~~~~~~~~~~~~~
 
 ===========  ===================================================================
 bits         field
@@ -170,7 +170,7 @@ bits         field
 ===========  ===================================================================
 
 ``res_rsp_tu``
-~~~~~~~~~~~~~
+~~~~~~~~~~~~~~
 
 =========  =====================================================================
 bit        meaning
@@ -306,7 +306,9 @@ addr     name             type  reset     fields
 0x21+2e  ``PERF_CYCLES``  RO    --        decoding cycles of engine ``e``, modulo 65,536
 =======  ===============  ====  ========  ==========================================
 
-Values outside these ranges are not supported: picture sizes of 8 to 8,192
+Only the listed field bits are stored, so other bits read 0 (a write of 0xFFFF
+to ``PIC_WIDTH`` reads back 0x3FFF). Values outside these ranges are not
+supported: picture sizes of 8 to 8,192
 luma samples in multiples of 8, chroma_format_idc of 1 (4:2:0) or 2 (4:2:2),
 log2 MinQtSize of 2 to 6, log2 MaxBt and MaxTt sizes of 2 to 6 (and not below
 MinQtSize), MaxMttDepth of 0 to 10, and log2 MaxTsSize of 2 to 5. The CTU size is
@@ -372,8 +374,8 @@ commit while engines decode                    applied once every engine has fin
 commit while a staged copy waits               the later set replaces the staged copy, and only the
                                                later one is applied
 residual response with no request outstanding  taken and dropped
-core reset with a residual request outstanding the request is abandoned; a response to it is dropped
-                                               as above
+core reset with a residual request            the request is abandoned; a response to it is dropped
+outstanding                                    as above
 ring frame during a core reset                 forwarded and executed as usual; a commit waits in
                                                the handshake until the core is out of reset
 =============================================  =====================================================

@@ -84,29 +84,29 @@ The values are those of the standard's initialization tables for initType 0
 copy of the standard here, so a difference would be an open error of this
 table (see `Differences and open points`_).
 
-=======  ===============================  ===============================  ==============================
-index    syntax element (ctxInc)          initValue                        shiftIdx
-=======  ===============================  ===============================  ==============================
-0-8      split_cu_flag (0-8)              19 28 38 27 29 38 20 30 31       12 13 8 8 13 12 5 9 9
-9-14     split_qt_flag (0-5)              27 6 15 25 19 37                 0 8 8 12 12 8
-15-19    mtt_split_cu_vertical_flag (0-4) 43 42 29 27 44                   9 8 9 8 5
-20-23    mtt_split_cu_binary_flag (0-3)   36 45 36 45                      12 13 12 13
-24-27    intra_mip_flag (0-3)             33 49 50 25                      9 10 9 6
-28-29    intra_luma_ref_idx (bins 0, 1)   25 60                            5 8
-30       intra_subpartitions_mode_flag    33                               9
-31       intra_subpartitions_split_flag   43                               2
-32       intra_luma_mpm_flag              45                               6
-33-34    intra_luma_not_planar_flag (0-1) 13 28                            1 5
-35       intra_bdpcm_luma_flag            19                               1
-36       intra_bdpcm_luma_dir_flag        35                               4
-37       intra_bdpcm_chroma_flag          1                                1
-38       intra_bdpcm_chroma_dir_flag      27                               0
-39       cclm_mode_flag                   59                               4
-40       cclm_mode_idx (bin 0)            27                               9
-41       intra_chroma_pred_mode (bin 0)   34                               5
-42-43    lfnst_idx (bin 0, bin 1)         52 42                            9 10
-44-47    mts_idx (bins 0-3)               29 0 28 0                        8 0 9 0
-=======  ===============================  ===============================  ==============================
+=======  ==================================  ==============================  ==========================
+index    syntax element (ctxInc)             initValue                       shiftIdx
+=======  ==================================  ==============================  ==========================
+0-8      split_cu_flag (0-8)                 19 28 38 27 29 38 20 30 31      12 13 8 8 13 12 5 9 9
+9-14     split_qt_flag (0-5)                 27 6 15 25 19 37                0 8 8 12 12 8
+15-19    mtt_split_cu_vertical_flag (0-4)    43 42 29 27 44                  9 8 9 8 5
+20-23    mtt_split_cu_binary_flag (0-3)      36 45 36 45                     12 13 12 13
+24-27    intra_mip_flag (0-3)                33 49 50 25                     9 10 9 6
+28-29    intra_luma_ref_idx (bins 0, 1)      25 60                           5 8
+30       intra_subpartitions_mode_flag       33                              9
+31       intra_subpartitions_split_flag      43                              2
+32       intra_luma_mpm_flag                 45                              6
+33-34    intra_luma_not_planar_flag (0-1)    13 28                           1 5
+35       intra_bdpcm_luma_flag               19                              1
+36       intra_bdpcm_luma_dir_flag           35                              4
+37       intra_bdpcm_chroma_flag             1                               1
+38       intra_bdpcm_chroma_dir_flag         27                              0
+39       cclm_mode_flag                      59                              4
+40       cclm_mode_idx (bin 0)               27                              9
+41       intra_chroma_pred_mode (bin 0)      34                              5
+42-43    lfnst_idx (bin 0, bin 1)            52 42                           9 10
+44-47    mts_idx (bins 0-3)                  29 0 28 0                       8 0 9 0
+=======  ==================================  ==============================  ==========================
 
 Row
 ---
@@ -289,8 +289,8 @@ intra_chroma_pred_mode          value 4: "0"; 0 to 3:       bin 0 ctx 41, bins 1
                                 "1" and two bits, MSB first
 lfnst_idx                       TR, cMax 2                  bin 0 ctx 42, bin 1 ctx 43
 mts_idx                         TR, cMax 4                  bin k ctx 44 + k
-end_of_slice_segment_flag,      one terminate bin
-end_of_subset_one_bit
+end_of_slice_segment_flag       one terminate bin
+end_of_subset_one_bit           one terminate bin
 ==============================  ==========================  ============================================
 
 TR with cMax c writes value v as v ones followed by a zero, and leaves the zero

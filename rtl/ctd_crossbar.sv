@@ -32,7 +32,7 @@ module ctd_crossbar #(
   logic gated_clock;
   logic in_flight;
 
-  // Heads of the request queues
+  // Request queues: the head and the entry behind it
   logic [ENGINES-1:0]            head_valid;
   logic [ENGINES-1:0]            head_write;
   logic [ENGINES-1:0][BANKS-1:0] head_bank;

@@ -17,7 +17,6 @@ module ctd_cu_parser
   input  logic [2:0]   node_log2_height,
   input  logic [2:0]   node_cqt_depth,
   input  logic [3:0]   node_mtt_depth,
-  input  logic         node_bdpcm_coded,
   input  logic         node_mrl_coded,
   input  logic         node_isp_coded,
   input  logic [1:0]   node_mip_size_id,
@@ -152,12 +151,10 @@ module ctd_cu_parser
   logic       cclm;
   logic [1:0] cclm_idx;
   logic [2:0] chroma_mode;
-  logic [1:0] lfnst;
-  logic [2:0] mts;
   logic [3:0] response_tu;
 
   // TRUNCATED BINARY LENGTHS
-  // MIP modes: cMax 15, 7 or 5 by sizeId; the remainder: cMax 60
+  // cMax 15, 7 or 5 for MIP by sizeId, and 60 for the remainder
   logic [2:0] mip_bits;
   logic [4:0] mip_threshold;
 
@@ -341,7 +338,8 @@ module ctd_cu_parser
       next_valid[b] = successor_request[b][8];
       next_kind[2*b +: 2] = successor_request[b][7:6];
       next_ctx[6*b +: 6] = successor_request[b][5:0];
-      next_done[b] = successor[b] == DONE;
+      next_done[b] = (element == LFNST_0 && b == 0 && after_lfnst == DONE) || element == LFNST_1
+                     || (element == MTS && (b == 0 || count == 3'd3));
     end
   end
 
@@ -376,10 +374,10 @@ module ctd_cu_parser
     end
   end
 
+  // The coding unit's values go into the descriptor hold at the retire step,
+  // which also returns them to their defaults for the next coding unit.
   always_ff @(posedge clk) begin
-    if (cu_start) begin
-      count <= 3'd0;
-      accumulated <= 6'd0;
+    if (core_reset || retire) begin
       bdpcm <= 1'b0;
       bdpcm_dir <= 1'b0;
       mip <= 1'b0;
@@ -395,13 +393,7 @@ module ctd_cu_parser
       cclm <= 1'b0;
       cclm_idx <= 2'd0;
       chroma_mode <= 3'd0;
-      lfnst <= 2'd0;
-      mts <= 3'd0;
-    end else if (retire) begin
-      count <= 3'd0;
     end else if (own_bin) begin
-      count <= successor_count[bin_value];
-      accumulated <= successor_accumulated[bin_value];
       case (element)
         BDPCM: bdpcm <= bin_value;
         BDPCM_DIR: bdpcm_dir <= bin_value;
@@ -422,12 +414,18 @@ module ctd_cu_parser
         CHROMA_MODE_0: chroma_mode <= bin_value ? 3'd0 : 3'd4;
         CHROMA_MODE_1: chroma_mode <= {1'b0, bin_value, 1'b0};
         CHROMA_MODE_2: chroma_mode <= {1'b0, chroma_mode[1], bin_value};
-        LFNST_0: lfnst <= {1'b0, bin_value};
-        LFNST_1: lfnst <= {bin_value, !bin_value};
-        MTS: mts <= count + {2'd0, bin_value};
         default: begin
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      count <= 3'd0;
+    end else if (own_bin) begin
+      count <= successor_count[bin_value];
+      accumulated <= successor_accumulated[bin_value];
     end
   end
 

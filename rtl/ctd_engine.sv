@@ -161,7 +161,6 @@ module ctd_engine
   logic [2:0]  node_log2_height;
   logic [2:0]  node_cqt_depth;
   logic [3:0]  node_mtt_depth;
-  logic        node_bdpcm_coded;
   logic        node_mrl_coded;
   logic        node_isp_coded;
   logic [1:0]  node_mip_size_id;
@@ -363,7 +362,6 @@ module ctd_engine
     .node_log2_height    (node_log2_height),
     .node_cqt_depth      (node_cqt_depth),
     .node_mtt_depth      (node_mtt_depth),
-    .node_bdpcm_coded    (node_bdpcm_coded),
     .node_mrl_coded      (node_mrl_coded),
     .node_isp_coded      (node_isp_coded),
     .node_mip_size_id    (node_mip_size_id),
@@ -400,7 +398,6 @@ module ctd_engine
     .node_log2_height (node_log2_height),
     .node_cqt_depth   (node_cqt_depth),
     .node_mtt_depth   (node_mtt_depth),
-    .node_bdpcm_coded (node_bdpcm_coded),
     .node_mrl_coded   (node_mrl_coded),
     .node_isp_coded   (node_isp_coded),
     .node_mip_size_id (node_mip_size_id),

@@ -12,7 +12,7 @@ module ctd_split_legality
   input  logic [2:0]   log2_width,
   input  logic [2:0]   log2_height,
   input  logic [3:0]   mtt_depth,
-  input  logic [3:0]   depth_offset,
+  input  logic [4:0]   mtt_budget,      // MaxMttDepth + depthOffset - mttDepth
   input  logic         forbid_bt_ver,   // middle part of a vertical TT split
   input  logic         forbid_bt_hor,   // middle part of a horizontal TT split
   input  logic [5:0]   room_right,      // picture columns from the CTU's left edge, in 4-sample units, at most 32
@@ -22,6 +22,8 @@ module ctd_split_legality
   output logic         allow_bt_hor,
   output logic         allow_tt_ver,
   output logic         allow_tt_hor,
+  output logic         crosses_right,
+  output logic         crosses_bottom,
   output logic         in_picture
 );
 
@@ -30,8 +32,6 @@ module ctd_split_legality
   logic [5:0] height4;
   logic [5:0] right_end;
   logic [5:0] bottom_end;
-  logic       crosses_right;
-  logic       crosses_bottom;
 
   assign width4 = 6'd1 << (log2_width - 3'd2);
   assign height4 = 6'd1 << (log2_height - 3'd2);
@@ -42,7 +42,6 @@ module ctd_split_legality
   assign in_picture = !crosses_right && !crosses_bottom;
 
   // SIZE AND DEPTH LIMITS
-  logic [4:0] max_mtt;
   logic       depth_reached;
   logic       above_min_qt;
   logic       bt_size_ok;
@@ -52,8 +51,9 @@ module ctd_split_legality
   logic       chroma_area_16;
   logic       chroma_area_32;
 
-  assign max_mtt = {1'b0, limits.max_mtt_depth} + {1'b0, depth_offset};
-  assign depth_reached = {1'b0, mtt_depth} >= max_mtt;
+  // The walker carries maxMtt - mttDepth down the tree, so the depth test
+  // needs no adder here.
+  assign depth_reached = mtt_budget == 5'd0;
   assign above_min_qt = log2_width > limits.log2_min_qt;
   assign bt_size_ok = (log2_width <= limits.log2_max_bt) && (log2_height <= limits.log2_max_bt);
   assign log2_tt_limit = (!max_tb_64 && limits.log2_max_tt > 3'd5) ? 3'd5 : limits.log2_max_tt;

@@ -3,20 +3,20 @@ module ctd_status_crossing #(
   parameter int WORDS = 10
 ) (
   // CORE SIDE
-  input  logic                  clk,
-  input  logic                  core_reset,
-  input  logic [WORDS-1:0][15:0] status_words,
-  input  logic                  config_lost,
-  input  logic                  core_idle,
-  input  logic                  reserved_flag,
-  input  logic                  stream_error_flag,
-  input  logic                  commit_pending,
+  input  logic                         clk,
+  input  logic                         core_reset,
+  input  logic [WORDS-1:0][15:0]       status_words,
+  input  logic                         config_lost,
+  input  logic                         core_idle,
+  input  logic                         reserved_flag,
+  input  logic                         stream_error_flag,
+  input  logic                         commit_pending,
 
   // RING SIDE
-  input  logic                  ring_clk,
-  input  logic                  ring_reset,
-  output logic [WORDS-1:0][15:0] ring_status_words,
-  output logic [4:0]            ring_flags  // commit pending, stream error, reserved, core idle, configuration lost
+  input  logic                         ring_clk,
+  input  logic                         ring_reset,
+  output logic [WORDS-1:0][15:0]       ring_status_words,
+  output logic [4:0]                   ring_flags  // commit pending, stream error, reserved, core idle, configuration lost
 );
 
   logic                   request;

@@ -44,7 +44,6 @@ module ctd_tree_walker
   output logic [2:0]  node_log2_height,
   output logic [2:0]  node_cqt_depth,
   output logic [3:0]  node_mtt_depth,
-  output logic        node_bdpcm_coded,
   output logic        node_mrl_coded,
   output logic        node_isp_coded,
   output logic [1:0]  node_mip_size_id,
@@ -92,7 +91,7 @@ module ctd_tree_walker
     ELEMENT_IMPLIED
   } element_t;
 
-  // NODE ENTRY, as ctd_context_select gives it
+  // NODE ENTRY, as ctd_split_flags gives it
   localparam logic [2:0] ENTRY_SPLIT_QT = 3'd1;
   localparam logic [2:0] ENTRY_VERTICAL = 3'd2;
   localparam logic [2:0] ENTRY_BINARY = 3'd3;
@@ -110,6 +109,7 @@ module ctd_tree_walker
   typedef enum logic [2:0] {
     NEXT_IDLE,
     NEXT_POP,
+    NEXT_CHECK,
     NEXT_LOOKUP,
     NEXT_CONTEXT,
     NEXT_READY
@@ -127,7 +127,7 @@ module ctd_tree_walker
     logic [1:0] next;
     logic [2:0] cqt_depth;
     logic [3:0] mtt_depth;
-    logic [3:0] depth_offset;
+    logic [4:0] mtt_budget;
   } pending_t;
 
   // A node with its registered legality and neighbors
@@ -138,10 +138,12 @@ module ctd_tree_walker
     logic [2:0] log2_height;
     logic [2:0] cqt_depth;
     logic [3:0] mtt_depth;
-    logic [3:0] depth_offset;
+    logic [4:0] mtt_budget;       // MaxMttDepth + depthOffset - mttDepth
     logic       forbid_bt_ver;
     logic       forbid_bt_hor;
     logic [4:0] allow;            // {tt_hor, tt_ver, bt_hor, bt_ver, qt}
+    logic       crosses_right;
+    logic       crosses_bottom;
     logic       in_picture;
     logic       left_available;
     logic [9:0] left_entry;
@@ -149,21 +151,33 @@ module ctd_tree_walker
     logic [9:0] above_entry;
   } node_t;
 
-  // First child of one split mode, with its first request
+  // First child of one split mode: its legality and the parts of its
+  // contexts that do not depend on legality
   typedef struct packed {
     logic [2:0] log2_width;
     logic [2:0] log2_height;
     logic [2:0] cqt_depth;
     logic [3:0] mtt_depth;
-    logic [3:0] depth_offset;
+    logic [4:0] mtt_budget;
     logic [4:0] allow;
+    logic       crosses_right;
+    logic       crosses_bottom;
     logic       in_picture;
-    logic [2:0] entry;
-    logic [5:0] entry_context;
-    logic       entry_vertical;
-    logic [2:0] entry_mode;
+    logic [1:0] split_neighbors;
+    logic [2:0] split_qt_increment;
+    logic [1:0] vertical_neighbors;
+    logic       shallow;
     logic [2:0] cu_first;
+    logic [5:0] cu_context;
   } child_t;
+
+  // First request of a node
+  typedef struct packed {
+    logic [2:0] entry;
+    logic [5:0] ctx;
+    logic       vertical;
+    logic [2:0] mode;
+  } entry_t;
 
   // Syntax of the current node, registered a cycle after it became current
   typedef struct packed {
@@ -178,7 +192,6 @@ module ctd_tree_walker
     logic [5:0] binary_context_hor;
     logic [2:0] cu_first;
     logic [5:0] cu_context;
-    logic       bdpcm_coded;
     logic       mrl_coded;
     logic       isp_coded;
     logic [1:0] mip_size_id;
@@ -198,6 +211,7 @@ module ctd_tree_walker
   syntax_t     syntax;
   logic        tree_chroma;
   child_t      children [5];      // QT, BT_VER, BT_HOR, TT_VER, TT_HOR
+  entry_t      child_entries [5];
   logic        children_valid;
   pending_t    stack [STACK_DEPTH];
   logic [3:0]  stack_count;
@@ -241,16 +255,12 @@ module ctd_tree_walker
   assign chroma_422 = cfg.chroma_format == 2'd2;
 
   // CURRENT NODE
-  logic       current_crosses_right;
-  logic       current_crosses_bottom;
-  logic [5:0] current_width4;
-  logic [5:0] current_height4;
   syntax_t    syntax_next;
 
-  assign current_width4 = 6'd1 << (current.log2_width - 3'd2);
-  assign current_height4 = 6'd1 << (current.log2_height - 3'd2);
-  assign current_crosses_right = ({1'b0, current.x} + current_width4) > room_right;
-  assign current_crosses_bottom = ({1'b0, current.y} + current_height4) > room_below;
+  logic [1:0] current_split_neighbors;
+  logic [2:0] current_split_qt_increment;
+  logic [1:0] current_vertical_neighbors;
+  logic       current_shallow;
 
   ctd_context_select u_current_context (
     .cfg               (cfg),
@@ -260,16 +270,34 @@ module ctd_tree_walker
     .cqt_depth         (current.cqt_depth),
     .mtt_depth         (current.mtt_depth),
     .top_of_ctu        (current.y == 5'd0),
+    .left_available    (current.left_available),
+    .left_entry        (current.left_entry),
+    .above_available   (current.above_available),
+    .above_entry       (current.above_entry),
+    .split_neighbors   (current_split_neighbors),
+    .split_qt_increment(current_split_qt_increment),
+    .vertical_neighbors(current_vertical_neighbors),
+    .shallow           (current_shallow),
+    .mrl_coded         (syntax_next.mrl_coded),
+    .isp_coded         (syntax_next.isp_coded),
+    .mip_size_id       (syntax_next.mip_size_id),
+    .mip_context       (syntax_next.mip_context),
+    .cu_first          (syntax_next.cu_first),
+    .cu_context        (syntax_next.cu_context)
+  );
+
+  ctd_split_flags u_current_flags (
     .allow_qt          (current.allow[0]),
     .allow_bt_ver      (current.allow[1]),
     .allow_bt_hor      (current.allow[2]),
     .allow_tt_ver      (current.allow[3]),
     .allow_tt_hor      (current.allow[4]),
     .in_picture        (current.in_picture),
-    .left_available    (current.left_available),
-    .left_entry        (current.left_entry),
-    .above_available   (current.above_available),
-    .above_entry       (current.above_entry),
+    .split_neighbors   (current_split_neighbors),
+    .split_qt_increment(current_split_qt_increment),
+    .vertical_neighbors(current_vertical_neighbors),
+    .shallow           (current_shallow),
+    .cu_context        (syntax_next.cu_context),
     .split_cu_coded    (),
     .split_qt_coded    (syntax_next.split_qt_coded),
     .vertical_coded    (syntax_next.vertical_coded),
@@ -281,13 +309,6 @@ module ctd_tree_walker
     .vertical_context  (syntax_next.vertical_context),
     .binary_context_ver(syntax_next.binary_context_ver),
     .binary_context_hor(syntax_next.binary_context_hor),
-    .bdpcm_coded       (syntax_next.bdpcm_coded),
-    .mrl_coded         (syntax_next.mrl_coded),
-    .isp_coded         (syntax_next.isp_coded),
-    .mip_size_id       (syntax_next.mip_size_id),
-    .mip_context       (syntax_next.mip_context),
-    .cu_first          (syntax_next.cu_first),
-    .cu_context        (syntax_next.cu_context),
     .entry             (),
     .entry_context     (),
     .entry_vertical    (),
@@ -305,7 +326,6 @@ module ctd_tree_walker
   assign node_log2_height = current.log2_height;
   assign node_cqt_depth = current.cqt_depth;
   assign node_mtt_depth = current.mtt_depth;
-  assign node_bdpcm_coded = syntax.bdpcm_coded;
   assign node_mrl_coded = syntax.mrl_coded;
   assign node_isp_coded = syntax.isp_coded;
   assign node_mip_size_id = syntax.mip_size_id;
@@ -313,32 +333,35 @@ module ctd_tree_walker
 
   // FIRST CHILDREN
   // The first child of every split mode sits at the parent's position, so its
-  // neighbors are the parent's. Its legality and first request are registered
-  // in the cycle after the parent became current, ready for the parent's
-  // first decided bin, so no legality reaches the bin's final select.
+  // neighbors are the parent's. Its legality and the parts of its contexts
+  // that need no legality are registered in the cycle after the parent became
+  // current, ready for the parent's first decided bin. The legality logic thus
+  // ends at registers and stays off the bin's final select.
   logic [2:0] child_log2_width [5];
   logic [2:0] child_log2_height [5];
   logic [2:0] child_cqt_depth [5];
   logic [3:0] child_mtt_depth [5];
-  logic [3:0] child_depth_offset [5];
+  logic [4:0] child_mtt_budget [5];
 
+  // A binary split of a node that crosses the picture's edge in its
+  // direction raises depthOffset, which leaves the child's budget unchanged.
   always_comb begin
     for (int m = 0; m < 5; m++) begin
       child_log2_width[m] = current.log2_width;
       child_log2_height[m] = current.log2_height;
       child_cqt_depth[m] = current.cqt_depth;
       child_mtt_depth[m] = current.mtt_depth + 4'd1;
-      child_depth_offset[m] = current.depth_offset;
+      child_mtt_budget[m] = current.mtt_budget - 5'd1;
     end
     child_log2_width[0] = current.log2_width - 3'd1;
     child_log2_height[0] = current.log2_height - 3'd1;
     child_cqt_depth[0] = current.cqt_depth + 3'd1;
     child_mtt_depth[0] = 4'd0;
-    child_depth_offset[0] = 4'd0;
+    child_mtt_budget[0] = {1'b0, current_limits.max_mtt_depth};
     child_log2_width[1] = current.log2_width - 3'd1;
-    child_depth_offset[1] = current.depth_offset + {3'd0, current_crosses_right};
+    child_mtt_budget[1] = current.crosses_right ? current.mtt_budget : current.mtt_budget - 5'd1;
     child_log2_height[2] = current.log2_height - 3'd1;
-    child_depth_offset[2] = current.depth_offset + {3'd0, current_crosses_bottom};
+    child_mtt_budget[2] = current.crosses_bottom ? current.mtt_budget : current.mtt_budget - 5'd1;
     child_log2_width[3] = current.log2_width - 3'd2;
     child_log2_height[4] = current.log2_height - 3'd2;
   end
@@ -349,6 +372,8 @@ module ctd_tree_walker
     logic       allow_bt_hor;
     logic       allow_tt_ver;
     logic       allow_tt_hor;
+    logic       crosses_right;
+    logic       crosses_bottom;
     logic       in_picture;
     child_t     child;
 
@@ -363,7 +388,7 @@ module ctd_tree_walker
       .log2_width    (child_log2_width[m]),
       .log2_height   (child_log2_height[m]),
       .mtt_depth     (child_mtt_depth[m]),
-      .depth_offset  (child_depth_offset[m]),
+      .mtt_budget    (child_mtt_budget[m]),
       .forbid_bt_ver (1'b0),
       .forbid_bt_hor (1'b0),
       .room_right    (room_right),
@@ -373,6 +398,8 @@ module ctd_tree_walker
       .allow_bt_hor  (allow_bt_hor),
       .allow_tt_ver  (allow_tt_ver),
       .allow_tt_hor  (allow_tt_hor),
+      .crosses_right (crosses_right),
+      .crosses_bottom(crosses_bottom),
       .in_picture    (in_picture)
     );
 
@@ -380,8 +407,10 @@ module ctd_tree_walker
     assign child.log2_height = child_log2_height[m];
     assign child.cqt_depth = child_cqt_depth[m];
     assign child.mtt_depth = child_mtt_depth[m];
-    assign child.depth_offset = child_depth_offset[m];
+    assign child.mtt_budget = child_mtt_budget[m];
     assign child.allow = {allow_tt_hor, allow_tt_ver, allow_bt_hor, allow_bt_ver, allow_qt};
+    assign child.crosses_right = crosses_right;
+    assign child.crosses_bottom = crosses_bottom;
     assign child.in_picture = in_picture;
 
     ctd_context_select u_context (
@@ -392,16 +421,39 @@ module ctd_tree_walker
       .cqt_depth         (child_cqt_depth[m]),
       .mtt_depth         (child_mtt_depth[m]),
       .top_of_ctu        (current.y == 5'd0),
-      .allow_qt          (allow_qt),
-      .allow_bt_ver      (allow_bt_ver),
-      .allow_bt_hor      (allow_bt_hor),
-      .allow_tt_ver      (allow_tt_ver),
-      .allow_tt_hor      (allow_tt_hor),
-      .in_picture        (in_picture),
       .left_available    (current.left_available),
       .left_entry        (current.left_entry),
       .above_available   (current.above_available),
       .above_entry       (current.above_entry),
+      .split_neighbors   (child.split_neighbors),
+      .split_qt_increment(child.split_qt_increment),
+      .vertical_neighbors(child.vertical_neighbors),
+      .shallow           (child.shallow),
+        .mrl_coded         (),
+      .isp_coded         (),
+      .mip_size_id       (),
+      .mip_context       (),
+      .cu_first          (child.cu_first),
+      .cu_context        (child.cu_context)
+    );
+
+    always_ff @(posedge clk) begin
+      children[m] <= child;
+    end
+
+    // The first request from the registered legality, on the bin's path
+    ctd_split_flags u_flags (
+      .allow_qt          (children[m].allow[0]),
+      .allow_bt_ver      (children[m].allow[1]),
+      .allow_bt_hor      (children[m].allow[2]),
+      .allow_tt_ver      (children[m].allow[3]),
+      .allow_tt_hor      (children[m].allow[4]),
+      .in_picture        (children[m].in_picture),
+      .split_neighbors   (children[m].split_neighbors),
+      .split_qt_increment(children[m].split_qt_increment),
+      .vertical_neighbors(children[m].vertical_neighbors),
+      .shallow           (children[m].shallow),
+      .cu_context        (children[m].cu_context),
       .split_cu_coded    (),
       .split_qt_coded    (),
       .vertical_coded    (),
@@ -413,22 +465,11 @@ module ctd_tree_walker
       .vertical_context  (),
       .binary_context_ver(),
       .binary_context_hor(),
-      .bdpcm_coded       (),
-      .mrl_coded         (),
-      .isp_coded         (),
-      .mip_size_id       (),
-      .mip_context       (),
-      .cu_first          (child.cu_first),
-      .cu_context        (),
-      .entry             (child.entry),
-      .entry_context     (child.entry_context),
-      .entry_vertical    (child.entry_vertical),
-      .entry_mode        (child.entry_mode)
+      .entry             (child_entries[m].entry),
+      .entry_context     (child_entries[m].ctx),
+      .entry_vertical    (child_entries[m].vertical),
+      .entry_mode        (child_entries[m].mode)
     );
-
-    always_ff @(posedge clk) begin
-      children[m] <= child;
-    end
   end
 
   // SPLIT DECISIONS FOR EACH VALUE OF THE BIN
@@ -514,24 +555,56 @@ module ctd_tree_walker
 
   // CHILDREN THAT THE BIN OR AN IMPLIED SPLIT MAY ENTER
   child_t candidate_child [2];
+  entry_t candidate_entry [2];
   child_t implied_child;
+  entry_t implied_entry;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       case (split_mode[b])
-        MODE_BT_VER: candidate_child[b] = children[1];
-        MODE_BT_HOR: candidate_child[b] = children[2];
-        MODE_TT_VER: candidate_child[b] = children[3];
-        MODE_TT_HOR: candidate_child[b] = children[4];
-        default: candidate_child[b] = children[0];
+        MODE_BT_VER: begin
+          candidate_child[b] = children[1];
+          candidate_entry[b] = child_entries[1];
+        end
+        MODE_BT_HOR: begin
+          candidate_child[b] = children[2];
+          candidate_entry[b] = child_entries[2];
+        end
+        MODE_TT_VER: begin
+          candidate_child[b] = children[3];
+          candidate_entry[b] = child_entries[3];
+        end
+        MODE_TT_HOR: begin
+          candidate_child[b] = children[4];
+          candidate_entry[b] = child_entries[4];
+        end
+        default: begin
+          candidate_child[b] = children[0];
+          candidate_entry[b] = child_entries[0];
+        end
       endcase
     end
     case (implied_mode)
-      MODE_BT_VER: implied_child = children[1];
-      MODE_BT_HOR: implied_child = children[2];
-      MODE_TT_VER: implied_child = children[3];
-      MODE_TT_HOR: implied_child = children[4];
-      default: implied_child = children[0];
+      MODE_BT_VER: begin
+        implied_child = children[1];
+        implied_entry = child_entries[1];
+      end
+      MODE_BT_HOR: begin
+        implied_child = children[2];
+        implied_entry = child_entries[2];
+      end
+      MODE_TT_VER: begin
+        implied_child = children[3];
+        implied_entry = child_entries[3];
+      end
+      MODE_TT_HOR: begin
+        implied_child = children[4];
+        implied_entry = child_entries[4];
+      end
+      default: begin
+        implied_child = children[0];
+        implied_entry = child_entries[0];
+      end
     endcase
   end
 
@@ -557,8 +630,8 @@ module ctd_tree_walker
             candidate_context[b] = syntax.cu_context;
           end
           GO_CHILD: begin
-            candidate_valid[b] = candidate_child[b].entry != ENTRY_IMPLIED;
-            candidate_context[b] = candidate_child[b].entry_context;
+            candidate_valid[b] = candidate_entry[b].entry != ENTRY_IMPLIED;
+            candidate_context[b] = candidate_entry[b].ctx;
           end
           default: begin
             candidate_valid[b] = 1'b1;
@@ -591,8 +664,8 @@ module ctd_tree_walker
     state_context = next_entry_context;
     case (phase)
       PHASE_NODE: begin
-        state_valid = element == ELEMENT_IMPLIED && children_valid && implied_child.entry != ENTRY_IMPLIED;
-        state_context = implied_child.entry_context;
+        state_valid = element == ELEMENT_IMPLIED && children_valid && implied_entry.entry != ENTRY_IMPLIED;
+        state_context = implied_entry.ctx;
       end
       PHASE_CU: begin
         if (parser_done) begin
@@ -661,6 +734,7 @@ module ctd_tree_walker
   logic       enter_child;
   logic [2:0] enter_mode;
   child_t     entered_child;
+  entry_t     entered_entry;
   logic       become_cu;
   logic       finish_cu;            // the parser's coding unit ends and the next node is taken
   logic       take_next;
@@ -670,6 +744,7 @@ module ctd_tree_walker
   assign enter_child = implied_step || (node_bin && split_action[bin_value] == GO_CHILD);
   assign enter_mode = implied_step ? implied_mode : split_mode[bin_value];
   assign entered_child = implied_step ? implied_child : candidate_child[bin_value];
+  assign entered_entry = implied_step ? implied_entry : candidate_entry[bin_value];
   assign become_cu = node_bin && split_action[bin_value] == GO_CU;
 
   always_comb begin
@@ -695,7 +770,7 @@ module ctd_tree_walker
     cu_first = syntax.cu_first;
     if (become_cu) begin
       cu_start = 1'b1;
-    end else if (enter_child && entered_child.entry == ENTRY_CU) begin
+    end else if (enter_child && entered_entry.entry == ENTRY_CU) begin
       cu_start = 1'b1;
       cu_first = entered_child.cu_first;
     end else if (take_next && !next_ctu_end && next_entry == ENTRY_CU) begin
@@ -732,7 +807,7 @@ module ctd_tree_walker
   assign push_record.next = 2'd1;
   assign push_record.cqt_depth = entered_child.cqt_depth;
   assign push_record.mtt_depth = entered_child.mtt_depth;
-  assign push_record.depth_offset = entered_child.depth_offset;
+  assign push_record.mtt_budget = entered_child.mtt_budget;
 
   assign stack_empty = stack_count == 4'd0;
   assign top = stack[stack_count[2:0] - 3'd1];
@@ -744,7 +819,6 @@ module ctd_tree_walker
   logic [2:0] sibling_log2_height;
   logic       sibling_forbid_ver;
   logic       sibling_forbid_hor;
-  logic       sibling_in_picture;
   logic [4:0] top_half_width;
   logic [4:0] top_half_height;
   logic [4:0] top_quarter_width;
@@ -804,7 +878,6 @@ module ctd_tree_walker
         end
       end
     endcase
-    sibling_in_picture = ({1'b0, sibling_x} < room_right) && ({1'b0, sibling_y} < room_below);
   end
 
   // Next 64x64 node of the CTU
@@ -839,7 +912,8 @@ module ctd_tree_walker
 
   // NEXT NODE
   // Once a coding unit starts, its successor is found in the stack or among
-  // the CTU's 64x64 nodes. Its neighbors and legality are registered after
+  // the CTU's 64x64 nodes, and a sibling outside the picture is skipped in a
+  // second step. The successor's neighbors and legality are registered after
   // the coding unit has written its own neighbor entries, then its first
   // request. All of this runs while the residual parser works.
   logic        next_allow_qt;
@@ -847,6 +921,8 @@ module ctd_tree_walker
   logic        next_allow_bt_hor;
   logic        next_allow_tt_ver;
   logic        next_allow_tt_hor;
+  logic        next_crosses_right;
+  logic        next_crosses_bottom;
   logic        next_in_picture;
   logic        next_left_available;
   logic        next_above_available;
@@ -856,7 +932,6 @@ module ctd_tree_walker
   logic [5:0]  next_context_found;
   logic        next_vertical_found;
   logic [2:0]  next_mode_found;
-  logic [2:0]  next_first_found;
 
   ctd_split_legality u_next_legality (
     .limits        (next_limits),
@@ -869,7 +944,7 @@ module ctd_tree_walker
     .log2_width    (next_node.log2_width),
     .log2_height   (next_node.log2_height),
     .mtt_depth     (next_node.mtt_depth),
-    .depth_offset  (next_node.depth_offset),
+    .mtt_budget    (next_node.mtt_budget),
     .forbid_bt_ver (next_node.forbid_bt_ver),
     .forbid_bt_hor (next_node.forbid_bt_hor),
     .room_right    (room_right),
@@ -879,6 +954,8 @@ module ctd_tree_walker
     .allow_bt_hor  (next_allow_bt_hor),
     .allow_tt_ver  (next_allow_tt_ver),
     .allow_tt_hor  (next_allow_tt_hor),
+    .crosses_right (next_crosses_right),
+    .crosses_bottom(next_crosses_bottom),
     .in_picture    (next_in_picture)
   );
 
@@ -889,6 +966,18 @@ module ctd_tree_walker
   assign next_left_entry = next_chroma ? {1'b0, left_chroma} : {left_luma[16], left_luma[8:0]};
   assign next_above_entry = next_chroma ? {1'b0, above_chroma} : {above_luma[16], above_luma[8:0]};
 
+  logic [1:0]  next_split_neighbors;
+  logic [2:0]  next_split_qt_increment;
+  logic [1:0]  next_vertical_neighbors;
+  logic        next_shallow;
+  logic [5:0]  next_cu_context;
+  logic [1:0]  lookup_split_neighbors;
+  logic [2:0]  lookup_split_qt_increment;
+  logic [1:0]  lookup_vertical_neighbors;
+  logic        lookup_shallow;
+  logic [2:0]  lookup_cu_first;
+  logic [5:0]  lookup_cu_context;
+
   ctd_context_select u_next_context (
     .cfg               (cfg),
     .chroma            (next_chroma),
@@ -897,16 +986,34 @@ module ctd_tree_walker
     .cqt_depth         (next_node.cqt_depth),
     .mtt_depth         (next_node.mtt_depth),
     .top_of_ctu        (next_node.y == 5'd0),
+    .left_available    (next_left_available),
+    .left_entry        (next_left_entry),
+    .above_available   (next_above_available),
+    .above_entry       (next_above_entry),
+    .split_neighbors   (lookup_split_neighbors),
+    .split_qt_increment(lookup_split_qt_increment),
+    .vertical_neighbors(lookup_vertical_neighbors),
+    .shallow           (lookup_shallow),
+    .mrl_coded         (),
+    .isp_coded         (),
+    .mip_size_id       (),
+    .mip_context       (),
+    .cu_first          (lookup_cu_first),
+    .cu_context        (lookup_cu_context)
+  );
+
+  ctd_split_flags u_next_flags (
     .allow_qt          (next_node.allow[0]),
     .allow_bt_ver      (next_node.allow[1]),
     .allow_bt_hor      (next_node.allow[2]),
     .allow_tt_ver      (next_node.allow[3]),
     .allow_tt_hor      (next_node.allow[4]),
     .in_picture        (next_node.in_picture),
-    .left_available    (next_node.left_available),
-    .left_entry        (next_node.left_entry),
-    .above_available   (next_node.above_available),
-    .above_entry       (next_node.above_entry),
+    .split_neighbors   (next_split_neighbors),
+    .split_qt_increment(next_split_qt_increment),
+    .vertical_neighbors(next_vertical_neighbors),
+    .shallow           (next_shallow),
+    .cu_context        (next_cu_context),
     .split_cu_coded    (),
     .split_qt_coded    (),
     .vertical_coded    (),
@@ -918,13 +1025,6 @@ module ctd_tree_walker
     .vertical_context  (),
     .binary_context_ver(),
     .binary_context_hor(),
-    .bdpcm_coded       (),
-    .mrl_coded         (),
-    .isp_coded         (),
-    .mip_size_id       (),
-    .mip_context       (),
-    .cu_first          (next_first_found),
-    .cu_context        (),
     .entry             (next_entry_found),
     .entry_context     (next_context_found),
     .entry_vertical    (next_vertical_found),
@@ -932,9 +1032,10 @@ module ctd_tree_walker
   );
 
   // A 64x64 node of the CTU
-  function automatic node_t quad_node(input logic [1:0] index);
+  function automatic node_t quad_node(input logic [1:0] index, input logic [3:0] max_mtt_depth);
     node_t node;
     node = '0;
+    node.mtt_budget = {1'b0, max_mtt_depth};
     node.x = {index[0], 4'd0};
     node.y = {index[1], 4'd0};
     node.log2_width = 3'd6;
@@ -951,9 +1052,7 @@ module ctd_tree_walker
       case (next_state)
         NEXT_POP: begin
           if (!stack_empty) begin
-            if (sibling_in_picture) begin
-              next_state <= NEXT_LOOKUP;
-            end
+            next_state <= NEXT_CHECK;
           end else if (!next_chroma) begin
             next_state <= NEXT_LOOKUP;
           end else if (quad_last) begin
@@ -961,6 +1060,13 @@ module ctd_tree_walker
             next_ctu_end <= 1'b1;
           end else if (following_in_picture) begin
             next_state <= NEXT_LOOKUP;
+          end
+        end
+        NEXT_CHECK: begin
+          if ({1'b0, next_node.x} < room_right && {1'b0, next_node.y} < room_below) begin
+            next_state <= NEXT_LOOKUP;
+          end else begin
+            next_state <= NEXT_POP;
           end
         end
         NEXT_LOOKUP: begin
@@ -994,7 +1100,7 @@ module ctd_tree_walker
     case (next_state)
       NEXT_IDLE: begin
         if (phase == PHASE_CTU_WAIT) begin
-          next_node <= quad_node(2'd0);
+          next_node <= quad_node(2'd0, cfg.luma.max_mtt_depth);
           next_chroma <= 1'b0;
           next_quad <= 2'd0;
         end
@@ -1007,34 +1113,41 @@ module ctd_tree_walker
           next_node.log2_height <= sibling_log2_height;
           next_node.cqt_depth <= top.cqt_depth;
           next_node.mtt_depth <= top.mtt_depth;
-          next_node.depth_offset <= top.depth_offset;
+          next_node.mtt_budget <= top.mtt_budget;
           next_node.forbid_bt_ver <= sibling_forbid_ver;
           next_node.forbid_bt_hor <= sibling_forbid_hor;
         end else if (!next_chroma) begin
-          next_node <= quad_node(next_quad);
+          next_node <= quad_node(next_quad, cfg.chroma.max_mtt_depth);
           next_chroma <= 1'b1;
         end else if (!quad_last) begin
           // A 64x64 node outside the picture leaves the search on the chroma
           // tree, so the next cycle looks at the node after it.
-          next_node <= quad_node(following_quad);
+          next_node <= quad_node(following_quad, cfg.luma.max_mtt_depth);
           next_quad <= following_quad;
           next_chroma <= !following_in_picture;
         end
       end
       NEXT_LOOKUP: begin
         next_node.allow <= {next_allow_tt_hor, next_allow_tt_ver, next_allow_bt_hor, next_allow_bt_ver, next_allow_qt};
+        next_node.crosses_right <= next_crosses_right;
+        next_node.crosses_bottom <= next_crosses_bottom;
         next_node.in_picture <= next_in_picture;
         next_node.left_available <= next_left_available;
         next_node.left_entry <= next_left_entry;
         next_node.above_available <= next_above_available;
         next_node.above_entry <= next_above_entry;
+        next_split_neighbors <= lookup_split_neighbors;
+        next_split_qt_increment <= lookup_split_qt_increment;
+        next_vertical_neighbors <= lookup_vertical_neighbors;
+        next_shallow <= lookup_shallow;
+        next_cu_first <= lookup_cu_first;
+        next_cu_context <= lookup_cu_context;
       end
       NEXT_CONTEXT: begin
         next_entry <= next_entry_found;
         next_entry_context <= next_context_found;
         next_entry_vertical <= next_vertical_found;
         next_entry_mode <= next_mode_found;
-        next_cu_first <= next_first_found;
       end
       default: begin
       end
@@ -1127,8 +1240,8 @@ module ctd_tree_walker
           end else if (become_cu) begin
             phase <= PHASE_CU;
           end else if (enter_child) begin
-            phase <= (entered_child.entry == ENTRY_CU) ? PHASE_CU : PHASE_NODE;
-            element <= entry_element(entered_child.entry);
+            phase <= (entered_entry.entry == ENTRY_CU) ? PHASE_CU : PHASE_NODE;
+            element <= entry_element(entered_entry.entry);
           end else if (node_bin) begin
             element <= split_element[bin_value];
           end
@@ -1152,13 +1265,15 @@ module ctd_tree_walker
       current.log2_height <= entered_child.log2_height;
       current.cqt_depth <= entered_child.cqt_depth;
       current.mtt_depth <= entered_child.mtt_depth;
-      current.depth_offset <= entered_child.depth_offset;
+      current.mtt_budget <= entered_child.mtt_budget;
       current.forbid_bt_ver <= 1'b0;
       current.forbid_bt_hor <= 1'b0;
       current.allow <= entered_child.allow;
+      current.crosses_right <= entered_child.crosses_right;
+      current.crosses_bottom <= entered_child.crosses_bottom;
       current.in_picture <= entered_child.in_picture;
-      split_vertical <= entered_child.entry_vertical;
-      implied_mode <= entered_child.entry_mode;
+      split_vertical <= entered_entry.vertical;
+      implied_mode <= entered_entry.mode;
     end else if (node_bin) begin
       split_vertical <= split_next_vertical[bin_value];
     end

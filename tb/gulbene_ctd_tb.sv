@@ -1,4 +1,6 @@
 // Self-checking top-level testbench of the coding-tree decoder, driven from the case files.
+`timescale 1ns / 1ps
+
 module gulbene_ctd_tb;
 
   localparam int ENGINES = 4;
@@ -51,6 +53,7 @@ module gulbene_ctd_tb;
   localparam int DAMAGE_NONE = 0;
   localparam int DAMAGE_BACKWARD = 1;          // last residual response goes back
   localparam int DAMAGE_TRUNCATED = 2;         // packet cut to half its words
+  localparam int DAMAGE_FORWARD = 3;           // last residual response skips past the packet
 
   // DESIGN PORTS
   logic clk;
@@ -133,6 +136,7 @@ module gulbene_ctd_tb;
   bit stall_response;
   bit stall_descriptor;
   bit ring_gaps;
+  bit pad_packets;                             // words after the syntax, before tlast
   bit wpp_check;
   bit perf_poll;
   int answer_delay;                            // fixed residual delay without stalls
@@ -174,7 +178,6 @@ module gulbene_ctd_tb;
   int core_release_edges;
   int cycles_since_reset;
   bit core_judged;
-  bit previous_core_in_reset;
   longint last_progress_cycle;
   int last_ring_count;
   logic [31:0] random_state;
@@ -293,10 +296,18 @@ module gulbene_ctd_tb;
   endfunction
 
   // CLOCKS
+  function automatic real core_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 1.176;
+    return value;
+  endfunction
+
+  // each initial block reads the period itself, so none depends on the order at time 0
   initial begin
+    real half_period;
+    half_period = core_period() / 2.0;
     clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(half_period) clk = ~clk;
   end
 
   initial begin
@@ -347,9 +358,14 @@ module gulbene_ctd_tb;
     freeze_active = 1'b0;
   endfunction
 
+  function automatic int padding(input int row);
+    if (!pad_packets) return 0;
+    return int'(xorshift(32'(row + 1) * 32'h9E3779B1 ^ 32'(seed)) % 5);
+  endfunction
+
   function automatic int words_to_send(input int row);
     if (row == damage_row && damage_kind == DAMAGE_TRUNCATED) return damage_words;
-    return row_word_count[row];
+    return row_word_count[row] + padding(row);
   endfunction
 
   function automatic bit row_finished(input int row);
@@ -395,6 +411,9 @@ module gulbene_ctd_tb;
     end
     if (row == damage_row && damage_kind == DAMAGE_BACKWARD && request_unit[e] == row_cu_count[row] - 1) begin
       answer = {answer[53:36], payload[79:48] - 32'd5, 4'd0};
+    end
+    if (row == damage_row && damage_kind == DAMAGE_FORWARD && request_unit[e] == row_cu_count[row] - 1) begin
+      answer = {answer[53:36], 32'(32 * row_word_count[row] + 1000), 4'd0};
     end
 
     // new row while a staged configuration waits
@@ -466,7 +485,8 @@ module gulbene_ctd_tb;
     end
 
     // no residual state came back, so neither lfnst_idx nor mts_idx was read
-    if (row == damage_row && damage_kind == DAMAGE_BACKWARD && descriptor_unit[e] == row_cu_count[row] - 1) begin
+    if (row == damage_row && (damage_kind == DAMAGE_BACKWARD || damage_kind == DAMAGE_FORWARD)
+        && descriptor_unit[e] == row_cu_count[row] - 1) begin
       expected[94:91] = 4'd0;
       expected[59:55] = 5'd0;
     end
@@ -559,7 +579,12 @@ module gulbene_ctd_tb;
           end
         end
 
-        // residual response, before the request of the same edge
+        // a request is outstanding up to and including the edge of its response
+        if (res_req_valid[e] && outstanding[e]) begin
+          fail($sformatf("engine %0d offers a second residual request while one is outstanding", e));
+        end
+
+        // residual response
         if (res_rsp_valid[e] && res_rsp_ready[e]) begin
           last_progress_cycle = core_cycle;
           if (stale_offer[e]) begin
@@ -578,9 +603,6 @@ module gulbene_ctd_tb;
           else if (request_payload !== previous_request_payload[e]) begin
             fail($sformatf("engine %0d changed the residual request before the transfer", e));
           end
-        end
-        if (res_req_valid[e] && outstanding[e]) begin
-          fail($sformatf("engine %0d offers a second residual request while one is outstanding", e));
         end
         if (res_req_valid[e] && $isunknown(request_payload)) begin
           fail($sformatf("engine %0d residual request has unknown bits: %h", e, request_payload));
@@ -647,7 +669,8 @@ module gulbene_ctd_tb;
       end
       drive_sub_valid[e] = dma_offer[e];
       if (dma_row[e] < num_rows) begin
-        drive_sub_word[e] = packet_memory[row_word_start[dma_row[e]] + dma_word[e]];
+        if (dma_word[e] < row_word_count[dma_row[e]]) drive_sub_word[e] = packet_memory[row_word_start[dma_row[e]] + dma_word[e]];
+        else drive_sub_word[e] = {1'b0, xorshift(32'(dma_word[e]) ^ random_state)};
         drive_sub_word[e][32] = dma_word[e] == words_to_send(dma_row[e]) - 1;
       end else begin
         drive_sub_word[e] = '0;
@@ -671,7 +694,6 @@ module gulbene_ctd_tb;
       drive_descriptor_ready[e] = !hold_descriptors[e] && descriptor_block[e] == 0
                                   && (!stall_descriptor || random_below(3) != 0);
     end
-    previous_core_in_reset = in_reset;
   end
 
   // PORT DRIVERS
@@ -1144,15 +1166,22 @@ module gulbene_ctd_tb;
     wait_decode(4000);
   endtask
 
-  // backward residual response, then a truncated packet, each on a row before a slice start
+  // three damaged substreams, each on a row before a slice start, with a core reset between them
   task automatic scenario_stream_error();
     logic [15:0] value;
     damage_row = -1;
     for (int r = 0; r + ENGINES < num_rows; r++) if (row_slice_start[r+1]) damage_row = r;
     if (damage_row < 0) abort("the case has no row before a slice start with a later row on its engine");
     damage_words = row_word_count[damage_row] / 2;
+
+    // the skip past the packet's end must take no word of the engine's next packet
+    damage_kind = DAMAGE_FORWARD;
+    $display("row %0d ends on a residual response past the end of its packet", damage_row);
+    wait_decode(4000);
+
     damage_kind = DAMAGE_BACKWARD;
     $display("row %0d ends on a residual response that goes back", damage_row);
+    core_reset_pulse(3);
     wait_decode(4000);
     ring_idle(20);
     ring_read(ADDR_STATUS, value);
@@ -1166,6 +1195,7 @@ module gulbene_ctd_tb;
     core_reset_pulse(3);
     wait_decode(4000);
     if (!damage_diverged) fail("the truncated row decoded like the whole row");
+    $display("row %0d sent %0d descriptors before its end", damage_row, observed_descriptors - num_cus + row_cu_count[damage_row]);
   endtask
 
   // MAIN SEQUENCE
@@ -1175,6 +1205,7 @@ module gulbene_ctd_tb;
     bit first_case;
 
     // quiet start
+    period_ns = core_period();
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     test_mode = 1'b0;
@@ -1190,7 +1221,6 @@ module gulbene_ctd_tb;
     ring_judged = 1'b0;
     core_reset_seen = 1'b0;
     ring_reset_seen = 1'b0;
-    previous_core_in_reset = 1'b1;
     last_progress_cycle = 0;
     last_ring_count = 0;
     ring_release_edges = 0;
@@ -1240,6 +1270,7 @@ module gulbene_ctd_tb;
     stall_response = 1'b0;
     stall_descriptor = 1'b0;
     ring_gaps = 1'b0;
+    pad_packets = 1'b0;
     perf_poll = 1'b0;
     answer_delay = 2;
     scenario = SCENARIO_PLAIN;
@@ -1253,6 +1284,7 @@ module gulbene_ctd_tb;
       stall_response = 1'b1;
       stall_descriptor = 1'b1;
       ring_gaps = 1'b1;
+      pad_packets = 1'b1;
     end else if (test_name == "limits") begin
       list = "wide8192,one_row,few_rows,odd_size,two_pictures";
     end else if (test_name == "snapshot") begin
@@ -1274,6 +1306,7 @@ module gulbene_ctd_tb;
       scenario = SCENARIO_COMMIT;
     end else if (test_name == "stream_error") begin
       list = "snapshot";
+      pad_packets = 1'b1;
       scenario = SCENARIO_STREAM_ERROR;
     end else begin
       abort($sformatf("unknown test %s", test_name));

@@ -1,0 +1,138 @@
+Project checks
+==============
+
+The sign-off command judges most of the block. Four targets that it does not
+measure are checked by our own scripts in ``checks/``: the scan shift through
+every chain, a four-state run from power-up through the resets, the SLVT share
+and the spare cells. Each prints one line per figure and exits non-zero on a
+miss, and also when an input is missing, a line cannot be read, the simulator
+fails or the run times out.
+
+=================  ==============================  ==================================================
+target             reads                           passes when
+=================  ==============================  ==================================================
+``xprop-rtl``      the RTL                         no control output is unknown after its reset
+``xprop-synth``    the synthesized netlist         the same
+``xprop-layout``   the placed or routed netlist    the same, ``scan_out`` included
+``scan-shift``     that netlist, the chain file    every chain shifts and holds exactly what the chain
+                                                   file says
+``slvt-share``     the placed or routed DEF        SLVT cells are at most 32% of the cells
+``spares``         that DEF, the chain file        the spare targets below hold
+=================  ==============================  ==================================================
+
+``make project-checks`` runs all of them, and each can run alone. The layout
+targets read the routed block, or the placed one with ``CHECK_LAYOUT=placed``.
+Logs and generated files go to ``build/checks``. A miss is listed in
+``signoff/pending`` under ``reset_xprop``, ``scan_shift``, ``slvt_share`` or
+``spares``.
+
+Four-state reset run
+--------------------
+
+The testbench ``checks/reset_xprop_tb.sv`` starts the block with every register
+unknown and every data input floating. Both resets fall before the first clock
+edge. The control outputs are ``sub_tready``, ``res_req_valid``,
+``res_rsp_ready``, ``cu_valid``, ``ring_out_valid`` and ``scan_out``. Each is
+sampled in the middle of every cycle of its own clock from then on.
+
+- The four port handshakes of the core and ``ring_out_valid`` must be 0 at
+  once when their reset asserts, and at every sample until the second rising
+  edge after the reset port rises.
+- Every control output must be known at every sample after that. The chain
+  outputs are judged from the end of the reset on, because a chain's last flop
+  takes its reset value on a clock edge and not when the reset asserts.
+
+The run then configures the block over the ring from the ``smoke`` case, feeds
+its rows to the engines for 3,000 core cycles while the residual requests are
+answered with their own range, offset and position, and asserts the core reset
+in the middle of that traffic. It waits for the ring to send the configuration
+again, and ends with a ring reset alone. The run fails if no word or descriptor
+was transferred.
+
+Netlists run with the kit's cell models without their specify blocks. The kit
+ships models of its RVT cells only, so ``checks/cell_models.py`` writes a
+run-time copy in which the LVT and SLVT cells get the RVT models under their
+own names. The SRAMs use the models in ``tb/models``.
+
+Scan shift
+----------
+
+``checks/scan_shift.py prepare`` reads the chain file that the scan stitching
+writes (``build/flow/scan_chains.txt``). A chain starts with a line
+``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH`` and lists its flops from the scan
+input on, one a line. The script requires nine chains, 0 to 7 on ``clk`` and 8
+on ``ring_clk``, and writes a probe module that reads the QN pin of every chain
+flop in the netlist by its hierarchical name.
+
+``checks/scan_shift_tb.sv`` sets ``test_mode`` and ``scan_en`` to 1, holds both
+resets inactive and runs both clocks at 10 ns in phase. Each chain gets its own
+pseudo-random bit stream for the length of the longest chain plus 136 cycles.
+ASAP7's scan flops have QN only, so every flop inverts. After ``t`` rising
+edges, with ``in[k]`` the bit that entered on edge ``k``, flop ``p`` of a chain
+(counted from 1 at the scan input) shows
+
+.. code-block:: text
+
+   QN(p) = in[t - p], inverted when p is odd
+
+and ``scan_out`` shows the QN of the last flop. ``checks/scan_shift.py check``
+compares every output bit once the chain is full, and the state of every flop
+at eight points 17 cycles apart. A swapped pair of flops is missed by one such
+snapshot with probability one half, and by all eight with about 0.4%.
+
+SLVT share
+----------
+
+Every placed standard cell counts once, whatever its size. Macros, taps, fill
+and decaps are left out. The flavor comes from the cell name's suffix (``_R``,
+``_L``, ``_SL``), and a cell of no known flavor or library fails the check.
+
+Spare cells
+-----------
+
+Spare cells are found by their ``spare_`` prefix. A spare is free while all of
+its inputs but a flop's clock and scan pins sit on a tie cell and no gate output
+drives anything.
+
+===============================  =================================================
+figure                           bound
+===============================  =================================================
+spare area over standard cells   1.5% to 2.5%
+free spare clusters              every row of the L within 30 um of one
+near each engine's split         at least 25 free gates within 10 um, and twice
+legality                         the mean spare density
+near the status crossing         at least 12 free gates and one free flop on an
+                                 ungated ``clk`` leaf within 10 um, and twice the
+                                 mean density
+spare flops                      each on a clock net that also clocks a working
+                                 flop, stitched into a chain, and on the scan
+                                 enable tree
+===============================  =================================================
+
+The gate counts are those of the two rev B changes. The 30 um reach keeps any
+other rev B connection within a few picoseconds of wire.
+
+Split legality is combinational and keeps no names after synthesis. We place it
+at the mean position of the logic that the tree walker's ``room_right`` and
+``room_below`` registers feed, four gates deep, because those registers feed
+only the legality. The core side of the status crossing is the mean position
+of the core flags and the status request that the ring synchronizes.
+
+Bad inputs
+----------
+
+Each script must fail on a bad input. ``slvt-share``, ``spares`` and
+``scan-shift`` run their own bad copies every time (``--self-test``) and fail
+if a copy passes:
+
+- For the SLVT share, a third of the cells are turned SLVT, and one cell is
+  given a foreign library.
+- For the spares, half of them are removed, all are moved into one corner, and
+  the spare flops are left out of the chains.
+- For the scan shift, two neighbouring flops are listed in the wrong order,
+  and one flop is missing from a chain.
+
+The simulations were seen to fail by hand, on copies under ``build/checks``:
+the four-state run on RTL whose descriptor FIFO leaves its second entry out of
+reset (``cu_valid`` unknown), and the scan shift on a chain file with two flops
+swapped and on a netlist with one scan input tied low.

@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (ordinary
+operation, limits and errors, budgets across boundaries and corners) and
+reported only faults that they could show. Each finding below was checked
+against the plan, the plan was fixed, and the fix is part of the plan in this
+repository. The last column names the test run (the testbench's ``+test=``
+argument with its case folder under ``tests/cases``) or the flow step that
+covers the finding.
+
+====  ========  ==========================================  ==========================================  ==========================================
+id    severity  failing case                                fix                                         covered by
+====  ========  ==========================================  ==========================================  ==========================================
+R1    high      The residual link carried only range,       ``res_req_cu`` carries the coding unit's    run ``residual`` on case ``residual_mix``
+                offset and bit position. Residual coding    size, tree type, ISP split, MIP and BDPCM   (empty and long residual segments with
+                depends on the coding unit's size, tree     flags; ``res_rsp_tu`` returns whether       every ``res_rsp_tu`` value, many sizes,
+                type and ISP split, and lfnst_idx and       lfnst_idx and mts_idx follow.               both trees)
+                mts_idx are present only for some
+                residuals, so the engine lost sync on
+                every coding unit.
+R2    high      A snapshot read the context macro while     The write buffer is drained before a        run ``snapshot`` on case ``snapshot``;
+                the write buffer still held the last        snapshot store and cleared on               the snapshot interlock assertions in the
+                bin's state, and a load or initialization   initialization and load. A snapshot-valid   snapshot unit
+                could be overwritten by a stale buffer      flag interlocks store and load.
+                entry. The next engine could also read a
+                half-written snapshot.
+R3    high      WPP progress was read from "the engine of   Each engine publishes its row number with   run ``workload`` and case ``uneven``
+                row r-1". Once that engine started its      its written-back count, and a later row     (a row above that finishes early)
+                next row, row r waited forever on a flat    number means the row above is complete.
+                last CTU above a heavy one.
+R4    high      One above array could not take the          Two above arrays per tree, swapped at the   case ``uneven`` (a row above running two
+                prefetch of CTU x+1 while CTU x still read  CTU boundary.                               CTUs ahead)
+                its top entries.
+R5    high      Configuration applied straight from ring    A commit sends the whole set; the core      run ``commit`` (partial write, then
+                writes tore multi-byte fields, a ring       stages it and applies it with every engine  commit; commit during decoding), run
+                reset could push defaults into the core,    idle; row values come in the row header;    ``ring_reset`` (ring reset in mid-
+                and a short core reset could be missed by   a configuration-lost bit makes the ring     decoding), run ``core_reset`` (one-cycle
+                the ring.                                   resend after a core reset.                  core reset)
+R6    high      The snapshot-before-load rule hung on the   A row stores a snapshot only if its header  run ``limits`` on cases ``one_row``,
+                next picture: the last row of a picture,    says the next row continues the slice; the  ``few_rows`` and ``two_pictures``
+                a one-row picture or a row before a new     flags clear at a core reset.
+                slice stored a snapshot that nobody read.
+R7    high      Synchronous resets never reached flops      The clock-gate wrapper forces its enable    run ``idle_reset`` (core reset while the
+                behind a closed clock gate.                 during reset; the minimum reset length is   engines are idle and gated); the four-state
+                                                            specified.                                  reset simulation
+R8    high      A core reset in mid-traffic left a          Port valid and ready forced low by the      run ``core_reset`` (reset with a request
+                residual request in flight, whose answer    asynchronously asserted reset; response     outstanding, a stale response after it,
+                was then taken for the next request.        ready held high with no request             and an access in the first cycle after
+                                                            outstanding, and such a response dropped.   the reset)
+R9    medium    The rev B sticky flag had no usable spare   Spare flops on ungated core leaves beside   the rev B ECO run and its equivalence
+                flop: spares by split legality sit behind   the status crossing, next to the reserved   proof
+                an engine's clock gate, and spares by the   bit's kept tie.
+                ring are on ``ring_clk``.
+R10   high      Static drop: 48 mW of macros could not      The block's grid stops at M7 and is fed     sign-off ``ir`` check on every routed run
+                meet 3% from M9 bumps at a 50 um pitch.     where the chip's M8 straps cross it;
+                                                            chroma banks moved out of the elbow;
+                                                            denser straps over the banks.
+R11   high      Two tiers of 42 um banks need 84 um, but a  The elbow is sized from what it holds (at   the floorplan check in CI (macro
+                square outline left a 86.6 um elbow.        least 92 um tall).                          placement, keep-outs)
+R12   medium    The area estimate left out the neighbor     Utilization is counted after the scan swap  the floorplan check in CI (utilization
+                flops and the scan swap, so an outline      with spares included, from scan-flop        over the L)
+                sized before the swap reached 59%.          areas.
+R13   medium    The throughput goal had no margin with two  Bypass bins at one per cycle; only waits    run ``workload`` (``FIGURE
+                cycles a bin and bypass bins no faster.     caused outside the engine are excluded.     engine_bins_per_cycle``)
+====  ========  ==========================================  ==========================================  ==========================================
