@@ -12,6 +12,11 @@ The flow that builds this is in ``flow/``, one script per stage, with the
 settings by stage in ``flow/settings.tcl``. This note derives the sizes and
 margins that those settings hold.
 
+.. image:: placed_layout.png
+   :alt: The placed trial netlist: luma banks in the elbow, chroma pairs at the
+         inner ends of the arms, and the context and snapshot macros among the
+         engines' cells.
+
 Outline
 -------
 

@@ -358,24 +358,24 @@ wavefront. The engine sets the sticky stream-error bit and goes on as follows:
 Where requests meet
 -------------------
 
-=============================================  =====================================================
-case                                           outcome
-=============================================  =====================================================
-two engines request one line-buffer bank in    the bank's round-robin arbiter grants one, the other
-the same cycle                                 holds its request; the order between engines is free,
-                                               and each engine's own requests complete in issue order
-a read and a write of one column by different  cannot meet: WPP lets a row read a column only after
-engines                                        the row above has written it, and write it only after
-                                               its own read of it, so the order is fixed by WPP
-snapshot store against copy                    the snapshot-valid flag orders them: the copy waits
-                                               for the flag, the next store waits for it to clear
-commit while engines decode                    applied once every engine has finished its row, before
-                                               any new row starts
-commit while a staged copy waits               the later set replaces the staged copy, and only the
-                                               later one is applied
-residual response with no request outstanding  taken and dropped
-core reset with a residual request            the request is abandoned; a response to it is dropped
-outstanding                                    as above
-ring frame during a core reset                 forwarded and executed as usual; a commit waits in
-                                               the handshake until the core is out of reset
-=============================================  =====================================================
+==========================================  ============================================================
+case                                        outcome
+==========================================  ============================================================
+two engines on one bank in one cycle        the bank's round-robin arbiter grants one and the other
+                                            holds its request. The order between engines is free, and
+                                            each engine's own requests complete in issue order.
+read and write of one column, two engines   cannot meet: WPP lets a row read a column only after the row
+                                            above has written it, and write it only after its own read
+                                            of it.
+snapshot store against load                 the snapshot-valid flag orders them: the load waits for the
+                                            flag, and the next store waits for it to clear.
+commit while engines decode                 applied once every engine has finished its row, before any
+                                            new row starts.
+commit while a staged copy waits            the later set replaces the staged copy, and only the later
+                                            one is applied.
+response with no request outstanding        taken and dropped.
+core reset with a request outstanding       the request is abandoned, and a response to it is dropped as
+                                            above.
+ring frame during a core reset              forwarded and executed as usual. A commit waits in the
+                                            handshake until the core is out of reset.
+==========================================  ============================================================

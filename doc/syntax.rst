@@ -266,9 +266,9 @@ with it (1 horizontal, 2 vertical).
 Binarization and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============================  ==========================  ============================================
+==============================  ==========================  ==============================================
 syntax element                  binarization                contexts
-==============================  ==========================  ============================================
+==============================  ==========================  ==============================================
 split_cu_flag                   one bin                     ctxInc = condL + condA + 3 * ctxSetIdx
 split_qt_flag                   one bin                     ctxInc = condL + condA + 3 * (cqtDepth >= 2)
 mtt_split_cu_vertical_flag      one bin                     see below
@@ -286,12 +286,12 @@ intra_luma_mpm_remainder        TB, cMax 60                 bypass
 cclm_mode_flag                  one bin                     one context
 cclm_mode_idx                   TR, cMax 2                  bin 0 ctx 40, bin 1 bypass
 intra_chroma_pred_mode          value 4: "0"; 0 to 3:       bin 0 ctx 41, bins 1 and 2 bypass
-                                "1" and two bits, MSB first
+                                "1" and two bits
 lfnst_idx                       TR, cMax 2                  bin 0 ctx 42, bin 1 ctx 43
 mts_idx                         TR, cMax 4                  bin k ctx 44 + k
 end_of_slice_segment_flag       one terminate bin
 end_of_subset_one_bit           one terminate bin
-==============================  ==========================  ============================================
+==============================  ==========================  ==============================================
 
 TR with cMax c writes value v as v ones followed by a zero, and leaves the zero
 out when v equals c. TB with cMax c (n = c + 1, k = floor(log2 n),
