@@ -273,12 +273,12 @@ split_cu_flag                   one bin                     ctxInc = condL + con
 split_qt_flag                   one bin                     ctxInc = condL + condA + 3 * (cqtDepth >= 2)
 mtt_split_cu_vertical_flag      one bin                     see below
 mtt_split_cu_binary_flag        one bin                     ctxInc = 2 * vertical + (mttDepth <= 1)
-intra_bdpcm_*_flag, *_dir_flag  one bin                     one context each
+intra_bdpcm_* flags              one bin                     one context each
 intra_mip_flag                  one bin                     see below
 intra_mip_transposed_flag       one bypass bin
 intra_mip_mode                  TB, cMax by sizeId          bypass
 intra_luma_ref_idx              TR, cMax 2                  bin 0 ctx 28, bin 1 ctx 29
-intra_subpartitions_*           one bin                     one context each
+intra_subpartitions_* flags     one bin                     one context each
 intra_luma_mpm_flag             one bin                     one context
 intra_luma_not_planar_flag      one bin                     ctxInc = !intra_subpartitions_mode_flag
 intra_luma_mpm_idx              TR, cMax 4                  bypass
@@ -314,7 +314,7 @@ when y0 is the top of the CTU and the row has ``slice_start``.
   CbWidth(A) and dL = h / CbHeight(L), as integer divisions (0 when the neighbor
   is larger), and ctxInc is 0 if either neighbor is unavailable or dA == dL, 1 if
   dA < dL, and 2 otherwise.
-- intra_mip_flag: ctxInc is 3 if |log2 w - log2 h| > 1, else condL + condA with
+- intra_mip_flag: ctxInc is 3 if the absolute difference of log2 w and log2 h exceeds 1, else condL + condA with
   cond = the neighbor available and its intra_mip_flag set.
 
 Neighbor entries
