@@ -781,14 +781,15 @@ Synthesis figures
 
 We synthesized the engine alone at SS with the kit's three threshold
 voltages, a 1,176 ps clock, 35 ps of uncertainty, the 5% derate and 470 ps on
-its ports. The figures are synthesis estimates before layout and scan.
+its ports. The figures are synthesis estimates before layout and scan, and
+the module rows come from runs of each module alone.
 
 =====================  ======  =====  ==========
 part                   cells   flops  area (um2)
 =====================  ======  =====  ==========
-engine                 15,926  4,170  2,552
-``ctd_tree_walker``    4,248   719    550
-``ctd_cu_parser``      1,820   293    228
+engine                 15,295  4,151  2,486
+``ctd_tree_walker``    3,937   699    518
+``ctd_cu_parser``      1,827   293    228
 ``ctd_row_control``    408     94     53
 =====================  ======  =====  ==========
 

@@ -2,17 +2,41 @@ Gulbene-CTD plan
 ================
 
 Gulbene-CTD decodes the coding-tree syntax of VVC intra pictures for an 8K60
-television decoder. Four engines each decode one CTU row under wavefront
-parallel processing (WPP). They share a line buffer of twelve 256x32 SRAM banks
+television decoder. Its engines (three in this implementation, see `Size`_)
+each decode one CTU row under wavefront parallel processing (WPP). They share a
+line buffer of twelve 256x32 SRAM banks
 through an arbitrated crossbar and send one 128-bit descriptor per coding unit
 to the prediction controller. The transform trees are decoded by the residual
 parser next door, which takes each engine's arithmetic-decoder state over a
 valid/ready link and returns it.
 
 The block is one flat level, ``gulbene_ctd``, in ASAP7, closed at 850 MHz at the
-slow corner (SS, 0.63 V, 100 C). It has about 50,000 placed cells and 20 SRAM
+slow corner (SS, 0.63 V, 100 C). It has about 50,000 placed cells and 18 SRAM
 macros in an L-shaped outline, and it is built as a base revision with spare
 cells (rev A) and a metal-only stepping (rev B).
+
+Size
+----
+
+The engine count is the top's parameter ``ENGINES``, planned at 4 and accepted
+from 3 to 5. The first synthesis of the full RTL counted the cells at both
+likely values (SS libraries, before scan, spares and repair):
+
+=========  ==============  =======  ======  ===========================
+ENGINES    standard cells  flops    SRAMs   bins per cycle (block)
+=========  ==============  =======  ======  ===========================
+4          71,243          18,256   20      2.0
+3          51,183          13,758   18      1.5
+=========  ==============  =======  ======  ===========================
+
+The neighbor store is larger than the plan's estimate, because it keeps both
+trees at 4-sample granularity (about 2,600 flops an engine instead of 2,000).
+Placement adds the spares (2% of cell area), buffers and repair, which took
+earlier blocks of this kind 10 to 15% over the synthesized count. Three engines
+then come nearest the specification's 50,000 placed cells, so ``ENGINES`` is 3.
+The block decodes 1.5 bins per cycle (1.28 Gbin/s), which still leaves about
+10,400 coding-tree bins per CTU at 8K60. The line buffer keeps its twelve banks,
+which its 8,192-sample width sets, and the engines take six SRAMs.
 
 This plan is the block's specification. The ports and registers are in
 `Gulbene-CTD interface`, the decoded syntax in `Coding-tree syntax`, the
@@ -144,11 +168,10 @@ lowest engine keeps one regular bin every two cycles on average.
 Throughput
 ~~~~~~~~~~
 
-With four engines at 0.5 bins per cycle the block decodes 2 bins per cycle, or
-1.7 Gbin/s at 850 MHz. An 8K60 picture stream (7,680 x 4,320 at 60 pictures per
-second) has 60 x 34 CTUs per picture, or 122,400 CTUs per second, which leaves
-about 13,900 coding-tree bins per CTU. The engine count may be 3 to 5, which
-moves throughput to 1.5 to 2.5 bins per cycle and the SRAM count to 18 to 22.
+With three engines at 0.5 bins per cycle the block decodes 1.5 bins per cycle,
+or 1.28 Gbin/s at 850 MHz. An 8K60 picture stream (7,680 x 4,320 at 60 pictures
+per second) has 60 x 34 CTUs per picture, or 122,400 CTUs per second, which
+leaves about 10,400 coding-tree bins per CTU.
 
 The testbench's workload run reads each engine's bin and decoding-cycle counters
 over the ring and prints the lowest ratio as ``engine_bins_per_cycle``. The goal
@@ -170,8 +193,8 @@ Memories
 ================  ========  ===============  ===============================================
 macro             count     wrapper          contents
 ================  ========  ===============  ===============================================
-fakeram7_64x28    4         context store    the engine's 48 contexts, 28 bits each
-fakeram7_64x28    4         snapshot         the contexts after the row's first CTU
+fakeram7_64x28    3         context store    the engine's 48 contexts, 28 bits each
+fakeram7_64x28    3         snapshot         the contexts after the row's first CTU
 fakeram7_256x32   8         luma bank        above-row luma entries, one per 4 columns
 fakeram7_256x32   4         chroma bank      above-row chroma entries, two per 8 columns
 ================  ========  ===============  ===============================================
@@ -245,8 +268,8 @@ slice-data DMA takes. The notch has no rows, cells, wires, straps or pins.
   back-to-back pairs, with the crossbar beside them. The four chroma banks stand
   as two pairs at the inner ends of the two arms, next to the elbow.
 - The upper arm holds engines 0 and 1, top to bottom, against the notch's
-  vertical inner edge. The lower arm holds engines 2 and 3, left to right,
-  against the notch's horizontal inner edge. Each engine's context macro sits at
+  vertical inner edge. The lower arm holds engine 2 against the notch's
+  horizontal inner edge (with four engines it would hold engines 2 and 3). Each engine's context macro sits at
   the middle of its bin-loop logic, and its snapshot macro on the side toward
   the next engine.
 - Substream and residual pins sit on the notch's inner edges in front of their
@@ -268,7 +291,7 @@ grids of M5 straps across the macros' M4 pins, and M7 straps that are the
 block's supply pins. M8 and M9 stay empty for the chip's grid, whose M8 straps
 drop vias onto our M7 pins at the pitch that the integration notes assume.
 
-The macros draw 48 mW (3 mW for each 256x32 bank and 1.5 mW for each 64x28
+The macros draw 45 mW (3 mW for each 256x32 bank and 1.5 mW for each 64x28
 macro). With about 20 mW of logic the block averages about 3 W/mm2, so the 3%
 static drop per rail (21 mV at the typical 0.7 V) needs denser straps over the
 banks. The drop budget is the block's alone, since the chip's grid above M7 has

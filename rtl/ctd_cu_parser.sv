@@ -375,7 +375,8 @@ module ctd_cu_parser
   end
 
   // The coding unit's values go into the descriptor hold at the retire step,
-  // which also returns them to their defaults for the next coding unit.
+  // which also returns them to their defaults for the next coding unit. A
+  // truncated Rice value of 0 is the default, so only its later bins write.
   always_ff @(posedge clk) begin
     if (core_reset || retire) begin
       bdpcm <= 1'b0;
@@ -400,7 +401,6 @@ module ctd_cu_parser
         MIP: mip <= bin_value;
         MIP_TRANSPOSED: mip_transposed <= bin_value;
         MIP_MODE: mip_mode <= truncated_value[bin_value][3:0];
-        REF_IDX_0: ref_idx <= {1'b0, bin_value};
         REF_IDX_1: ref_idx <= {bin_value, !bin_value};
         ISP_MODE: isp_mode <= bin_value;
         ISP_SPLIT: isp_split <= bin_value;
@@ -409,7 +409,6 @@ module ctd_cu_parser
         MPM_IDX: mpm_idx <= count + {2'd0, bin_value};
         MPM_REMAINDER: remainder <= truncated_value[bin_value];
         CCLM_FLAG: cclm <= bin_value;
-        CCLM_IDX_0: cclm_idx <= {1'b0, bin_value};
         CCLM_IDX_1: cclm_idx <= {bin_value, !bin_value};
         CHROMA_MODE_0: chroma_mode <= bin_value ? 3'd0 : 3'd4;
         CHROMA_MODE_1: chroma_mode <= {1'b0, bin_value, 1'b0};
@@ -612,8 +611,9 @@ module ctd_cu_parser
 
   // DESCRIPTOR
   // The coding unit is copied into the hold register once its response is in,
-  // lfnst_idx and mts_idx are filled in as they are decoded, and the walker's
-  // finish marks it complete with its position in the CTU and the row.
+  // lfnst_idx and mts_idx are filled in as they are decoded (both are 0 in
+  // the copy), and the walker's finish marks it complete with its position in
+  // the CTU and the row.
   localparam int HELD_BITS = 95;
 
   logic [HELD_BITS-1:0] hold;
@@ -624,7 +624,7 @@ module ctd_cu_parser
                     3'd0, 2'd0, chroma_mode, cclm_idx, cclm, bdpcm_dir, bdpcm, intra_mode, ref_idx,
                     mip_mode, mip_transposed, mip, isp_type, node_chroma ? TREE_CHROMA : TREE_LUMA,
                     node_log2_height, node_log2_width, y_in_picture, x_in_picture};
-  assign post_bin = bin_valid && (element == LFNST_0 || element == LFNST_1 || element == MTS);
+  assign post_bin = bin_valid && (element == LFNST_1 || element == MTS);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -649,11 +649,11 @@ module ctd_cu_parser
       hold <= retired;
     end else begin
       if (post_bin) begin
-        case (element)
-          LFNST_0: hold[56:55] <= {1'b0, bin_value};
-          LFNST_1: hold[56:55] <= {bin_value, !bin_value};
-          default: hold[59:57] <= count + {2'd0, bin_value};
-        endcase
+        if (element == LFNST_1) begin
+          hold[56:55] <= {bin_value, !bin_value};
+        end else if (element == MTS) begin
+          hold[59:57] <= count + {2'd0, bin_value};
+        end
       end
       if (cu_finish) begin
         hold[89] <= cu_last_in_ctu;

@@ -71,7 +71,7 @@ module ctd_row_control (
   // A row is taken only once the engine above has taken row s-1. A staged
   // configuration stops new rows, and a taken row waits for the row above,
   // so taking row s earlier could leave it waiting on a row never started.
-  // The test is registered; the header's row number settles a cycle before
+  // The test is registered. The header's row number settles a cycle before
   // hdr_valid rises, and the published row above only moves forward.
   assign above_distance = wpp_above_seq - hdr_row_seq + 16'd1;
 

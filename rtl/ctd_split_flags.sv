@@ -26,15 +26,12 @@ module ctd_split_flags (
   // first element of the node
   output logic [2:0]  entry,
   output logic [5:0]  entry_context,
-  output logic        entry_vertical,
   output logic [2:0]  entry_mode
 );
 
   // NODE ENTRY
   localparam logic [2:0] ENTRY_SPLIT_CU = 3'd0;
   localparam logic [2:0] ENTRY_SPLIT_QT = 3'd1;
-  localparam logic [2:0] ENTRY_VERTICAL = 3'd2;
-  localparam logic [2:0] ENTRY_BINARY = 3'd3;
   localparam logic [2:0] ENTRY_CU = 3'd4;
   localparam logic [2:0] ENTRY_IMPLIED = 3'd5;
 
@@ -42,8 +39,6 @@ module ctd_split_flags (
   localparam logic [2:0] MODE_QT = 3'd1;
   localparam logic [2:0] MODE_BT_VER = 3'd2;
   localparam logic [2:0] MODE_BT_HOR = 3'd3;
-  localparam logic [2:0] MODE_TT_VER = 3'd4;
-  localparam logic [2:0] MODE_TT_HOR = 3'd5;
 
   // CONTEXT BASES
   localparam logic [5:0] CTX_SPLIT_QT = 6'd9;
@@ -123,12 +118,13 @@ module ctd_split_flags (
   assign binary_context_hor = CTX_BINARY + {5'd0, shallow};
 
   // FIRST ELEMENT OF THE NODE
-  // A node that crosses the picture's edge is split without a flag, and its
-  // remaining flags follow as in a signalled split. A node that can neither
-  // split nor lies inside the picture breaks the configuration rules and is
-  // taken as a coding unit, so that the walker cannot stall on it.
+  // A node that crosses the picture's edge is split without split_cu_flag.
+  // It allows no ternary split and a binary split in one direction at most,
+  // so only its split_qt_flag can be coded, and a multi-type split of it is
+  // the binary one. A node that can neither split nor lies inside the picture
+  // breaks the configuration rules and is taken as a coding unit, so that the
+  // walker cannot stall on it.
   always_comb begin
-    entry_vertical = vertical_default;
     entry_mode = MODE_QT;
     if (split_cu_coded) begin
       entry = ENTRY_SPLIT_CU;
@@ -139,22 +135,11 @@ module ctd_split_flags (
     end else if (split_qt_coded) begin
       entry = ENTRY_SPLIT_QT;
       entry_context = split_qt_context;
-    end else if (allow_qt) begin
-      entry = ENTRY_IMPLIED;
-      entry_context = split_qt_context;
-    end else if (vertical_coded) begin
-      entry = ENTRY_VERTICAL;
-      entry_context = vertical_context;
-    end else if (vertical_default ? binary_coded_ver : binary_coded_hor) begin
-      entry = ENTRY_BINARY;
-      entry_context = vertical_default ? binary_context_ver : binary_context_hor;
     end else begin
       entry = ENTRY_IMPLIED;
       entry_context = split_qt_context;
-      if (vertical_default) begin
-        entry_mode = allow_bt_ver ? MODE_BT_VER : MODE_TT_VER;
-      end else begin
-        entry_mode = allow_bt_hor ? MODE_BT_HOR : MODE_TT_HOR;
+      if (!allow_qt) begin
+        entry_mode = allow_bt_ver ? MODE_BT_VER : MODE_BT_HOR;
       end
     end
   end

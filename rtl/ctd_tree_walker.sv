@@ -93,8 +93,6 @@ module ctd_tree_walker
 
   // NODE ENTRY, as ctd_split_flags gives it
   localparam logic [2:0] ENTRY_SPLIT_QT = 3'd1;
-  localparam logic [2:0] ENTRY_VERTICAL = 3'd2;
-  localparam logic [2:0] ENTRY_BINARY = 3'd3;
   localparam logic [2:0] ENTRY_CU = 3'd4;
   localparam logic [2:0] ENTRY_IMPLIED = 3'd5;
 
@@ -175,7 +173,6 @@ module ctd_tree_walker
   typedef struct packed {
     logic [2:0] entry;
     logic [5:0] ctx;
-    logic       vertical;
     logic [2:0] mode;
   } entry_t;
 
@@ -227,11 +224,12 @@ module ctd_tree_walker
   logic        next_ctu_end;
   logic [2:0]  next_entry;
   logic [5:0]  next_entry_context;
-  logic        next_entry_vertical;
   logic [2:0]  next_entry_mode;
   logic [2:0]  next_cu_first;
 
   // PICTURE ROOM OF THE CTU
+  // The CTU column never passes the row's last one, but a header may name a
+  // CTU row below the picture, which then has no room.
   logic [12:0] columns_left;
   logic [12:0] rows_left;
 
@@ -239,7 +237,7 @@ module ctd_tree_walker
   assign rows_left = {1'b0, cfg.pic_height[13:2]} - {ctu_row, 5'd0};
 
   always_ff @(posedge clk) begin
-    room_right <= columns_left[12] ? 6'd0 : ((columns_left > 13'd32) ? 6'd32 : columns_left[5:0]);
+    room_right <= (columns_left > 13'd32) ? 6'd32 : columns_left[5:0];
     room_below <= rows_left[12] ? 6'd0 : ((rows_left > 13'd32) ? 6'd32 : rows_left[5:0]);
   end
 
@@ -311,7 +309,6 @@ module ctd_tree_walker
     .binary_context_hor(syntax_next.binary_context_hor),
     .entry             (),
     .entry_context     (),
-    .entry_vertical    (),
     .entry_mode        ()
   );
 
@@ -467,7 +464,6 @@ module ctd_tree_walker
       .binary_context_hor(),
       .entry             (child_entries[m].entry),
       .entry_context     (child_entries[m].ctx),
-      .entry_vertical    (child_entries[m].vertical),
       .entry_mode        (child_entries[m].mode)
     );
   end
@@ -584,6 +580,7 @@ module ctd_tree_walker
         end
       endcase
     end
+    // An implied split is a quad or a binary split
     case (implied_mode)
       MODE_BT_VER: begin
         implied_child = children[1];
@@ -592,14 +589,6 @@ module ctd_tree_walker
       MODE_BT_HOR: begin
         implied_child = children[2];
         implied_entry = child_entries[2];
-      end
-      MODE_TT_VER: begin
-        implied_child = children[3];
-        implied_entry = child_entries[3];
-      end
-      MODE_TT_HOR: begin
-        implied_child = children[4];
-        implied_entry = child_entries[4];
       end
       default: begin
         implied_child = children[0];
@@ -783,8 +772,6 @@ module ctd_tree_walker
   function automatic element_t entry_element(input logic [2:0] entry);
     case (entry)
       ENTRY_SPLIT_QT: return ELEMENT_SPLIT_QT;
-      ENTRY_VERTICAL: return ELEMENT_VERTICAL;
-      ENTRY_BINARY: return ELEMENT_BINARY;
       ENTRY_IMPLIED: return ELEMENT_IMPLIED;
       default: return ELEMENT_SPLIT_CU;
     endcase
@@ -930,7 +917,6 @@ module ctd_tree_walker
   logic [9:0]  next_above_entry;
   logic [2:0]  next_entry_found;
   logic [5:0]  next_context_found;
-  logic        next_vertical_found;
   logic [2:0]  next_mode_found;
 
   ctd_split_legality u_next_legality (
@@ -1027,7 +1013,6 @@ module ctd_tree_walker
     .binary_context_hor(),
     .entry             (next_entry_found),
     .entry_context     (next_context_found),
-    .entry_vertical    (next_vertical_found),
     .entry_mode        (next_mode_found)
   );
 
@@ -1146,7 +1131,6 @@ module ctd_tree_walker
       NEXT_CONTEXT: begin
         next_entry <= next_entry_found;
         next_entry_context <= next_context_found;
-        next_entry_vertical <= next_vertical_found;
         next_entry_mode <= next_mode_found;
       end
       default: begin
@@ -1258,7 +1242,6 @@ module ctd_tree_walker
     if (take_next && !next_ctu_end) begin
       current <= next_node;
       tree_chroma <= next_chroma;
-      split_vertical <= next_entry_vertical;
       implied_mode <= next_entry_mode;
     end else if (enter_child) begin
       current.log2_width <= entered_child.log2_width;
@@ -1272,7 +1255,6 @@ module ctd_tree_walker
       current.crosses_right <= entered_child.crosses_right;
       current.crosses_bottom <= entered_child.crosses_bottom;
       current.in_picture <= entered_child.in_picture;
-      split_vertical <= entered_entry.vertical;
       implied_mode <= entered_entry.mode;
     end else if (node_bin) begin
       split_vertical <= split_next_vertical[bin_value];

@@ -1,8 +1,8 @@
-// Four-engine VVC coding-tree syntax decoder.
+// VVC coding-tree syntax decoder with one engine per CTU row under wavefront parallel processing.
 module gulbene_ctd
   import ctd_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 3
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic                     clk,

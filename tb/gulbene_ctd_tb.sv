@@ -3,7 +3,7 @@
 
 module gulbene_ctd_tb;
 
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 3;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_CUS = 16384;
   localparam int MAX_ROWS = 1024;
@@ -874,11 +874,17 @@ module gulbene_ctd_tb;
     int words_seen;
     int units_seen;
     case_name = name;
+
+    // cleared first, so that a missing file fails the format checks below
     info_memory[0] = '1;
+    for (int i = 0; i < MAX_CONFIG; i++) config_memory[i] = '0;
+    for (int i = 0; i <= MAX_ROWS; i++) row_memory[i] = '0;
+    for (int i = 0; i < MAX_WORDS; i++) packet_memory[i] = '0;
+    for (int i = 0; i < MAX_CUS; i++) cu_memory[i] = '0;
+
     path = {case_dir, "/", name, "/info.hex"};
     $readmemh(path, info_memory);
     path = {case_dir, "/", name, "/config.hex"};
-    for (int i = 0; i < MAX_CONFIG; i++) config_memory[i] = '1;
     $readmemh(path, config_memory);
     path = {case_dir, "/", name, "/rows.hex"};
     $readmemh(path, row_memory);
@@ -898,8 +904,8 @@ module gulbene_ctd_tb;
     end
     num_config = 0;
     while (num_config < MAX_CONFIG && config_memory[num_config] !== 24'hFFFFFF) num_config++;
-    if (num_config == MAX_CONFIG) fail($sformatf("case %s: config.hex has no end line", name));
-    if (row_memory[num_rows] !== '1) fail($sformatf("case %s: rows.hex does not end after %0d rows", name, num_rows));
+    if (num_config == MAX_CONFIG) abort($sformatf("case %s: config.hex has no end line", name));
+    if (row_memory[num_rows] !== '1) abort($sformatf("case %s: rows.hex does not end after %0d rows", name, num_rows));
 
     // rows must tile the packet and coding-unit lists in order
     words_seen = 0;
@@ -914,12 +920,13 @@ module gulbene_ctd_tb;
       row_cu_start[r] = int'(row_memory[r][63:40]);
       row_cu_count[r] = int'(row_memory[r][39:24]);
       row_bins[r] = int'(row_memory[r][23:0]);
-      row_slice_start[r] = packet_memory[row_word_start[r] + 1][6];
       engine_bins[r % ENGINES] += row_bins[r];
       engine_rows[r % ENGINES]++;
-      if (row_word_start[r] != words_seen || row_cu_start[r] != units_seen || row_word_count[r] < 3) begin
+      if (row_word_start[r] != words_seen || row_cu_start[r] != units_seen || row_word_count[r] < 3
+          || words_seen + row_word_count[r] > num_words) begin
         abort($sformatf("case %s: row %0d does not follow the previous one", name, r));
       end
+      row_slice_start[r] = packet_memory[row_word_start[r] + 1][6];
       for (int w = 0; w < row_word_count[r]; w++) begin
         if (packet_memory[words_seen + w][32] !== (w == row_word_count[r] - 1)) begin
           abort($sformatf("case %s: row %0d has tlast on the wrong word", name, r));
@@ -1061,13 +1068,23 @@ module gulbene_ctd_tb;
 
   // core reset with requests outstanding, then a one-cycle core reset
   task automatic scenario_core_reset();
+    logic [15:0] value;
     int dropped;
     int created;
+    wait_descriptors(num_cus / 5);
     wait_until_outstanding(2);
     dropped = stale_dropped;
     created = stale_created;
-    $display("core reset of 4 cycles after %0d descriptors, with requests outstanding", descriptors_total);
-    core_reset_pulse(4);
+    $display("core reset of 150 cycles after %0d descriptors, with requests outstanding and ring frames", descriptors_total);
+    fork
+      core_reset_pulse(150);
+      begin
+        ring_idle(1);
+        ring_read(ADDR_STATUS, value);
+        if (value[STATUS_LOST] !== 1'b1) fail($sformatf("STATUS reads %h during a core reset", value));
+        ring_commit();
+      end
+    join
     wait_cycles(4);
     if (stale_created == created) fail("no residual request was outstanding at the core reset");
     if (stale_dropped - dropped != stale_created - created) begin
