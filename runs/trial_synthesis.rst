@@ -21,7 +21,7 @@ and 7,300 cells an engine. Each engine is about 16,500 cells in all.
 Decision. Placement adds the spare cells (2% of cell area), buffers and timing
 repair. With the usual 10 to 15% of growth, four engines would place at about
 80,000 cells and three at about 57,000, so three engines come nearest the
-specified 50,000. ``ENGINES`` is 3 from commit 5 of the history on, with 18
+specified 50,000. ``ENGINES`` is 3 from commit 7bb11e6 on, with 18
 SRAMs and 1.5 bins per cycle for the block.
 
 Both synthesis runs reported the worst path from ``ring_rst_n`` to
