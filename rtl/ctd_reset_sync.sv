@@ -7,6 +7,7 @@ module ctd_reset_sync (
 );
 
   logic [1:0] stages;
+  (* keep *) logic test_reset;
 
   // The only registers of the block with an asynchronous control
   always_ff @(posedge clk or negedge reset_n) begin
@@ -17,7 +18,10 @@ module ctd_reset_sync (
     end
   end
 
-  // Test modes take the port directly so that scan controls the reset
-  assign reset = test_mode ? !reset_n : stages[1];
+  // Test modes take the port directly so that scan controls the reset. The
+  // bypass stays a gate of its own, so that test_mode held at 0 cuts the port's
+  // combinational path to the outputs that the reset forces low.
+  assign test_reset = test_mode & !reset_n;
+  assign reset = test_reset | (!test_mode & stages[1]);
 
 endmodule

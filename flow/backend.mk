@@ -1,0 +1,43 @@
+# BACK END
+# Stages after detailed placement, each from the checkpoint of the one before
+# it. The pattern rule of the placement flow runs them, and the final stage,
+# whose script has another name, has a rule of its own.
+FLOW_FINAL_DEF := $(FLOW_DIR)/final.def
+FLOW_FINAL_GDS := $(FLOW_DIR)/final.gds
+FLOW_FINAL_NETLIST := $(FLOW_DIR)/final.v
+BACKEND_CONSTRAINTS := $(FUNC_SDC) constraints/$(TOP)_crossings.tcl
+
+.PHONY: cts route layout clock-report final-picture
+
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/detail_route.odb
+layout: $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/repair_timing.odb: $(FLOW_DIR)/cts.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/repair_timing.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb $(BACKEND_CONSTRAINTS)
+
+$(FLOW_DIR)/final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/eco.odb $(BACKEND_CONSTRAINTS)
+	@echo "flow: final, log in $(FLOW_DIR)/final.log"
+	@$(FLOW_ENV) $(PNR) $< > $(FLOW_DIR)/final.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final.log; exit 1; }
+
+$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) $(FLOW_DIR)/final_summary.rpt: $(FLOW_DIR)/final.odb ;
+
+# GDS MERGE
+$(FLOW_FINAL_GDS): $(FLOW_FINAL_DEF) flow/gds.py
+	@echo "flow: GDS merge, log in $(FLOW_DIR)/gds.log"
+	@$(PYTHON) flow/gds.py --def $< --out $@ --platform $(FLOW_HOME)/platforms/asap7 > $(FLOW_DIR)/gds.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+
+# CLOCK TARGETS
+# Skew and insertion at SS on the final layout, against the plan's targets.
+clock-report: $(FLOW_DIR)/final.odb
+	@$(FLOW_ENV) CLOCK_STAGE=final $(PNR) flow/clock_report.tcl > $(FLOW_DIR)/final_clock.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/final_clock.log; exit 1; }
+	@cat $(FLOW_DIR)/final_clock.rpt
+
+final-picture: $(FLOW_FINAL_DEF)
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl \
+		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }

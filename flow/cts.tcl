@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] helpers.tcl]
+set_thread_count $thread_count
+
+# CORNERS
+# The macros have a typical view only, which serves both corners.
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_checkpoint detail_place
+set block [ord::get_db_block]
+
+# The fast RVT library lacks some XOR arcs (STA-1122). Timing the design once
+# before the SDC prints those warnings here, so that the constraints check does
+# not count them as faults.
+report_worst_slack -max
+read_func_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# MACRO CLOCK PINS
+# The SRAMs leave the clock net while the tree is built. Left on it, they get
+# a tree of their own that runs ahead of the registers and costs hold buffers.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M4 and
+# above, so the estimate takes M5, which has 19.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $clock_max_skew
+
+# Each SRAM gets a leaf buffer of its own, a copy of the leaf buffer nearest
+# to its clock pin on the same parent net, so that it sees the registers'
+# latency. Only leaves that reach the SRAM's old net through tree buffers alone
+# qualify, since a leaf behind a clock gate would stop the SRAM with the gate.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc buffered_from {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [base_master [[[$driver getInst] getMaster] getName]]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaves $net]} {
+    set driver [driver_of $net]
+    if {$driver ne "" && [regexp {^BUF} [base_master [[[$driver getInst] getMaster] getName]]]} {
+      dict set leaves $net [list [buffered_from $net] [$driver getInst]]
+    }
+  }
+}
+
+set index 0
+foreach pair $macro_clock_pins {
+  lassign $pair pin old_net
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  dict for {net entry} $leaves {
+    lassign $entry source buffer
+    if {$source ne $old_net} {
+      continue
+    }
+    lassign [center_of $buffer] a b
+    set distance [expr {abs($a - $x) + abs($b - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $buffer
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 101 "no leaf of [plain_name $old_net] found for [plain_name [$pin getInst]]"
+  }
+  set parent [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  utl::report [format "%s/clk by %s from %s, %.1f um from its copy" [plain_name [$pin getInst]] \
+    [[$best getMaster] getName] [plain_name $parent] [to_um $best_distance]]
+  incr index
+}
+detailed_placement
+
+# CONSTRAINTS BEHIND THE TREE
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_func_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -scenes slow
+report_clock_latency -scenes slow
+
+# SETUP REPAIR
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $flow_dir/cts_timing.rpt
+
+write_checkpoint cts

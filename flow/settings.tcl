@@ -1,0 +1,94 @@
+# RUN
+set design gulbene_ctd
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/gulbene_ctd.v"}]
+set func_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/gulbene_ctd_func.sdc"}]
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? min($::env(FLOW_THREADS), 8) : 8}]
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L R SL}
+set cell_lefs {}
+set slow_libs {}
+foreach flavor $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
+}
+set macro_masters {fakeram7_256x32 fakeram7_64x28}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Flavor of the cells that the flow adds (taps, ties, spares, scan buffers)
+set added_flavor L
+
+# FLOORPLAN
+set utilization 0.53
+set core_margin 1.08
+set elbow_min_height 92.0
+
+# Empty until RTL freeze: the width then follows from the netlist at the
+# target utilization, and the height from the elbow.
+set die_width {}
+set die_height {}
+
+# MACROS
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set left_band 17.28
+set bottom_band 5.4
+set bank_channel 19.44
+
+# PINS
+set pin_layer_on_vertical_edge M4
+set pin_layer_on_horizontal_edge M5
+set pin_length 0.108
+set pin_corner_keepout 4.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_$added_flavor
+set tap_distance 25
+set tap_row_min_width 14.0
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0}
+set bank_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6}
+set small_macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6}
+set m6_m7_cut_pitch 0.078
+
+# SCAN
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_core_chains 8
+set scan_enable_buffer BUFx4f_ASAP7_75t_$added_flavor
+set scan_enable_fanout 20
+
+# SPARES
+set spare_share 0.02
+set spare_cluster_gates {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AND2x2 OR2x2 NAND3x1 AO22x1 AOI22x1 OAI21x1 XOR2x1}
+set spare_cluster_flops 2
+set spare_flop SDFHx1
+set spare_hot_clusters 4
+set spare_tie_low TIELOx1
+set split_legality_pattern *legality*
+
+# PLACEMENT
+# Repairs take no SLVT cell, so that the SLVT share (at most 32% of cells)
+# stays what synthesis chose.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL ICG* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+set place_density 0.65
+set place_pad 1
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
