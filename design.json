@@ -34,34 +34,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gulbene_ctd_tb",
-    "files": ["tb/gulbene_ctd_tb.sv"],
+    "files": [
+      "tb/gulbene_ctd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=stalls +seed=3",
       "+test=limits",
       "+test=snapshot",
       "+test=residual",
       "+test=core_reset",
       "+test=idle_reset",
       "+test=ring_reset",
-      "+test=commit"
+      "+test=commit",
+      "+test=stream_error"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model",
-  "macros": ["fakeram7_64x28", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/gulbene_ctd_func.sdc"]},
-  "goal": {"figure": "bench_engine_bins_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/gulbene_ctd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_engine_bins_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

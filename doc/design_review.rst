@@ -26,13 +26,13 @@ R2    high      A snapshot read the context macro while     The write buffer is 
                 could be overwritten by a stale buffer      flag interlocks store and load.
                 entry. The next engine could also read a
                 half-written snapshot.
-R3    high      WPP progress was read from "the engine of   Each engine publishes its row number with   run ``workload`` and case ``uneven``
-                row r-1". Once that engine started its      its written-back count, and a later row     (a row above that finishes early)
-                next row, row r waited forever on a flat    number means the row above is complete.
+R3    high      WPP progress was read from "the engine of   Each engine publishes its row number with   runs ``snapshot`` and ``stalls +seed=1``
+                row r-1". Once that engine started its      its written-back count, and a later row     on case ``uneven`` (a row above that
+                next row, row r waited forever on a flat    number means the row above is complete.     finishes early)
                 last CTU above a heavy one.
-R4    high      One above array could not take the          Two above arrays per tree, swapped at the   case ``uneven`` (a row above running two
-                prefetch of CTU x+1 while CTU x still read  CTU boundary.                               CTUs ahead)
-                its top entries.
+R4    high      One above array could not take the          Two above arrays per tree, swapped at the   runs ``snapshot`` and ``stalls +seed=1``
+                prefetch of CTU x+1 while CTU x still read  CTU boundary.                               on case ``uneven`` (a row above running
+                its top entries.                                                                        two CTUs ahead)
 R5    high      Configuration applied straight from ring    A commit sends the whole set; the core      run ``commit`` (partial write, then
                 writes tore multi-byte fields, a ring       stages it and applies it with every engine  commit; commit during decoding), run
                 reset could push defaults into the core,    idle; row values come in the row header;    ``ring_reset`` (ring reset in mid-

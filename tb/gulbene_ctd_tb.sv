@@ -10,8 +10,8 @@ module gulbene_ctd_tb;
   localparam int MAX_CONFIG = 256;
   localparam int MAX_CASES = 16;
   localparam int MAX_ERRORS = 8;
-  localparam longint QUIET_LIMIT = 20000;         // core cycles without any transfer
-  localparam longint CYCLE_LIMIT = 1000000;        // core cycles in one run
+  localparam longint QUIET_LIMIT = 20000;      // core cycles without any transfer
+  localparam longint CYCLE_LIMIT = 1000000;    // core cycles in one run
   localparam real RING_PERIOD_NS = 10.0;
 
   // REGISTER MAP
@@ -137,6 +137,7 @@ module gulbene_ctd_tb;
   bit stall_descriptor;
   bit ring_gaps;
   bit pad_packets;                             // words after the syntax, before tlast
+  int long_gap;                                // shortest starving gap in stall mode
   bit wpp_check;
   bit perf_poll;
   int answer_delay;                            // fixed residual delay without stalls
@@ -184,6 +185,7 @@ module gulbene_ctd_tb;
   int dma_row [ENGINES];
   int dma_word [ENGINES];
   bit dma_offer [ENGINES];
+  int dma_gap [ENGINES];                       // cycles left of a long substream gap
   int request_row [ENGINES];
   int request_unit [ENGINES];
   int descriptor_row [ENGINES];
@@ -331,6 +333,7 @@ module gulbene_ctd_tb;
       dma_row[e] = e;
       dma_word[e] = 0;
       dma_offer[e] = 1'b0;
+      dma_gap[e] = 0;
       request_row[e] = first_row_with_units(e);
       request_unit[e] = 0;
       descriptor_row[e] = first_row_with_units(e);
@@ -523,7 +526,7 @@ module gulbene_ctd_tb;
     logic [97:0] request_payload;
     logic [127:0] descriptor_payload;
     core_cycle++;
-    in_reset = !rst_n || core_release_edges < 2;
+    in_reset = !rst_n || (!test_mode && core_release_edges < 2);
     if (!rst_n) core_release_edges = 0;
     else if (core_release_edges < 1000) core_release_edges++;
     if (in_reset && core_reset_seen) core_judged = 1'b1;
@@ -576,6 +579,11 @@ module gulbene_ctd_tb;
           if (dma_word[e] >= words_to_send(dma_row[e])) begin
             dma_row[e] += ENGINES;
             dma_word[e] = 0;
+          end
+
+          // the engine starves before its first bits and in mid-row
+          if (stall_substream && (dma_word[e] == 2 || dma_word[e] == row_word_count[dma_row[e]] / 2)) begin
+            dma_gap[e] = long_gap + random_below(2 * long_gap);
           end
         end
 
@@ -664,6 +672,8 @@ module gulbene_ctd_tb;
     for (int e = 0; e < ENGINES; e++) begin
       if (!dma_enable || dma_row[e] >= num_rows) begin
         dma_offer[e] = 1'b0;
+      end else if (dma_gap[e] > 0) begin
+        dma_gap[e]--;
       end else if (!dma_offer[e]) begin
         dma_offer[e] = !stall_substream || random_below(8) < 5;
       end
@@ -712,7 +722,7 @@ module gulbene_ctd_tb;
   // RING-SIDE SAMPLING AND CHECKS
   always @(posedge ring_clk) begin : ring_side
     bit in_reset;
-    in_reset = !ring_rst_n || ring_release_edges < 2;
+    in_reset = !ring_rst_n || (!test_mode && ring_release_edges < 2);
     if (!ring_rst_n) ring_release_edges = 0;
     else if (ring_release_edges < 1000) ring_release_edges++;
     if (in_reset && ring_reset_seen) ring_judged = 1'b1;
@@ -1099,7 +1109,12 @@ module gulbene_ctd_tb;
   // core reset with every engine idle, and again while unconfigured with words waiting
   task automatic scenario_idle_reset();
     logic [15:0] value;
+    longint plain_cycles [ENGINES];
+    longint limit;
     wait_decode(4000);
+    perf_clear();
+    perf_sample();
+    for (int e = 0; e < ENGINES; e++) plain_cycles[e] = perf_total_cycles[e];
     wait_cycles(300);
     $display("ring reset, then core reset with every engine idle");
     ring_reset_pulse(3);
@@ -1110,12 +1125,35 @@ module gulbene_ctd_tb;
     wait_cycles(400);
     ring_read(ADDR_STATUS, value);
     if (value[STATUS_LOST] !== 1'b1) fail($sformatf("STATUS reads %h after a core reset with nothing committed", value));
+
+    // every counter starts again from the core reset
+    expect_register(ADDR_CU_COUNT, 16'h0000, "CU_COUNT after a core reset");
+    expect_register(ADDR_ROW_COUNT, 16'h0000, "ROW_COUNT after a core reset");
+    for (int e = 0; e < 2 * ENGINES; e++) expect_register(ADDR_PERF + 8'(e), 16'h0000, "performance counter after a core reset");
+
+    // the second pass stalls every port, which must not change the decoding cycles
+    stall_substream = 1'b1;
+    stall_request = 1'b1;
+    stall_response = 1'b1;
+    stall_descriptor = 1'b1;
+    long_gap = 500;
+    wpp_check = 1'b0;
     $display("core reset with the substreams offered and no configuration");
     core_reset_pulse(3);
     wait_cycles(200);
     quiet_expected = 1'b0;
     configure_case();
     wait_decode(4000);
+    perf_clear();
+    perf_sample();
+    for (int e = 0; e < ENGINES; e++) begin
+      limit = plain_cycles[e] * 15 / 100 + 50;
+      $display("engine %0d: %0d decoding cycles without stalls, %0d with", e, plain_cycles[e], perf_total_cycles[e]);
+      if (perf_total_cycles[e] > plain_cycles[e] + limit || perf_total_cycles[e] + limit < plain_cycles[e]) begin
+        fail($sformatf("PERF_CYCLES of engine %0d reads %0d with stalls on every port and %0d without",
+                       e, perf_total_cycles[e], plain_cycles[e]));
+      end
+    end
   endtask
 
   // ring reset in mid-decoding, with half a frame in flight
@@ -1139,6 +1177,20 @@ module gulbene_ctd_tb;
     ring_read(ADDR_STATUS, value);
     if (value[STATUS_LOST] !== 1'b0) fail($sformatf("STATUS reads %h after a ring reset alone", value));
     wait_decode(4000);
+  endtask
+
+  // in test mode both resets take effect and end with their ports, without the synchronizers
+  task automatic test_mode_resets();
+    $display("core and ring resets in test mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset_pulse(2);
+    wait_cycles(3);
+    ring_reset_pulse(2);
+    expect_register(ADDR_IDENT, IDENT_VALUE, "first access after a ring reset in test mode");
+    ring_idle(2);
+    @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
   // partial write and two commits while decoding
@@ -1288,6 +1340,7 @@ module gulbene_ctd_tb;
     stall_descriptor = 1'b0;
     ring_gaps = 1'b0;
     pad_packets = 1'b0;
+    long_gap = 100;
     perf_poll = 1'b0;
     answer_delay = 2;
     scenario = SCENARIO_PLAIN;
@@ -1313,7 +1366,7 @@ module gulbene_ctd_tb;
       answer_delay = 30;
       scenario = SCENARIO_CORE_RESET;
     end else if (test_name == "idle_reset") begin
-      list = "odd_size";
+      list = "two_pictures";
       scenario = SCENARIO_IDLE_RESET;
     end else if (test_name == "ring_reset") begin
       list = "two_pictures";
@@ -1385,6 +1438,7 @@ module gulbene_ctd_tb;
         default: wait_decode(4000);
       endcase
       finish_case(started);
+      if (scenario == SCENARIO_RING_RESET) test_mode_resets();
       dma_enable = 1'b0;
     end
 

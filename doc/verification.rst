@@ -1,0 +1,299 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``gulbene_ctd_tb`` in ``tb/gulbene_ctd_tb.sv``. It is written from the
+specification alone (`Gulbene-CTD interface`, `Coding-tree syntax` and the
+plan), without reference to the RTL's internals. It instantiates the design
+once as ``dut`` with its default parameters. The testbench's own ``ENGINES``
+must equal the design's default (three at present), which the ``IDENT`` check
+confirms. It reads the reference model's cases from ``tests/cases`` (see
+`Reference model`). Every run ends with the line ``BENCH PASS``, or with
+``BENCH FAIL`` lines that name the engine, the row, the coding unit and the
+fields that differ.
+
+The testbench plays every neighbor of the block:
+
+- the slice-data DMA, one AXI4-Stream master per engine, which sends row ``s``
+  to engine ``s mod ENGINES`` and starts again from row 0 after each core
+  reset;
+- the residual parser, which takes each request, compares it with the case and
+  answers with the case's response after a delay;
+- the prediction controller, which takes the descriptors;
+- the ring host, which writes the case's configuration, commits it, and reads
+  the status and counter registers.
+
+Checks
+------
+
+Requests and descriptors are compared with the case in full (all 98 bits of a
+request and all 128 bits of a descriptor), per engine and in decoding order.
+Each run also checks these rules of the interface on every edge:
+
+- While a side is in reset, no port on it offers or accepts a transfer. On the
+  core side ``sub_tready``, ``res_req_valid``, ``res_rsp_ready`` and
+  ``cu_valid`` are 0 from the first edge of ``rst_n`` low up to and including
+  the second edge after it rises. ``ring_out_valid`` follows the same rule on
+  ``ring_clk``. With ``test_mode`` at 1 the synchronizers are bypassed, and
+  the first edge after the port rises is already out of reset.
+- ``res_rsp_ready`` is 1 on every edge out of reset, so the first edge after a
+  reset ends takes a response.
+- A valid request or descriptor keeps its valid and payload until it is taken,
+  and its payload has no unknown bits.
+- An engine raises no request while one is outstanding, counting the edge on
+  which the response is taken, and sends no descriptor before the response of
+  its coding unit.
+- In runs without descriptor stalls, no descriptor of row ``s`` and CTU ``x``
+  leaves before the last descriptor of row ``s-1`` and CTU ``x``. This is the
+  wavefront order, which also covers the snapshot order at CTU 0.
+- Every ring byte leaves exactly one ``ring_clk`` cycle after it arrives. Each
+  frame comes back with the command, hop count and data that the frame rules
+  give.
+- At the end of each case ``STATUS`` shows the core idle, configured, with no
+  commit pending and no stream error. ``CU_COUNT`` and ``ROW_COUNT`` equal the
+  case's coding units and rows, and each engine's ``PERF_BINS`` equals the
+  bins of its rows. ``PERF_CYCLES`` lies between the engine's bins and the
+  cycles since the core reset, and it is 0 for an engine that had no row.
+- Decoding cycles exclude every wait caused outside the engine. ``idle_reset``
+  therefore decodes its case once without stalls and once with stalls on every
+  port, and each engine's ``PERF_CYCLES`` may differ between the two by no
+  more than 15% (plus 50 cycles). On the current RTL they differ by at most
+  7%.
+
+A watchdog fails the run after 20,000 core cycles without any transfer on the
+ports or the ring, and after one million core cycles in all. A case that cannot
+be read, or that breaks the file format's rules, ends the run at once. Nothing
+is judged before the first reset edge, so the runs also pass from a random or
+all-ones start.
+
+The first case of each run also checks the ring's own rules: frames with a hop
+count above 0 and done frames pass on without being executed, writes to
+``IDENT`` and to an unused address do nothing, and an unused address reads 0.
+
+Runs
+----
+
+Runs are named by their plusargs. ``+cases=a,b`` replaces a run's case list,
+and ``+case_dir=DIR`` reads the cases from another folder. Each run adds
+``+period_ns``, which sets the period of ``clk``. ``ring_clk`` is always 10 ns.
+
+======================  ======================================  ===============================================
+run                     cases                                   what it exercises
+======================  ======================================  ===============================================
+``+test=workload``      ``workload``                            the sustained run with no stall on any port and
+                                                                a residual delay of two cycles; prints the
+                                                                throughput figure
+``+test=stalls``        ``uneven``, ``two_pictures``            random gaps on every stream, ``res_req_ready``
+``+seed=1``                                                     and ``cu_ready`` low at random and in bursts of
+                                                                up to 70 cycles, residual delays up to 160
+                                                                cycles, gaps of 100 to 300 cycles before each
+                                                                row's first substream word and in mid-row,
+                                                                idle ring cycles inside frames, and up to four
+                                                                words after each row's syntax
+``+test=stalls``        ``residual_mix``, ``snapshot``          the same with another seed
+``+seed=2``
+``+test=stalls``        ``odd_size``, ``few_rows``, ``deep``    the same with another seed
+``+seed=3``
+``+test=limits``        ``wide8192``, ``one_row``,              an 8,192-wide picture, a one-row picture, fewer
+                        ``few_rows``, ``odd_size``,             rows than engines, sizes that are not multiples
+                        ``two_pictures``                        of the CTU, two pictures back to back
+``+test=snapshot``      ``snapshot``, ``uneven``                snapshot contexts used early in the next row,
+                                                                rows above that finish early or run ahead
+``+test=residual``      ``residual_mix``, ``chroma422``,        empty and long residual segments with every
+                        ``tools_off``                           ``res_rsp_tu`` value, 4:2:2, tools disabled
+``+test=core_reset``    ``snapshot``                            see `Resets and commits`_
+``+test=idle_reset``    ``two_pictures``                        see `Resets and commits`_
+``+test=ring_reset``    ``two_pictures``                        see `Resets and commits`_
+``+test=commit``        ``snapshot``                            see `Resets and commits`_
+``+test=stream_error``  ``snapshot``                            see `Stream errors`_
+======================  ======================================  ===============================================
+
+Between two cases of a run the testbench resets the ring and then the core, so
+the ring holds no committed set and the core waits for the next case's
+configuration. After each commit it waits until ``STATUS`` shows configuration
+lost and commit pending at 0 before the DMA starts.
+
+Resets and commits
+~~~~~~~~~~~~~~~~~~
+
+Each reset is applied alone, in mid-traffic, and the first edge after it ends
+carries a transfer.
+
+- ``core_reset``. After a fifth of the descriptors, ``rst_n`` falls for 150
+  cycles while at least one residual request is outstanding. During the reset
+  the host reads ``STATUS``, which must show configuration lost, and sends a
+  commit. After the reset the testbench offers the answer to each abandoned
+  request from the first edge on. That answer must be taken on the third edge,
+  the first out of reset, and then be dropped, which the correct decoding of
+  the restarted rows shows. The ring sends the configuration again without
+  help from the host. A second reset of exactly one cycle follows after a third
+  of the descriptors, and the whole case must then decode from row 0.
+- ``idle_reset``. The case decodes to the end and the engines idle for 300
+  cycles. The ring is reset, so that it holds no committed set, and the core is
+  reset with every engine idle and gated. The DMA offers the rows from the first
+  edge after that reset. For 400 cycles no request or descriptor may appear,
+  ``STATUS`` must show configuration lost, and every counter must read 0. A
+  second core reset follows while words may wait in the input FIFOs. The host
+  then configures the block, and the whole case must decode again with every
+  port stalled as in ``stalls`` but with substream gaps of 500 to 1,500
+  cycles. Its counters must start from that reset, and each engine's
+  ``PERF_CYCLES`` must match the first pass within the margin given in
+  `Checks`_.
+- ``ring_reset``. After a quarter of the descriptors the host writes
+  ``PIC_HEIGHT`` without a commit, sends half of a read frame, and resets the
+  ring while the second byte is still on its way out. A read frame then
+  arrives on the third ``ring_clk`` edge after the reset port rises, the first
+  out of reset, and every configuration register must read its reset value.
+  Decoding must go on undisturbed. After the case both resets are repeated
+  with ``test_mode`` at 1, and a ring frame on the first edge after the ring
+  reset ends must be executed.
+- ``commit``. After a quarter of the descriptors the testbench holds
+  ``cu_ready`` low on the engine of the lowest unfinished row, so that no
+  engine can become idle. The host writes a wrong ``PIC_WIDTH`` alone, reads it
+  back, and commits. ``STATUS`` must show commit pending. The host then writes
+  the right width and commits again, and the hold is released. From the moment
+  that commit pending was seen, no engine may start a row past the one it had,
+  until every engine has finished its row. The set must then be applied, and
+  the rest of the case decodes correctly only if the later set replaced the
+  staged one.
+
+Stream errors
+~~~~~~~~~~~~~
+
+The cases hold no damaged substream, so ``stream_error`` damages one row itself.
+It picks the last row of ``snapshot`` that is followed by a row that starts a
+slice (and so does not use the damaged row's neighbors) and that has a later
+row on its engine. Three passes are separated by core resets:
+
+1. the row's last residual response returns a bit position past the end of
+   the packet;
+2. the row's last residual response returns a bit position below the request's,
+   after which ``STATUS`` must show a stream error, and a new commit must clear
+   it;
+3. the row's packet is cut to half its words, with ``sub_tlast`` on the last
+   word sent, and the row's requests are answered with the engine's own state
+   once they leave the case.
+
+In every pass every other row must decode correctly, which shows that the
+damaged row took no word of the engine's next packet. The damaged row's own
+descriptors are not compared in the third pass. The row must still end with
+a descriptor that has the last-of-row flag, and ``STATUS`` must show the
+stream error.
+
+Throughput
+----------
+
+The ``workload`` run has no stall on any port, and the residual parser answers
+two cycles after each request. While it decodes, the host reads ``PERF_BINS``
+and ``PERF_CYCLES`` of every engine over the ring every 4,000 core cycles and
+adds up what each counter moved, modulo 65,536, so the totals do not wrap. At
+the end the bins must equal the case's bins. The run prints each engine's ratio
+and then ``FIGURE engine_bins_per_cycle X``, where X is the lowest engine's
+bins per decoding cycle. The goal is 0.5 or more. Every run also prints
+``FIGURE cycles N``, the core cycles from the start of the DMA to the last
+descriptor, summed over its cases.
+
+Review findings
+---------------
+
+====  ===========================================================================
+id    covered by
+====  ===========================================================================
+R1    ``residual`` on ``residual_mix``, and every coding unit of every case, whose
+      request carries ``res_req_cu`` and whose descriptor carries ``res_rsp_tu``
+R2    ``snapshot`` on ``snapshot``, and the wavefront order at CTU 0 in every run
+      without descriptor stalls
+R3    ``snapshot`` and ``stalls +seed=1`` on ``uneven``
+R4    ``snapshot`` and ``stalls +seed=1`` on ``uneven``
+R5    ``commit`` (uncommitted write, commit during decoding, a second commit
+      while one is staged), ``ring_reset``, and the one-cycle reset of
+      ``core_reset``
+R6    ``limits`` on ``one_row``, ``few_rows`` and ``two_pictures``
+R7    ``idle_reset``
+R8    ``core_reset``
+R13   ``workload`` (``FIGURE engine_bins_per_cycle``)
+====  ===========================================================================
+
+Running
+-------
+
+``make bench`` runs the sign-off command's bench check, which builds the
+testbench in Verilator and runs the twelve runs listed in the design
+description. By hand, the file list holds ``rtl/ctd_pkg.sv`` first, then the
+other files of ``rtl``, the macro models in ``tb/models`` and
+``tb/gulbene_ctd_tb.sv``, one a line, in ``FILES.f``::
+
+    verilator --binary --timing -Wno-fatal -j 4 --top-module gulbene_ctd_tb \
+      -Mdir build/tb/obj -o bench -f FILES.f
+    build/tb/obj/bench +test=workload +period_ns=1.176
+
+The testbench sets its own time unit (1 ns with a precision of 1 ps). The
+four-state simulator takes the same file list and plusargs, and its command
+is in the tools folder.
+
+Results
+-------
+
+All twelve runs pass on the current RTL (three engines) in Verilator and in
+the four-state simulator. The reset runs and ``stream_error`` also pass from
+random and all-ones start states. The
+times below are Verilator's on one thread, 19 seconds in all.
+
+====================  ===========  ======  ================================
+run                   core cycles  time    result
+====================  ===========  ======  ================================
+workload              81,573       3.5 s   pass, 0.5574 bins per cycle
+stalls +seed=1        45,324       1.6 s   pass
+stalls +seed=2        34,914       1.5 s   pass
+stalls +seed=3        50,086       2.4 s   pass
+limits                59,371       2.3 s   pass
+snapshot              31,187       1.5 s   pass
+residual              38,619       1.4 s   pass
+core_reset            35,430       1.4 s   pass, 2 stale responses dropped
+idle_reset            31,242       1.4 s   pass
+ring_reset            10,963       0.5 s   pass
+commit                11,576       0.5 s   pass
+stream_error          32,150       1.4 s   pass
+====================  ===========  ======  ================================
+
+Each check was first seen to fail. We built a behavioral stand-in of the
+block with ten faults that can be switched on (a three-stage reset
+synchronizer, ``ring_out_valid`` not gated in reset, no resend after a core
+reset, rows started while a commit waits, ``res_rsp_ready`` high in reset, no
+wavefront wait, a second request while one is outstanding, a stale response
+taken as an answer, a wrong bin counter, a descriptor that changes while
+waiting). Every fault made its run fail. The stand-in also has no test-mode
+bypass and counts starved cycles, and ``ring_reset`` and ``idle_reset`` fail
+on it for those reasons. A flipped descriptor bit and a flipped request bit in
+a copy of a case failed too, as did a case with a missing file. The stand-in
+was used only for this and is not kept.
+
+A trial of the sign-off mutant check, taken on the nine runs that the design
+description then listed and on the RTL at four engines, caught 24 of 30
+mutants drawn over all modules. Of the survivors, the test-mode bypass of the
+reset synchronizer, the wait for input before the first bins of a row, and an
+input wait counted as decoding are now caught by ``ring_reset``, ``stalls``
+and ``idle_reset``. The others change decoding in one engine under conditions
+that the cases reach rarely (a 4:2:2 chroma area limit, an implied split, the
+MPM list, the CCLM index, a chroma left-neighbor entry, a second queued
+line-buffer request), and one changes the reset value of the status handshake
+with no effect seen at the ports.
+
+Not covered
+-----------
+
+- Engine counts other than the default, because the testbench does not
+  override the design's parameter.
+- Scan shift. ``scan_en`` stays at 0, and ``test_mode`` rises only for the
+  resets at the end of ``ring_reset``. The scan-shift check covers the rest.
+- Internal orderings that do not reach the ports, such as the crossbar's order
+  per engine and the snapshot-valid interlock. They are judged only through
+  the decoded descriptors and the wavefront order.
+- A ring with more than one node. Hop counts are checked only as this node
+  changes them.
+- Stream errors of the end-of-slice kind (end_of_slice_segment_flag decoded as
+  1 before the last CTU) are reached only through the damaged rows, and their
+  descriptors are not compared.
+- Some syntax paths are reached by no case, for example an MRL index as the
+  first element of a coding unit (MIP off with MRL on) and an implied ternary
+  split.
