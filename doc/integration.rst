@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``gulbene_ctd`` beside the
+slice-data DMA, the residual parser and the prediction controller. The ports
+and registers are specified in the interface document, and the block's
+floorplan in the floorplan document.
+
+Placement at the top
+--------------------
+
+- The block is an L: its bounding rectangle less the upper-right quarter. The
+  DMA is expected to sit in that notch, beside the memory interface.
+- Substream and residual pins sit on the notch's two inner edges, in front of
+  their engines: engines 0 and 1 on the vertical inner edge, engine 2 on the
+  horizontal one. The DMA and the residual parser should be placed there.
+- Descriptor pins are on the bottom edge, toward the prediction controller.
+- The ring, both clocks, both resets and the test ports are on the left edge.
+  The outer top and outer right edges carry no pins.
+- Signals use M1 to M7. M8 and M9 are free over the whole outline for the
+  chip's grid and for routing over the block.
+
+Clocks and resets
+-----------------
+
+=============  ========  ======================================================
+port           period    notes
+=============  ========  ======================================================
+``clk``        1.176 ns  drives every core register and macro; 60 ps skew and
+                         350 ps insertion are the block's targets at SS
+``ring_clk``   10 ns     asynchronous to ``clk``; the ring node only
+=============  ========  ======================================================
+
+Both resets are active low and may be asserted at any time, each alone. Each is
+synchronized inside the block, so the top needs no synchronizer of its own. A
+pulse of one period of the domain's clock is enough. After a core reset the
+ring resends the last committed configuration by itself. After a ring reset the
+host must write and commit a configuration before the next core reset.
+
+Timing budgets
+--------------
+
+The block meets its timing with these delays outside it, counted from the mean
+clock arrival at the block's registers:
+
+=====================  ==========  ============================================
+ports                  budget      outside the block
+=====================  ==========  ============================================
+``sub_``               470 ps      the DMA, adjacent
+``res_req_``,          530 ps      the residual parser
+``res_rsp_``
+``cu_``                590 ps      the prediction controller, across the die
+``ring_``              4 ns        on ``ring_clk``
+test ports             40% of the  scan, and every port in scan shift
+                       period
+=====================  ==========  ============================================
+
+Inputs are driven by a cell no stronger than ``BUFx2_ASAP7_75t_L`` and outputs
+see 5 fF at most, as the constraints state.
+
+Traffic rules
+-------------
+
+- Row ``s`` in decoding order, counted from 0 after each core reset, goes to
+  engine ``s mod 3``.
+- The residual parser may hold one request per engine. It answers on the same
+  engine's response port and reads the same substream from the DMA on its own.
+- A commit during decoding is applied once every engine has finished its row,
+  and no new row starts meanwhile.
+
+Power
+-----
+
+The block's supply pins are its M7 straps (VDD and VSS). The chip's M8 straps
+are expected to cross them and drop vias at every crossing. The block's static
+IR drop was analysed with current fed only at those crossings, at the M8 pitch
+given in the floorplan document, and the 3% drop per rail is the block's own
+share: the chip's grid above M7 needs its own budget.
+
+The macros draw 3 mW for each 256x32 bank and 1.5 mW for each 64x28 macro
+(45 mW in all), mostly in the elbow, so the chip's straps over the elbow should
+not be thinner than elsewhere.
+
+Scan
+----
+
+Nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk`` and
+``scan_in[8]`` to ``scan_out[8]`` on ``ring_clk``. In scan shift,
+``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. The scan
+flops have an inverting output, so a chain's output is the input inverted as
+many times as the chain has flops, which the chain file in the build states.
