@@ -37,9 +37,9 @@ FLOW_FINAL_DEF ?= $(BUILD)/flow/final.def
 FLOORPLAN_CHECK ?= $(PYTHON) flow/check_floorplan.py --def $(FLOW_PLACED_DEF)
 
 # CHECKS
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 LAYOUT_STEPS := xprop-rtl synth eq place eq-placed early floorplan
-SIGNOFF_SCRIPTS ?= project-checks
+SIGNOFF_SCRIPTS ?= project-checks clock-report legality-slack
 
 .PHONY: synth eq eq-placed bench early floorplan check signoff clean FORCE
 

@@ -19,8 +19,11 @@ final          ``flow/finish.tcl``           ``final.odb``, ``.def``, ``.v``
 GDS            ``flow/gds.py``               ``final.gds``
 =============  ============================  ================================
 
-``make layout`` builds the final DEF and GDS, and ``make clock-report`` holds
-the tree to the plan's targets. The rules are in ``flow/backend.mk``.
+``make layout`` builds the final DEF and GDS. ``make clock-report`` holds the
+tree to the plan's targets and ``make legality-slack`` the split legality to
+its reserve. ``make ir-sources`` writes the IR run's feed points into the
+sign-off configuration (see the floorplan note), and ``make final-picture``
+draws ``doc/layout.png``. The rules are in ``flow/backend.mk``.
 
 Corners
 -------
@@ -32,9 +35,10 @@ or out of an SRAM is therefore an estimate.
 
 The FF library of the RVT simple cells lacks the arc from A to Y of the XOR
 and XNOR cells (STA-1122). Hold through those arcs is not timed at FF, here or
-in sign-off. Each stage times the design once before it reads the SDC, so that
-these warnings do not land in the constraints check that it shares with the
-placement flow.
+in sign-off. ``read_corners`` in ``flow/helpers.tcl`` loads both corners for
+every stage, times the design once, and stops the flow if any STA-1122
+warning names another cell. It then silences the warning, so that it lands
+neither in the logs of later steps nor in the constraints check.
 
 Clock tree
 ----------
@@ -47,10 +51,13 @@ Clock tree
 - The tree is built of LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f
   root) and a skew limit of 40 ps, which includes the builder's reserve for
   legalizing and routing.
-- After the tree each SRAM gets a leaf buffer of its own. It copies the leaf
-  buffer nearest to the SRAM's clock pin and hangs on the same parent net, so
-  the SRAM sees the registers' latency. Leaves behind a clock gate are skipped,
-  since the gate would then stop the SRAM.
+- After the tree each SRAM gets a leaf buffer of its own, beside the leaf
+  buffer nearest to the SRAM's clock pin and on the same parent net, so the
+  SRAM sees the registers' latency. Leaves behind a clock gate are skipped,
+  since the gate would then stop the SRAM. The SRAM's clock pin loads 25 fF,
+  as much as a leaf of registers, so its buffer is always the largest leaf
+  buffer (BUFx12f). A copy of the nearest leaf, often a BUFx4, left the banks
+  up to 50 ps behind the registers and the clock 5 ps over its skew target.
 - The SDC is read again with ``clock_tree_built`` set, so the port delays
   count from the registers' mean clock arrival. Setup repair and legalization
   follow.
@@ -65,9 +72,21 @@ The repair stage first writes the worst paths at both corners to
 ``repair_timing_paths.rpt``. It then frees the SLVT cells, which placement
 kept out, repairs setup with a margin of 20 ps and hold with a margin of 15 ps,
 and legalizes. The margins cover what routing adds. Hold repair sees both
-corners, and FF binds. Of the 1,676 hold buffers in the final block, 566 drive
-a scan input, where a flop's QN reaches the next SI with no logic between, and
-412 drive a flop's D.
+corners, and FF binds. Of the 4,951 hold buffers in the final block, 2,751
+drive a scan input, where a flop's QN reaches the next SI with no logic
+between, and 278 drive a flop's D. Most of the rest stand in strings before
+those.
+
+Split legality must keep 200 ps of setup slack at SS after routing, for the
+gates that rev B adds to it. Every repair step (after the tree, in this stage,
+on the global routes and in the ECO) bounds the paths through its cells to
+the period less 200 ps with a ``set_max_delay`` of its own session. The bound
+is never written to the SDC, so the figures that these steps print after
+repair include it, and sign-off times the paths against the full period.
+``make legality-slack`` measures the worst path through each engine's
+legality on the final layout and fails under 200 ps. It failed on the layout
+that was routed without the bound, with 138 ps in engine 0 (the current
+node's size through the picture-edge adders to a child's allowed split).
 
 Routing
 -------
@@ -79,31 +98,33 @@ global routes (10 ps margins) in an incremental session. The kit's technology
 LEF states no antenna rules, so ``check_antennas`` finds nothing. The check
 stays in the script, with a repair by metal bridges, for a kit that has rules.
 
-The router takes the notch of the L for an obstruction. Each of the 382 ports
-on the notch's inner edges therefore shows six markers against it on M4 or M5
-(DRT-9950), which no wire can mend. Sign-off's routing check does not show
-them. The final stage leaves these markers, and only these, out of its count.
+The router takes the notch of the L for an obstruction. Pins that touched the
+notch's inner edges each showed six markers against it on M4 or M5
+(DRT-9950: end of line, spacing and a short), which no wire could mend, and
+the router then gave up on its own repairs. The pins now end 0.072 um inside
+those edges (see the floorplan note), and the router ends with no marker.
 
 ECO
 ---
 
 The ECO stage extracts the routed wires and runs a round only where something
-misses: setup below 0, hold below 5 ps at either corner, or a slew,
-capacitance or fanout limit. A round repairs on the extracted wires, legalizes
+misses: setup below 0 (a split-legality path below its reserve counts), hold
+below 5 ps at either corner, or a slew, capacitance or fanout limit. A round repairs on the extracted wires, legalizes
 the new and resized cells with all others locked, removes the wires of every
 net whose pins changed, and routes them again from an incremental global
-route. On the run below nothing missed, so the stage only checked. Forced
-with a 12 ps hold margin on the same database, one round added 793 hold
-buffers, rerouted 1,959 nets and raised hold at FF from 9.5 to 15.0 ps with
-no routing violation, in under 20 s.
+route. On the run below nothing missed, so the stage only checked. On an
+earlier four-engine layout, a round forced with a 12 ps hold margin added 793
+hold buffers, rerouted 1,959 nets and raised hold at FF from 9.5 to 15.0 ps
+with no routing violation, in under 20 s.
 
 Final database and GDS
 ----------------------
 
 The final stage fills the rows with filler cells of each flavor. Decap cells
 are left out because their M1 shapes were not seen by the router. It then
-checks the routing again, holds the SLVT share to 32% of the cells (fill and
-taps aside), extracts, and writes ``final_summary.rpt`` and the final views.
+checks the routing again and stops on any marker, holds the SLVT share to 32%
+of the cells (fill and taps aside), extracts, and writes ``final_summary.rpt``
+and the final views.
 
 ``flow/gds.py`` streams the DEF with KLayout. The platform's technology file
 gives the layer map, so pins go to datatype 251 and labels to datatype 2, which
@@ -127,47 +148,58 @@ which reads 27 ns on ``detail_place.odb``.
 ==========  =========  ===========  ========  =========
 clock       sinks      latency ps   skew ps   target ps
 ==========  =========  ===========  ========  =========
-clk         registers  238 to 262   24
-clk         SRAMs      250 to 266   16
-clk         all        up to 266    28        60, 350
-ring_clk    registers  117 to 121   4         60, 350
+clk         registers  234 to 280   46
+clk         SRAMs      230 to 280   50
+clk         all        up to 280    50        60, 350
+ring_clk    registers  135 to 140   5         60, 350
 ==========  =========  ===========  ========  =========
 
 Results
 -------
 
-The run below starts from the placed database of the netlist before the
-latest RTL change, and took about 3 minutes at 8 threads from that database
-to the GDS.
+The run below is the flow of this note on the three-engine netlist (51,807
+cells from synthesis), from the floorplan to the GDS in 4 minutes at 8
+threads. Setup slacks after the repair steps hold the split-legality bound.
 
-==================  ===========  ===========  ==========  ====================
+==================  ===========  ===========  ==========  ==========================
 stage               setup SS ps  hold FF ps   area um2    notes
-==================  ===========  ===========  ==========  ====================
-detail placement    +37          -10          14,337      ideal clocks
-clock tree          +55          -59                      before hold repair
-repair              +70          +15          14,510      1,200 hold buffers
-global route        +66          +12          14,550      overflow 0
-detail route        +90          +9.5                     extracted
-final               +90          +9.5         14,550      0 violations
-sign-off            +104         +7.0                     FF, TT +11.6
-==================  ===========  ===========  ==========  ====================
+==================  ===========  ===========  ==========  ==========================
+detail placement    -15.6                                 ideal clocks, 854 port
+                                                          buffers
+clock tree          +34.5        -42.8                    before hold repair
+repair              +40.9        +15.0        15,123      3,767 hold buffers
+global route        +34.7        +11.2        15,231      overflow 1 (M5), 1,096 more
+                                                          hold buffers
+detail route        +42.8        +10.6                    extracted, 0 violations
+final               +42.8        +10.6        15,231      0 violations
+sign-off            +51.8        +6.0                     TT: +246 setup, +13.6 hold
+==================  ===========  ===========  ==========  ==========================
 
-The area counts cells and macros, which cover 41% of the core. The final block
-has 61,629 cells (9,500 um2, fill and taps aside), 27 of them SLVT. The
-first global route overflowed 4,169 tracks, and the extra rounds cleared it
-after four. Sign-off passed placement, grid, macros, routing, slack, clocks,
-DRC and LVS on this layout, with a clock latency of 250 ps, 23 ps of skew, 15 ps
-of port skew and 33 ps of clock slew. Its electrical check failed, because
-251 ports meet logic without a buffer. Port buffers belong to placement.
+The area counts cells and macros. The final block has 63,501 cells (10,353
+um2, fill and taps aside), 1,934 (3.0%) of them SLVT. The first global route
+overflowed 6,194 tracks, and the extra rounds left one, at the notch's corner,
+which the router cleared. The worst path through split legality has 278 ps at
+SS (engine 2). The whole sign-off run passed every check but ``record``, which
+wants the run's row in ``runs/signoff.csv``: a clock latency of 250 ps, 45 ps
+of skew, 14 ps of port skew, 26 ps of clock slew, 99 mW, and an IR drop of
+2.47% on VDD and 1.87% on VSS. The scan shift, the four-state reset runs, the
+SLVT share and the spare cells passed on this layout too.
+
+The layout before this one differed in the power grid (M7 pairs every 10.8
+um, 0.12 um M5 straps over the 64x28 macros) and in the electrical repair,
+which kept ``test_mode`` and ``scan_en`` under case analysis. Its sign-off
+failed on IR drop (4.06% on VDD, 3.11% on VSS, at engine 2's snapshot macro)
+and on slew (345 ps against 320 on the inverted ``test_mode``), and passed the
+rest that this run passed.
 
 What was not checked
 --------------------
 
-- The split-legality path's 0.20 ns of slack at SS. The flat netlist keeps no
-  module names on the gates, so the path can't be picked out by name. The
-  worst path of the run (tree walker to arithmetic decoder, +90 ps) may be
-  part of it.
-- Power, static IR drop, equivalence and the gate-level benches were not run
-  on this layout, nor was a whole sign-off run.
-- DRC ran on 76 of the die's 380 windows, as sign-off draws them. Its 37,806
-  markers in the 14 rules that stock blocks also break were not judged.
+- Every SRAM figure rests on the macros' typical views and stated power, so
+  the timing into and out of them, the power and the IR drop are estimates.
+- Hold at FF through the A to Y arcs of the RVT XOR and XNOR cells, which the
+  FF library lacks.
+- DRC ran on 76 of the die's 380 windows, as sign-off draws them. Its 45,079
+  markers in the 15 rules that stock blocks also break were not judged.
+- The hold buffers (4,951, most on scan inputs) were not reduced. Ordering the
+  chains by clock leaf after the tree would remove many of them.

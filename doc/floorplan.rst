@@ -176,9 +176,10 @@ edge, and those of the other engines lie below their regions. ``clk`` sits at
 the elbow's mid-height, with the test ports below it and the ring ports above.
 The outer top and outer right edges carry no pins.
 
-The routing blockages over the notch stand back from its inner edges by each
-layer's spacing, so that a pin on those edges stays legal and no wire fits
-between the edge and the blockage.
+The router takes the notch for an obstruction and holds the wide-metal
+spacing of M4 and M5 (0.072 um) to it. The pins on the notch's inner edges
+therefore end 0.072 um inside the edge, which leaves the router no marker to
+mend there. The pins on the outer edges touch the die's edge as usual.
 
 Power grid
 ----------
@@ -189,8 +190,10 @@ layer       width   pitch   use
 M1, M2      0.018   0.54    rails along the rows
 M5          0.12    5.4     core straps
 M6          0.288   5.4     core straps, also across the macros
-M7          0.544   10.8    straps that are the block's supply pins
-M5          0.12    2.16    over the macros, across their M4 supply pins
+M7          0.544   5.4     straps that are the block's supply pins
+M5          0.12    2.16    over the banks, across their M4 supply pins
+M5          0.312   2.16    over the context and snapshot macros, across their
+                            M4 supply pins
 ==========  ======  ======  ====================================================
 
 The pitch is that of a pair of straps, one for each supply. The banks draw 36
@@ -200,14 +203,44 @@ on a cut pitch of 0.078 um, because the default array breaks the V6 spacing of
 0.045 um. The macro grids' halo is half the rows' cut, so that core straps still
 cross the rails next to each macro.
 
-OpenROAD's static analysis of the trial netlist's placement, at TT with the
-tool's default activity (88 mW, 41 mW of it in the macros) and fed along every
-M7 strap, gave a worst drop of 1.5% on VDD (at engine 1's snapshot macro) and
-0.9% on VSS. This is an estimate: the macros' power comes from their typical
-views, and sign-off feeds the grid only where the chip's M8 straps cross it,
-which adds to the drop. The sign-off ``ir`` check on the routed layout decides.
-
 Taps are TAPCELL cells, also at the row ends, every 25 um along the rows.
+
+Feed points
+-----------
+
+Sign-off feeds the grid only where the chip's M8 straps cross our M7 straps.
+We assume horizontal M8 straps 1.6 um wide, VDD and VSS by turns 10.8 um apart,
+so that each supply's M8 straps repeat every 21.6 um (four of our M7 pairs),
+with the first VDD strap at y = 5.4 um. A crossing feeds the grid where the
+whole M8 strap lands on one of our M7 straps of its net. ``flow/ir_sources.py``
+computes the crossings from the final DEF and writes them into the
+``[power.sources]`` table of the sign-off configuration (``make ir-sources``).
+With the current outline that gives 234 points on VDD and 216 on VSS. The
+lower arm's M7 straps end at the notch, so its top 20 um below the notch has
+no VDD crossing of its own.
+
+The first routed layout had M7 pairs every 10.8 um and 0.12 um M5 straps over
+every macro. Sign-off, at 99 mW, found 4.06% of drop on VDD and 3.11% on VSS,
+both at engine 2's snapshot macro in that corner, and the other 64x28 macros
+came next. Each 64x28 macro draws 1.5 mW through thin M4 pins under few M6
+straps, and the M7 straps carry the current for up to 18 um from the nearest
+crossing there. OpenROAD's analysis of the placed layout, with the same feed
+points and the macros at their stated power, gave these worst drops:
+
+==========================================  ========  ========
+grid                                        VDD (mV)  VSS (mV)
+==========================================  ========  ========
+M7 pairs every 10.8 um, M5 0.12 on macros   12.1      7.9
+M7 pairs every 5.4 um                       8.0       6.6
+M5 0.312 over the 64x28 macros              10.9      7.5
+both                                        6.7       6.6
+==========================================  ========  ========
+
+These are lower than sign-off's, which takes more power from the workload, but
+they rank the changes. We took both. Sign-off on the routed layout then found
+2.47% (17.3 mV) on VDD and 1.87% (13.1 mV) on VSS, still worst at engine 2's
+snapshot macro. The figures rest on the macros' stated power and typical
+views, so they are estimates.
 
 Scan
 ----
@@ -224,9 +257,19 @@ cut into eight runs of equal length, chains 0 to 7, and the ring flops make
 chain 8, so no chain mixes clocks and none needs a lockup latch. A synchronizer's
 first stage (a flop fed by a flop on the other clock alone, or by a tie, as the
 reserved status bit's is until rev B) is always followed by its own second
-stage, so it never ends a chain and drives nothing outside its synchronizer. Each chain starts at
-``scan_in[i]`` and ends at the buffer of ``scan_out[i]``, which then takes the
-chain in place of the netlist's constant.
+stage, so it never ends a chain and drives nothing outside its synchronizer.
+Each chain starts at ``scan_in[i]`` and ends at the buffer of ``scan_out[i]``,
+which then takes the chain in place of the netlist's constant.
+
+``scan_out`` must be known from the end of each reset in the func mode, so
+every chain ends on a flop that the reset sets. The flow runs the reset in
+three values, one edge of both clocks at a time until nothing changes, and
+takes the flops that it leaves known and whose logic reads only such flops,
+ports and ties. The last of these in each chain moves to the chain's end.
+Synchronizer stages, spare flops and the registers that feed split legality
+are passed over. On the current netlist 1,697 flops are set by three edges of
+reset and 434 qualify. The check looks one register back only, so the
+four-state reset run of the netlist (``make xprop-layout``) has the last word.
 
 ``scan_en`` drives a tree of buffers, each with at most 20 loads from nearby
 flops.
@@ -242,9 +285,9 @@ Spares are added after global placement, in clusters of 13 gates (NAND2, NOR2,
 INV, AND2, OR2, NAND3, AO22, AOI22, OAI21 and XOR2), two scan flops and one
 tie-low cell that ties every input. Their area is 2% of the cell area.
 
-- Four clusters each stand around every engine's split legality (cells or nets
-  named ``*legality*``), and four around the core side of the status crossing
-  (the core flops that feed a synchronizer on ``ring_clk``).
+- Four clusters each stand around every engine's split legality, and four
+  around the core side of the status crossing (the core flops that feed a
+  synchronizer on ``ring_clk``).
 - The rest are spread on a square grid over the rows of the L.
 
 Spare flops take the clock net of the nearest flop, so they land on an
@@ -252,19 +295,30 @@ existing leaf of the tree, and those at the status crossing take the ungated
 core clock, since the rev B flag must be set by any engine at any time. They
 sit in the chains like any other flop. The spare gates and ties are
 ``dont_touch``, and the spare flops are not, so that the tree builder can take
-them.
+them. Each cluster's tie net is ``dont_touch`` too, because the electrical
+repair otherwise puts buffers behind the tie, and the spares no longer read as
+free.
 
-The synthesized netlist is flat and names only registers, so split legality,
-which has none, is found by name only when synthesis keeps its hierarchy. Until
-then its clusters go to the engine's context macro, at the middle of the bin
-loop, with a warning in the log.
+The synthesized netlist is flat and names only registers, and split legality
+has none. The tree walker's picture-edge registers (``room_right`` and
+``room_below``) feed it alone, so the gates that they feed, four deep, mark its
+place. The same query, run on to the registers that take the legality's result
+(the children's and the next node's allowed splits), finds its cells for the
+slack check in the back end and for the rev B change.
 
 Placement
 ---------
 
 Global placement is timing-driven at a target density of 0.65, with the func
-constraints at SS. Detailed placement follows the stitch, after a repair of
-slew, capacitance and fanout. The last stage reports the worst slack and the
+constraints at SS. Detailed placement follows the stitch, after a buffer is put
+at every port (the sign-off electrical check asks for one wherever a port
+switches) and after a repair of slew, capacitance and fanout. The buffers are
+BUFx2 (LVT). ``test_mode`` and ``scan_en``, which the func constraints hold by
+case analysis, get theirs one by one, since the port buffering passes them
+over. The electrical repair sees these two ports free of their case analysis,
+because the slew and load limits hold in both modes. Under case analysis it
+left the inverted ``test_mode`` on a 150 um net from one INVx1, at 345 ps of
+slew against the limit of 320. The last stage reports the worst slack and the
 total negative slack at SS, with the ten worst paths and any electrical
 violations, in ``build/flow/detail_place_timing.rpt``. Repairs use no SLVT
 cell, so the SLVT share stays what synthesis chose.

@@ -19,6 +19,9 @@ Placement at the top
   The outer top and outer right edges carry no pins.
 - Signals use M1 to M7. M8 and M9 are free over the whole outline for the
   chip's grid and for routing over the block.
+- The pins on the notch's inner edges sit 0.072 um inside the edge, so that the
+  block's router holds its spacing to the notch. The top's wires reach them
+  across that gap.
 
 Clocks and resets
 -----------------
@@ -71,11 +74,15 @@ Traffic rules
 Power
 -----
 
-The block's supply pins are its M7 straps (VDD and VSS). The chip's M8 straps
-are expected to cross them and drop vias at every crossing. The block's static
-IR drop was analysed with current fed only at those crossings, at the M8 pitch
-given in the floorplan document, and the 3% drop per rail is the block's own
-share: the chip's grid above M7 needs its own budget.
+The block's supply pins are its vertical M7 straps (VDD and VSS, in pairs
+every 5.4 um). The chip's M8 straps are expected to run horizontally across
+them and drop vias at every crossing. We assume M8 straps 1.6 um wide, VDD and
+VSS alternating 10.8 um apart, so that each supply repeats every 21.6 um, with
+the first VDD strap centred 5.4 um above the block's bottom edge. The block's
+static IR drop was analysed with current fed only at those crossings (234 VDD
+and 216 VSS points), and the 3% drop per rail is the block's own share: the
+chip's grid above M7 needs its own budget. A coarser M8 pitch at the top must be
+analysed again with the block.
 
 The macros draw 3 mW for each 256x32 bank and 1.5 mW for each 64x28 macro
 (45 mW in all), mostly in the elbow, so the chip's straps over the elbow should

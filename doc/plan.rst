@@ -280,8 +280,24 @@ slice-data DMA takes. The notch has no rows, cells, wires, straps or pins.
 The size follows from the starting utilization of 53%, spare cells included,
 counted over the L with the macros, on the netlist after the scan swap. The
 elbow must be at least 92 um tall for two tiers of 42 um banks with their band
-and halos. The derivation and the figures of the trial netlist are in the
-floorplan document.
+and halos. The derivation is in the floorplan document.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 16a0077. Later RTL changes need a reason from a
+report, a review or a failing test. The outline frozen with it, from that
+commit's netlist (51,807 cells, 9,103 um2 of cells after the scan swap and
+4,740 um2 of macros) at 53% over the core L, is:
+
+=================================  =========================================
+item                               value
+=================================  =========================================
+bounding rectangle                 197.64 x 184.14 um (36,393.4 um2)
+notch (upper-right quarter)        98.82 x 92.07 um (9,098.4 um2)
+die (the L)                        27,295.1 um2
+core (the L inset by 1.08 um)      26,475.1 um2
+=================================  =========================================
 
 Power
 -----

@@ -7,7 +7,7 @@ FLOW_FINAL_GDS := $(FLOW_DIR)/final.gds
 FLOW_FINAL_NETLIST := $(FLOW_DIR)/final.v
 BACKEND_CONSTRAINTS := $(FUNC_SDC) constraints/$(TOP)_crossings.tcl
 
-.PHONY: cts route layout clock-report final-picture
+.PHONY: cts route layout clock-report legality-slack ir-sources final-picture
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/detail_route.odb
@@ -38,6 +38,22 @@ clock-report: $(FLOW_DIR)/final.odb
 		|| { tail -n 20 $(FLOW_DIR)/final_clock.log; exit 1; }
 	@cat $(FLOW_DIR)/final_clock.rpt
 
+# SPLIT-LEGALITY SLACK
+# The plan's reserve for rev B on the split legality, at SS on the final
+# layout.
+legality-slack: $(FLOW_DIR)/final.odb
+	@$(FLOW_ENV) LEGALITY_STAGE=final $(PNR) flow/legality_slack.tcl > $(FLOW_DIR)/final_legality.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/final_legality.log; exit 1; }
+	@cat $(FLOW_DIR)/final_legality.rpt
+
+# IR FEED POINTS
+# The crossings of the chip's M8 straps with the final layout's M7 straps go
+# into the sign-off configuration's [power.sources] table.
+ir-sources: $(FLOW_FINAL_DEF)
+	$(PYTHON) flow/ir_sources.py --def $(FLOW_FINAL_DEF) --toml $(CONFIG) --update
+
+# The small picture of the final layout for the documents
 final-picture: $(FLOW_FINAL_DEF)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }
+	$(PYTHON) flow/shrink_picture.py $(FLOW_DIR)/final.png doc/layout.png

@@ -366,9 +366,11 @@ class Checker:
             return "outer right"
         if abs(y2 - outline.height) < 0.001:
             return "outer top"
-        if abs(x2 - outline.half_width) < 0.001 and y1 >= outline.half_height - 0.001:
+        # Pins on the notch's inner edges stand back from it by the inset.
+        inset = float(self.settings["notch_pin_inset"])
+        if abs(x2 - (outline.half_width - inset)) < 0.001 and y1 >= outline.half_height - 0.001:
             return "notch vertical"
-        if abs(y2 - outline.half_height) < 0.001 and x1 >= outline.half_width - 0.001:
+        if abs(y2 - (outline.half_height - inset)) < 0.001 and x1 >= outline.half_width - 0.001:
             return "notch horizontal"
         return "inside"
 

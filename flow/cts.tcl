@@ -1,20 +1,9 @@
 source [file join [file dirname [info script]] helpers.tcl]
 set_thread_count $thread_count
 
-# CORNERS
-# The macros have a typical view only, which serves both corners.
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_checkpoint detail_place
+read_corners detail_place
 set block [ord::get_db_block]
 
-# The fast RVT library lacks some XOR arcs (STA-1122). Timing the design once
-# before the SDC prints those warnings here, so that the constraints check does
-# not count them as faults.
-report_worst_slack -max
 read_func_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -39,10 +28,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $clock_max_skew
 
-# Each SRAM gets a leaf buffer of its own, a copy of the leaf buffer nearest
-# to its clock pin on the same parent net, so that it sees the registers'
+# Each SRAM gets a leaf buffer of its own beside the leaf buffer nearest to
+# its clock pin, on the same parent net, so that it sees the registers'
 # latency. Only leaves that reach the SRAM's old net through tree buffers alone
 # qualify, since a leaf behind a clock gate would stop the SRAM with the gate.
+# The SRAM's clock pin loads 25 fF, as much as a whole leaf of registers, so
+# its buffer is the tree's largest leaf buffer, whatever the leaf beside it.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -101,14 +92,14 @@ foreach pair $macro_clock_pins {
   set parent [[$best findITerm A] getNet]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] clkbuf_macro_$index]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  utl::report [format "%s/clk by %s from %s, %.1f um from its copy" [plain_name [$pin getInst]] \
-    [[$best getMaster] getName] [plain_name $parent] [to_um $best_distance]]
+  utl::report [format "%s/clk from %s beside %s, %.1f um from it" [plain_name [$pin getInst]] \
+    [plain_name $parent] [plain_name $best] [to_um $best_distance]]
   incr index
 }
 detailed_placement
@@ -123,6 +114,7 @@ report_clock_skew -scenes slow
 report_clock_latency -scenes slow
 
 # SETUP REPAIR
+reserve_split_legality_slack
 repair_design
 repair_timing -setup
 detailed_placement

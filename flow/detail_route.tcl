@@ -1,16 +1,8 @@
 source [file join [file dirname [info script]] helpers.tcl]
 set_thread_count $thread_count
 
-# CORNERS
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_checkpoint global_route
+read_corners global_route
 
-# Timed once before the SDC, as in the tree stage (STA-1122)
-report_worst_slack -max
 set ::clock_tree_built 1
 read_func_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

@@ -1,23 +1,17 @@
 source [file join [file dirname [info script]] helpers.tcl]
 set_thread_count $thread_count
 
-# CORNERS
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_checkpoint detail_route
+read_corners detail_route
 set block [ord::get_db_block]
 
-# Timed once before the SDC, as in the tree stage (STA-1122)
-report_worst_slack -max
 set ::clock_tree_built 1
 read_func_constraints
 set_dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # VIOLATIONS ON THE ROUTED WIRES
+# A split-legality path under its reserve counts as a miss.
+reserve_split_legality_slack
 set rcx_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set report $flow_dir/eco_paths.rpt

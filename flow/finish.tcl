@@ -1,17 +1,9 @@
 source [file join [file dirname [info script]] helpers.tcl]
 set_thread_count $thread_count
 
-# CORNERS
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_checkpoint eco
+read_corners eco
 set block [ord::get_db_block]
 
-# Timed once before the SDC, as in the tree stage (STA-1122)
-report_worst_slack -max
 set ::clock_tree_built 1
 read_func_constraints
 
@@ -29,28 +21,13 @@ check_supplies
 check_placement -verbose
 
 # ROUTING CHECK
-# The router takes the notch of the L for an obstruction, so each port on the
-# notch's inner edges shows markers against it that no wire can mend (DRT-9950)
-# and that sign-off's checker does not show. Only those are left out.
 set drc_report $flow_dir/final_drc.rpt
+file delete $drc_report
 detailed_route -check_only -output_drc $drc_report -verbose 0
-lassign [outline] die_width die_height
-set notch_x [expr {$die_width / 2.0}]
-set notch_y [expr {$die_height / 2.0}]
-set violations 0
-set notch_markers 0
 set stream [open $drc_report]
-foreach {- type sources box} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} [read $stream]] {
-  regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> x1 y1 x2 y2
-  set on_notch [expr {abs($x1 - $notch_x) < 0.001 || abs($x2 - $notch_x) < 0.001 || abs($y1 - $notch_y) < 0.001 || abs($y2 - $notch_y) < 0.001}]
-  if {[regexp {^net:(\S+) obstruction:\s*$} $sources -> net] && [$block findBTerm $net] ne "NULL" && $on_notch} {
-    incr notch_markers
-  } else {
-    incr violations
-  }
-}
+set violations [llength [regexp -all -inline -line {^violation type:} [read $stream]]]
 close $stream
-utl::report "Routing check: $violations violations, and $notch_markers markers between notch ports and the notch"
+utl::report "Routing check: $violations violations"
 
 # CELLS
 # Fill and taps are left out of the count. SLVT cells may make up at most 32%

@@ -1,16 +1,8 @@
 source [file join [file dirname [info script]] helpers.tcl]
 set_thread_count $thread_count
 
-# CORNERS
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_checkpoint repair_timing
+read_corners repair_timing
 
-# Timed once before the SDC, as in the tree stage (STA-1122)
-report_worst_slack -max
 set ::clock_tree_built 1
 read_func_constraints
 set_dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
@@ -32,7 +24,9 @@ report_worst_slack -min
 report_tns -min
 
 # REPAIR ON GLOBAL ROUTES
-# Changed nets are routed again at the end of the incremental session.
+# Changed nets are routed again at the end of the incremental session. The
+# figures after repair hold the split-legality reserve.
+reserve_split_legality_slack
 set setup_margin 10
 set hold_margin 10
 global_route -start_incremental

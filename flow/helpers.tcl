@@ -23,6 +23,36 @@ proc read_checkpoint {stage} {
   read_db $::flow_dir/$stage.odb
 }
 
+# Both corners in one session, for the stages from the clock tree on. The
+# SRAMs' typical view serves both.
+proc read_corners {stage} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  }
+  read_checkpoint $stage
+
+  # The FF library of the RVT simple cells has no arc from A to Y in its XOR
+  # and XNOR cells (STA-1122), so hold through them is not timed at FF. The
+  # first timing prints one warning per cell. Those are checked to be exactly
+  # that gap and then silenced, and any other cell stops the flow.
+  utl::teeStringBegin
+  report_worst_slack -max
+  set messages [utl::teeStringEnd]
+  set gaps {}
+  foreach line [lsearch -all -inline [split $messages "\n"] {*STA-1122*}] {
+    if {![regexp {_RVT_FF_\S*/(XN?OR2x\d+_ASAP7_75t_R) A to Y} $line -> cell]} {
+      utl::error FLW 4 "a fast-corner cell lacks an arc that the flow does not expect: $line"
+    }
+    lappend gaps $cell
+  }
+  suppress_message STA 1122
+  if {[llength $gaps] > 0} {
+    utl::report "Hold at FF is not timed through A to Y of [join $gaps {, }] (no arc in the FF library)"
+  }
+}
+
 proc write_checkpoint {stage} {
   write_db $::flow_dir/$stage.odb
   write_def $::flow_dir/$stage.def
@@ -302,6 +332,284 @@ proc synchronizer_stages {flops} {
     }
   }
   return $stages
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL)} [base_master [[$inst getMaster] getName]]]
+}
+
+# SPLIT LEGALITY
+# Split legality is combinational, and the flat netlist names none of its
+# gates. The tree walker's picture-edge registers (room_right, room_below)
+# feed it alone, so it is found as the logic that they feed, up to a depth or
+# up to the registers that take its result.
+proc split_legality_cells {engine {depth 64}} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[is_register $inst] && [engine_of $name] == $engine} {
+      foreach pattern $::split_legality_sources {
+        if {[string match $pattern $name]} {
+          lappend frontier $inst
+        }
+      }
+    }
+  }
+  if {[llength $frontier] == 0} {
+    utl::error FLW 5 "no register of engine $engine matches $::split_legality_sources"
+  }
+  set cone {}
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set following {}
+    foreach inst $frontier {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          continue
+        }
+        foreach sink [[$output getNet] getITerms] {
+          set next [$sink getInst]
+          if {[$sink isInputSignal] && ![dict exists $cone $next] && ![is_register $next] && ![[$next getMaster] isBlock]} {
+            dict set cone $next 1
+            lappend following $next
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return [dict keys $cone]
+}
+
+# Output pins of an engine's split legality, for timing
+proc split_legality_pins {engine} {
+  set names {}
+  foreach inst [split_legality_cells $engine] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend names [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [get_pins $names]
+}
+
+# Rev B adds about 25 gates to the split legality, so its paths must keep
+# the reserve at SS after routing. The repair steps see them with the reserve
+# taken off the period. The bound lives in these sessions only, never in the
+# SDC, and sign-off times the paths against the full period.
+proc reserve_split_legality_slack {} {
+  set bound [expr {[get_property [get_clocks clk] period] - $::split_legality_reserve}]
+  for {set engine 0} {$engine < [engine_count]} {incr engine} {
+    set_max_delay $bound -through [split_legality_pins $engine]
+  }
+  utl::report "Split-legality paths are bound to $bound ps in this session"
+}
+
+# KNOWN AFTER RESET
+# A flop counts as known after reset when the clock edges of a reset give it
+# a value, and the logic before its D reads only such flops, ports and ties
+# through a clock that is known too. The reset is run in three values, in
+# steps of one edge of every clock, until nothing changes. Every input port
+# counts as known after the reset, because the block reads a data input only
+# while its valid is high. The test looks one register back only, so the
+# four-state reset run of the netlist has the last word.
+
+# Logic function of an output pin as a Tcl expression over $value(PIN)
+proc output_function {master pin} {
+  set key $master/$pin
+  if {![dict exists $::functions $key]} {
+    set function ""
+    foreach lib_pin [get_lib_pins -of_objects [lindex [get_lib_cells */$master] 0]] {
+      if {[get_property $lib_pin name] eq $pin} {
+        set function [get_property $lib_pin function]
+      }
+    }
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$value(&)} function
+    dict set ::functions $key [string map {* " && " + " || " & " && " | " || "} $function]
+  }
+  return [dict get $::functions $key]
+}
+set functions {}
+
+# Value of a net while both resets are asserted in the func mode: 0, 1 or x.
+# A flop gives the value that the edges so far left in it.
+proc value_in_reset {net} {
+  if {$net eq "NULL"} {
+    return x
+  }
+  if {[dict exists $::reset_values $net]} {
+    return [dict get $::reset_values $net]
+  }
+  dict set ::reset_values $net x
+  set result x
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {rst_n ring_rst_n test_mode scan_en}} {
+      set result 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set base [base_master $master]
+    if {[[$inst getMaster] isBlock] || [regexp {^(DHL|DLL|ICG)} $base]} {
+      break
+    }
+    if {[regexp {^(SDF|DFFH)} $base]} {
+      if {[dict exists $::reset_state $inst]} {
+        set stored [dict get $::reset_state $inst]
+        set result [expr {[[$iterm getMTerm] getName] eq "QN" ? 1 - $stored : $stored}]
+      }
+      break
+    }
+    if {[string match DFFASR* $base]} {
+      if {[value_in_reset [[$inst findITerm SETN] getNet]] eq "0"} {
+        set result 0
+      } elseif {[value_in_reset [[$inst findITerm RESETN] getNet]] eq "0"} {
+        set result 1
+      }
+      break
+    }
+    set function [output_function $master [[$iterm getMTerm] getName]]
+    set open {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set pin [[$input getMTerm] getName]
+        set value($pin) [value_in_reset [$input getNet]]
+        if {$value($pin) eq "x"} {
+          lappend open $pin
+        }
+      }
+    }
+    if {$function eq "" || [llength $open] > 10} {
+      break
+    }
+    set seen {}
+    for {set pattern 0} {$pattern < (1 << [llength $open])} {incr pattern} {
+      set bit 0
+      foreach pin $open {
+        set value($pin) [expr {($pattern >> $bit) & 1}]
+        incr bit
+      }
+      dict set seen [expr "($function) ? 1 : 0"] 1
+      if {[dict size $seen] > 1} {
+        break
+      }
+    }
+    if {[dict size $seen] == 1} {
+      set result [lindex [dict keys $seen] 0]
+    }
+  }
+  dict set ::reset_values $net $result
+  return $result
+}
+
+proc net_known {net} {
+  if {[dict exists $::known_nets $net]} {
+    return [dict get $::known_nets $net]
+  }
+  dict set ::known_nets $net 0
+  set known [dict exists $::control_nets $net]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set known 1
+    }
+  }
+  if {!$known} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set base [base_master [[$inst getMaster] getName]]
+      if {[[$inst getMaster] isBlock]} {
+        set known 0
+      } elseif {[string match TIE* $base]} {
+        set known 1
+      } elseif {[is_register $inst]} {
+        set known [dict exists $::known_flops $inst]
+      } else {
+        set known 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && ([$input getNet] eq "NULL" || ![net_known [$input getNet]])} {
+            set known 0
+            break
+          }
+        }
+      }
+    }
+  }
+  dict set ::known_nets $net $known
+  return $known
+}
+
+proc known_after_reset {flops} {
+  set ::control_nets [find_control_nets]
+  set ::reset_state {}
+  for {set edge 1} {$edge <= 16} {incr edge} {
+    set ::reset_values {}
+    set state {}
+    foreach flop $flops {
+      set value [value_in_reset [[$flop findITerm D] getNet]]
+      if {$value ne "x"} {
+        dict set state $flop $value
+      }
+    }
+    if {$state eq $::reset_state} {
+      break
+    }
+    set ::reset_state $state
+  }
+  set ::known_flops $::reset_state
+  utl::report "[dict size $::known_flops] of [llength $flops] flops are set by [expr {$edge - 1}] edges of reset"
+  set ::known_nets {}
+  set kept {}
+  dict for {flop -} $::known_flops {
+    if {[net_known [[$flop findITerm D] getNet]] && [clock_known [[$flop findITerm CLK] getNet]]} {
+      lappend kept $flop
+    }
+  }
+  return $kept
+}
+
+# A clock is known when it comes from a port through buffers, inverters and
+# clock gates whose enables are known.
+proc clock_known {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set base [base_master [[$driver getMaster] getName]]
+    if {[string match ICG* $base]} {
+      foreach pin {ENA SE} {
+        set enable [[$driver findITerm $pin] getNet]
+        if {$enable eq "NULL" || ![net_known $enable]} {
+          return 0
+        }
+      }
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $base]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
 }
 
 proc center_of {inst} {

@@ -24,10 +24,6 @@ foreach bterm [$block getBTerms] {
 }
 set placed_names {}
 
-# The notch's routing blockages stand one spacing from its inner edges, which
-# the pin placer warns of for every pin there. The spacing is legal.
-suppress_message PPL 217
-
 proc bits_of {bases {engine -1}} {
   set names {}
   foreach base $bases {
@@ -78,7 +74,8 @@ proc spread_pins {names layer_name edge_axis edge inward from to} {
 
 # SUBSTREAM AND RESIDUAL LINK
 # Engines 0 and 1 on the notch's vertical inner edge, the others on its
-# horizontal inner edge, each on the stretch beside its own region.
+# horizontal inner edge, each on the stretch beside its own region, and all
+# set back from the notch by the inset.
 set link_ports {sub_tdata sub_tvalid sub_tlast sub_tready
   res_req_valid res_req_ready res_req_range res_req_offset res_req_bitpos res_req_cu
   res_rsp_valid res_rsp_ready res_rsp_range res_rsp_offset res_rsp_bitpos res_rsp_tu}
@@ -86,9 +83,9 @@ for {set engine 0} {$engine < $engines} {incr engine} {
   lassign [engine_region $engine $engines] x1 y1 x2 y2
   set names [bits_of $link_ports $engine]
   if {$engine < 2} {
-    spread_pins $names $pin_layer_on_vertical_edge x $half_width -1 [expr {$y1 + $keepout}] [expr {$y2 - $keepout}]
+    spread_pins $names $pin_layer_on_vertical_edge x [expr {$half_width - $notch_pin_inset}] -1 [expr {$y1 + $keepout}] [expr {$y2 - $keepout}]
   } else {
-    spread_pins $names $pin_layer_on_horizontal_edge y $half_height -1 [expr {$x1 + $keepout}] [expr {$x2 - $keepout}]
+    spread_pins $names $pin_layer_on_horizontal_edge y [expr {$half_height - $notch_pin_inset}] -1 [expr {$x1 + $keepout}] [expr {$x2 - $keepout}]
   }
 }
 

@@ -1,16 +1,8 @@
 source [file join [file dirname [info script]] helpers.tcl]
 set_thread_count $thread_count
 
-# CORNERS
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_checkpoint cts
+read_corners cts
 
-# Timed once before the SDC, as in the tree stage (STA-1122)
-report_worst_slack -max
 set ::clock_tree_built 1
 read_func_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -29,6 +21,8 @@ report_worst_slack -min
 
 # REPAIR
 # SLVT cells are free from here on. The final stage holds their share to 32%.
+# The figures after repair hold the split-legality reserve.
+reserve_split_legality_slack
 set_dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
 set setup_margin 20
 set hold_margin 15

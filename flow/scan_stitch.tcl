@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] helpers.tcl]
 set_thread_count $thread_count
+read_timing_libraries
 read_checkpoint spares
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -73,6 +74,45 @@ foreach unit [ordered_units [dict get $by_root ring_clk]] {
   lappend ring_chain {*}$unit
 }
 lappend chains $ring_chain
+
+# CHAIN ENDS
+# scan_out must be known from the end of each reset in the func mode, so each
+# chain ends on a flop that the reset sets and whose logic reads only such
+# flops, ports and ties. The last such flop of the chain moves to its end.
+# Synchronizer stages are passed over, and so are the spare flops and the
+# registers that feed the split legality, which rev B may wire to new logic.
+set known {}
+foreach flop [known_after_reset $flops] {
+  set name [plain_name $flop]
+  set passed [expr {[dict exists $second_of $flop] || [dict exists $follows $flop] || [string match spare_* $name]}]
+  foreach pattern $split_legality_sources {
+    if {[string match $pattern $name]} {
+      set passed 1
+    }
+  }
+  if {!$passed} {
+    dict set known $flop 1
+  }
+}
+utl::report "Found [dict size $known] flops that are known after reset and may end a chain"
+set ended {}
+foreach chain $chains {
+  set index [llength $ended]
+  set end ""
+  for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+    if {[dict exists $known [lindex $chain $position]]} {
+      set end [lindex $chain $position]
+      break
+    }
+  }
+  if {$end eq ""} {
+    utl::error FLW 61 "chain $index of [llength $chain] flops holds no flop that is known after reset"
+  }
+  lappend ended [concat [lreplace $chain $position $position] [list $end]]
+  utl::report [format "Chain %d ends on %s, moved from %d flops before the end" $index [plain_name $end] \
+    [expr {[llength $chain] - 1 - $position}]]
+}
+set chains $ended
 
 # STITCH
 proc output_net {inst pin} {

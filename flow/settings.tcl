@@ -36,10 +36,10 @@ set utilization 0.53
 set core_margin 1.08
 set elbow_min_height 92.0
 
-# Empty until RTL freeze: the width then follows from the netlist at the
-# target utilization, and the height from the elbow.
-set die_width {}
-set die_height {}
+# Frozen at RTL freeze from the netlist of that commit at 53% over the core L.
+# Emptied, the width follows from the netlist and the height from the elbow.
+set die_width 197.64
+set die_height 184.14
 
 # MACROS
 set macro_halo_x 2.16
@@ -54,6 +54,14 @@ set pin_layer_on_horizontal_edge M5
 set pin_length 0.108
 set pin_corner_keepout 4.0
 
+# The router takes the notch for an obstruction and holds the wide-metal
+# spacing of M4 and M5 (0.072 um) to it, so pins on the notch's inner edges
+# stand that far inside the edge.
+set notch_pin_inset 0.072
+
+# One buffer at each port
+set port_buffer BUFx2_ASAP7_75t_$added_flavor
+
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_$added_flavor
 set tap_distance 25
@@ -63,9 +71,9 @@ set tap_row_min_width 14.0
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_strap {-width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0}
+set m7_strap {-width 0.544 -spacing 0.448 -pitch 5.4 -offset 2.0}
 set bank_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6}
-set small_macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6}
+set small_macro_m5_strap {-width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.6}
 set m6_m7_cut_pitch 0.078
 
 # SCAN
@@ -81,7 +89,11 @@ set spare_cluster_flops 2
 set spare_flop SDFHx1
 set spare_hot_clusters 4
 set spare_tie_low TIELOx1
-set split_legality_pattern *legality*
+
+# Registers that feed the split legality alone, and its depth in gates
+set split_legality_sources {*u_tree_walker.room_right* *u_tree_walker.room_below*}
+set split_legality_depth 4
+set split_legality_reserve 200           ;# ps of setup slack at SS kept for rev B
 
 # PLACEMENT
 # Repairs take no SLVT cell, so that the SLVT share (at most 32% of cells)

@@ -45,37 +45,19 @@ set centers {}
 for {set engine 0} {$engine < $engines} {incr engine} {
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match $split_legality_pattern [plain_name $inst]] && [engine_of [plain_name $inst]] == $engine} {
-      lassign [center_of $inst] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
+  set cells [split_legality_cells $engine $split_legality_depth]
+  if {[llength $cells] == 0} {
+    utl::error FLW 53 "the picture-edge registers of engine $engine feed no logic"
   }
-  if {$count == 0} {
-    foreach net [$block getNets] {
-      if {[string match $split_legality_pattern [plain_name $net]] && [engine_of [plain_name $net]] == $engine} {
-        foreach iterm [$net getITerms] {
-          lassign [center_of [$iterm getInst]] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
-        }
-      }
-    }
+  foreach inst $cells {
+    lassign [center_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  if {$count == 0} {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq "fakeram7_64x28" && [string match *context* [plain_name $inst]] && [engine_of [plain_name $inst]] == $engine} {
-        lassign [center_of $inst] sum_x sum_y
-        set count 1
-      }
-    }
-    utl::warn FLW 51 "no cell or net of engine $engine's split legality found by name; its spares go to its context macro"
-  }
-  dict set centers split_$engine [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set center [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  dict set centers split_$engine $center
+  utl::report [format "Split legality of engine %d: %d cells around (%.1f, %.1f) um" $engine [llength $cells] \
+    [to_um [expr {round([lindex $center 0])}]] [to_um [expr {round([lindex $center 1])}]]]
 }
 
 set sum_x 0.0
@@ -142,9 +124,11 @@ for {set index 0} {$index < $wanted} {incr index} {
 }
 
 # CLUSTERS
-# Gates and flops of a cluster share one tie-low cell. Spare flops take the
-# clock of the nearest flop, so they hang on an existing leaf; those at the
-# status crossing take the ungated core clock.
+# Gates and flops of a cluster share one tie-low cell. Its net is dont_touch
+# too, or the electrical repair puts buffers behind the tie and the spares no
+# longer read as free. Spare flops take the clock of the nearest flop, so they
+# hang on an existing leaf; those at the status crossing take the ungated
+# core clock.
 set core_clock [[$block findBTerm clk] getNet]
 
 proc nearest_clock {x y} {
@@ -204,6 +188,7 @@ foreach place $places {
     set offset [expr {$offset + [[$inst getMaster] getWidth]}]
     set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}]
   }
+  $low setDoNotTouch 1
   incr cluster
 }
 utl::report [format "Added %d spare clusters (%d gates, %d flops), %.1f um2 or %.2f%% of cell area" \
