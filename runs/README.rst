@@ -12,7 +12,20 @@ run    commit                 ENGINES     stage reached     WNS       TNS       
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 S1     966efca                4           synthesis         -0.152    --        --          --        --     71,243      ``trial_synthesis.rst``
 S2     966efca (ENGINES 3)    3           synthesis         -0.119    --        --          --        --     51,183      ``trial_synthesis.rst``
+L0     16a0077                3           final (routed)    +0.059    0         +0.013      14        1,719  63,133      ``layout_closure.rst``
+L2     16a0077 + flow edits   3           final (routed)    +0.039    0         +0.010      n/r       0      63,737      ``layout_closure.rst``
+L3     16a0077 + flow edits   3           final (routed)    +0.049    0         +0.010      n/r       0      63,334      ``layout_closure.rst``
+SO1    L3                     3           whole sign-off    +0.058    0         +0.010      --        0      63,516      ``first_signoff.rst``
+L4     3d50b14                3           final (routed)    +0.043    0         +0.011      1         0      63,501      ``layout_closure.rst``
+SO2    L4 (3d50b14)           3           whole sign-off    +0.052    0         +0.006      --        0      63,683      ``first_signoff.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
+
+Layout slacks are from the flow's own timing after extraction (L runs) or from
+the sign-off run (SO runs). Overflow is the global router's count after its
+last round (n/r: not recorded for that run), and DRC the detailed router's
+markers (sign-off's DRC deck found
+no violation in SO1 and SO2). Cells are placed cells with the spares, without
+fill, taps or decaps.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of
