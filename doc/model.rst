@@ -64,14 +64,23 @@ most significant bit first.
 The policy draws the syntax as follows.
 
 - Each 64x64 node of each tree gets a target coding-unit area, drawn per case
-  (``detail`` in ``make_cases.py``). A node that may split does so with a
-  probability that rises steeply once its area exceeds the target. The split
-  mode is drawn among the legal ones with fixed weights (QT 3, BT 2, TT 1,
-  changed in some cases). A node that crosses the picture's edge always splits,
-  and only its legal modes are drawn.
+  (``detail`` in ``make_cases.py``, and ``chroma_detail`` where the chroma
+  tree differs). A node that may split does so with a probability that rises
+  steeply once its area exceeds the target. The split mode is drawn among the
+  legal ones with fixed weights (QT 3, BT 2, TT 1, changed in some cases and
+  set apart for the chroma tree in the chroma cases). A node that crosses the
+  picture's edge always splits, and only its legal modes are drawn.
+- Some cases change the drawing for part of the picture. ``snapshot`` and
+  ``uneven`` do so for the reasons given in the case list, and
+  ``above_columns`` splits the chroma tree along the top and bottom of every
+  CTU row into fixed patterns 8, 16 and 8 or 8, 8 and 16 luma samples wide.
 - Flags are drawn with fixed probabilities (for example intra_mip_flag 0.25,
   intra_luma_mpm_flag 0.6). Indices, remainders and modes are drawn over their
-  whole range.
+  whole range, except that ``chroma420_limits`` and ``mode_pairs`` choose half
+  or more of the remainders so that the mode lies one or two modes from a
+  candidate, or at most two modes from an end of the angular range
+  (``near_modes``). Neighbor modes then meet the MPM list's rules for adjacent
+  and wrapping candidates.
 - A residual segment is empty with a per-case probability (0.3 by default),
   and then ``res_rsp_tu`` is 0. Otherwise it has from 1 to at most 40 bins
   (the limit is lower in some cases), 40% of them bypass and the rest on the

@@ -96,13 +96,18 @@ run                     cases                                   what it exercise
 ``+seed=3``
 ``+test=limits``        ``wide8192``, ``one_row``,              an 8,192-wide picture, a one-row picture, fewer
                         ``few_rows``, ``odd_size``,             rows than engines, sizes that are not multiples
-                        ``two_pictures``                        of the CTU, two pictures back to back
+                        ``two_pictures``, ``edges``             of the CTU, two pictures back to back, picture
+                                                                edges on every engine
 ``+test=snapshot``      ``snapshot``, ``uneven``                snapshot contexts used early in the next row,
                                                                 rows above that finish early or run ahead
 ``+test=residual``      ``residual_mix``, ``chroma422``,        empty and long residual segments with every
-                        ``tools_off``                           ``res_rsp_tu`` value, 4:2:2, tools disabled
+                        ``tools_off``, ``chroma420_limits``,    ``res_rsp_tu`` value, 4:2:2, tools disabled,
+                        ``chroma422_limits``,                   the chroma area limits in 4:2:0 and 4:2:2, the
+                        ``above_columns``, ``mode_pairs``       line buffer under requests from several
+                                                                engines at once, the boundary cases of the MPM
+                                                                list
 ``+test=core_reset``    ``snapshot``                            see `Resets and commits`_
-``+test=idle_reset``    ``two_pictures``                        see `Resets and commits`_
+``+test=idle_reset``    ``two_pictures``, ``bare_rows``         see `Resets and commits`_
 ``+test=ring_reset``    ``two_pictures``                        see `Resets and commits`_
 ``+test=commit``        ``snapshot``                            see `Resets and commits`_
 ``+test=stream_error``  ``snapshot``                            see `Stream errors`_
@@ -237,23 +242,23 @@ Results
 All twelve runs pass on the current RTL (three engines) in Verilator and in
 the four-state simulator. The reset runs and ``stream_error`` also pass from
 random and all-ones start states. The
-times below are Verilator's on one thread, 19 seconds in all.
+times below are Verilator's on one thread, 22 seconds in all.
 
 ====================  ===========  ======  ================================
 run                   core cycles  time    result
 ====================  ===========  ======  ================================
-workload              81,573       3.5 s   pass, 0.5574 bins per cycle
-stalls +seed=1        45,324       1.6 s   pass
-stalls +seed=2        34,914       1.5 s   pass
-stalls +seed=3        50,086       2.4 s   pass
-limits                59,371       2.3 s   pass
-snapshot              31,187       1.5 s   pass
-residual              38,619       1.4 s   pass
-core_reset            35,430       1.4 s   pass, 2 stale responses dropped
-idle_reset            31,242       1.4 s   pass
-ring_reset            10,963       0.5 s   pass
+workload              81,573       3.2 s   pass, 0.5574 bins per cycle
+stalls +seed=1        45,324       1.5 s   pass
+stalls +seed=2        34,914       1.6 s   pass
+stalls +seed=3        50,086       2.0 s   pass
+limits                67,809       2.8 s   pass
+snapshot              31,187       1.2 s   pass
+residual              114,634      4.0 s   pass
+core_reset            35,430       1.1 s   pass, 2 stale responses dropped
+idle_reset            60,069       2.0 s   pass
+ring_reset            10,963       0.4 s   pass
 commit                11,576       0.5 s   pass
-stream_error          32,150       1.4 s   pass
+stream_error          32,150       1.6 s   pass
 ====================  ===========  ======  ================================
 
 Each check was first seen to fail. We built a behavioral stand-in of the
@@ -277,7 +282,36 @@ and ``idle_reset``. The others change decoding in one engine under conditions
 that the cases reach rarely (a 4:2:2 chroma area limit, an implied split, the
 MPM list, the CCLM index, a chroma left-neighbor entry, a second queued
 line-buffer request), and one changes the reset value of the status handshake
-with no effect seen at the ports.
+with no effect seen at the ports. The cases from ``chroma420_limits`` to
+``mode_pairs`` were added for the first group. Each has at least three rows,
+so that every engine decodes part of it.
+
+The sign-off mutant check on the twelve runs caught 27 of 30 mutants drawn
+over all modules and 18 of 20 in control logic before those cases were added,
+and 29 of 30 and 20 of 20 after.
+
+==========================================================  ========  ==========================================
+mutant                                                      before    after
+==========================================================  ========  ==========================================
+4:2:0 chroma area limit of a ternary first child, engine 1  survived  caught by ``residual``
+queue head of engine 1 not refilled from the second entry   survived  caught by ``residual`` (``above_columns``)
+first cycle of an implied split on engine 2                 survived  caught by ``limits`` (``edges``)
+chroma left entry of CTU row 13 never written, engine 1     survived  caught by ``residual``
+reset value of the status handshake's request               survived  survives, not seen at the ports
+==========================================================  ========  ==========================================
+
+We also switched some of these faults on by hand, in a copy of the RTL or in
+the model, on the engines that the draw did not pick. The input wait counted
+as decoding on engine 0 escaped ``idle_reset`` on ``two_pictures`` alone (10%
+more decoding cycles with stalls) and is caught on ``bare_rows``. In the
+model, every inverted bit of the MPM list's constants and every stuck branch
+of it that changes the list for some pair of candidates fails a case on every
+engine. The line-buffer queue fault is caught on engines 0 and 1 but not on engine 2,
+whose requests seldom lose arbitration in these cases. A chroma left-neighbor
+entry that is never written escapes in rows 15 and 31 of a CTU on every
+engine, and in 8 of the other 90 pairs of row and engine. From the all-ones
+start such an entry holds the largest height, and in rows 15 and 31 no node
+taller than 4 samples can start, so no split context tells the two apart.
 
 Not covered
 -----------
@@ -294,6 +328,5 @@ Not covered
 - Stream errors of the end-of-slice kind (end_of_slice_segment_flag decoded as
   1 before the last CTU) are reached only through the damaged rows, and their
   descriptors are not compared.
-- Some syntax paths are reached by no case, for example an MRL index as the
-  first element of a coding unit (MIP off with MRL on) and an implied ternary
+- Some syntax paths are reached by no case, for example an implied ternary
   split.

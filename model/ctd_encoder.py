@@ -3,7 +3,7 @@ import math
 from ctd_cabac import ArithmeticEncoder, init_contexts, CONTEXT_INIT, RESIDUAL_INIT
 from ctd_syntax import (
     RowSyntax, RowHeader, NeighborMap, Config, TreeLimits, LUMA, CHROMA,
-    NO_SPLIT, SPLIT_QT, SPLIT_BT_VER, SPLIT_BT_HOR, SPLIT_TT_VER, SPLIT_TT_HOR, log2,
+    NO_SPLIT, SPLIT_QT, SPLIT_BT_VER, SPLIT_BT_HOR, SPLIT_TT_VER, SPLIT_TT_HOR, log2, mode_from_remainder,
 )
 
 RESIDUAL_CONTEXTS = len(RESIDUAL_INIT)
@@ -66,12 +66,19 @@ class Policy:
     SPLIT_WEIGHTS = {SPLIT_QT: 3.0, SPLIT_BT_VER: 2.0, SPLIT_BT_HOR: 2.0, SPLIT_TT_VER: 1.0, SPLIT_TT_HOR: 1.0}
 
     def __init__(self, rng, detail=(6.0, 11.0), split_weights=None, flags=None,
-                 empty_residual=0.3, residual_bins=40, bypass_share=0.4, lfnst=0.4, mts=0.4):
+                 empty_residual=0.3, residual_bins=40, bypass_share=0.4, lfnst=0.4, mts=0.4,
+                 chroma_detail=None, chroma_split_weights=None, near_modes=0.0):
         self.rng = rng
         self.detail = detail
+        self.chroma_detail = chroma_detail or detail
         self.split_weights = dict(self.SPLIT_WEIGHTS)
         if split_weights:
             self.split_weights.update(split_weights)
+        self.chroma_split_weights = dict(self.split_weights)
+        if chroma_split_weights:
+            self.chroma_split_weights.update(chroma_split_weights)
+        self.near_modes = near_modes
+        self.syntax = None
         self.flags = dict(self.FLAG_PROBABILITY)
         if flags:
             self.flags.update(flags)
@@ -96,10 +103,11 @@ class Policy:
         return self.targets[key]
 
     def node_target(self, syntax, x0, y0, tree):
-        low, high = self.detail
+        low, high = self.chroma_detail if tree == CHROMA else self.detail
         return self.rng.uniform(low, high)
 
     def split(self, syntax, x0, y0, width, height, cqt_depth, mtt_depth, tree, allow, inside):
+        self.syntax = syntax
         options = [mode for mode, allowed in allow.items() if allowed]
         if inside:
             if not options:
@@ -108,7 +116,8 @@ class Policy:
             probability = 1.0 / (1.0 + math.exp(-1.5 * excess))
             if self.rng.random() >= probability:
                 return NO_SPLIT
-        weights = [self.split_weights[mode] for mode in options]
+        table = self.chroma_split_weights if tree == CHROMA else self.split_weights
+        weights = [table[mode] for mode in options]
         return self.rng.choices(options, weights)[0]
 
     # CODING-UNIT SYNTAX
@@ -124,6 +133,8 @@ class Policy:
         if name == "intra_luma_mpm_idx":
             return rng.choices(range(5), (4, 3, 2, 1, 1))[0]
         if name == "intra_luma_mpm_remainder":
+            if self.near_modes and rng.random() < self.near_modes:
+                return self.near_remainder(cu)
             return rng.randint(0, 60)
         if name == "cclm_mode_idx":
             return rng.randint(0, 2)
@@ -134,6 +145,27 @@ class Policy:
         if name == "mts_idx":
             return rng.randint(0, 4)
         raise KeyError(name)
+
+    def near_remainder(self, cu):
+        """A remainder whose mode lies one or two modes from a candidate, or at
+        most two from an end of the angular range, so that later coding units
+        meet the MPM list's rules for close and wrapping neighbor modes."""
+        candidates = self.syntax.luma_candidates(cu)
+        if self.rng.random() < 0.5:
+            wanted = {2, 3, 4, 64, 65, 66}
+        else:
+            wanted = set()
+            for candidate in candidates:
+                if candidate > 1:
+                    wanted.update(2 + (candidate - 2 + step) % 65 for step in (-2, -1, 1, 2))
+        modes = sorted(wanted - set(candidates))
+        if not modes:
+            return self.rng.randint(0, 60)
+        mode = self.rng.choice(modes)
+        for remainder in range(61):
+            if mode_from_remainder(remainder, candidates) == mode:
+                return remainder
+        raise AssertionError("mode %d has no remainder" % mode)
 
     # RESIDUAL SEGMENTS
 

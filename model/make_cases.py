@@ -10,7 +10,7 @@ sys.path.insert(0, HERE)
 
 from ctd_encoder import Policy, draw_config, encode_stream, row_headers
 from ctd_syntax import (
-    Config, LUMA, CHROMA, CTU_SIZE, SPLIT_QT, SPLIT_BT_VER, SPLIT_BT_HOR, SPLIT_TT_VER, SPLIT_TT_HOR,
+    Config, LUMA, CHROMA, CTU_SIZE, NO_SPLIT, SPLIT_QT, SPLIT_BT_VER, SPLIT_BT_HOR, SPLIT_TT_VER, SPLIT_TT_HOR,
     REG_PIC_WIDTH, REG_PIC_HEIGHT, REG_LUMA_TREE, REG_CHROMA_TREE, REG_TOOLS, decode_stream, split_packets,
 )
 
@@ -66,6 +66,31 @@ class UnevenPolicy(Policy):
         if row[(x0 // CTU_SIZE) % len(row)] == "H":
             return self.rng.uniform(8.0, 10.0)
         return 15.0
+
+
+class ColumnPolicy(Policy):
+    """Chroma nodes of 32x32 along the top and bottom of each CTU row split into
+    parts 8, 16 and 8 or 8, 8 and 16 wide (the top always the first), so that
+    a chroma line-buffer entry taken from the wrong column or left from the
+    row before changes a split context. Luma coding units are 64x64, which
+    keeps the line-buffer traffic dense."""
+
+    def split(self, syntax, x0, y0, width, height, cqt_depth, mtt_depth, tree, allow, inside):
+        if tree == LUMA:
+            return NO_SPLIT
+        top = y0 % CTU_SIZE == 0
+        if top or (y0 + height) % CTU_SIZE == 0:
+            if width == 64 and allow[SPLIT_QT]:
+                return SPLIT_QT
+            if width == 32 and height == 32:
+                if top or self.rng.random() < 0.5:
+                    return SPLIT_TT_VER
+                return SPLIT_BT_VER
+            if width == 16 and mtt_depth == 1 and x0 % 32 == 0 and allow[SPLIT_BT_VER]:
+                return SPLIT_BT_VER
+            if mtt_depth != 1 or self.rng.random() >= 0.3:
+                return NO_SPLIT
+        return Policy.split(self, syntax, x0, y0, width, height, cqt_depth, mtt_depth, tree, allow, inside)
 
 
 # CASES
@@ -155,6 +180,50 @@ def case_deep(rng):
     return config, headers, Policy(rng, detail=(4.0, 7.0), split_weights=weights, residual_bins=8)
 
 
+def case_chroma420_limits(rng):
+    tools = {"mip": False, "mrl": True, "isp": True, "cclm": True, "log2_max_ts": 3, "max_tb_64": True}
+    config = draw_config(rng, 256, 384, tools=tools, luma=(4, 5, 5, 2), chroma=(3, 6, 6, 5))
+    headers = row_headers(config, 1, 34, 0.0, rng)
+    weights = {SPLIT_TT_VER: 2.5, SPLIT_TT_HOR: 4.0}
+    return config, headers, Policy(rng, detail=(8.5, 11.0), chroma_detail=(5.0, 7.0), chroma_split_weights=weights,
+                                   near_modes=0.5, empty_residual=0.6, residual_bins=8)
+
+
+def case_chroma422_limits(rng):
+    config = draw_config(rng, 256, 384, chroma_format=2, tools={"cclm": True, "log2_max_ts": 3},
+                         luma=(4, 5, 5, 2), chroma=(3, 6, 6, 6))
+    headers = row_headers(config, 1, 28, 0.0, rng)
+    weights = {SPLIT_QT: 8.0, SPLIT_BT_HOR: 3.0, SPLIT_TT_VER: 2.5, SPLIT_TT_HOR: 4.0}
+    return config, headers, Policy(rng, detail=(8.5, 11.0), chroma_detail=(4.5, 6.5), chroma_split_weights=weights,
+                                   empty_residual=0.6, residual_bins=8)
+
+
+def case_edges(rng):
+    config = draw_config(rng, 232, 680, luma=(6, 6, 6, 3), chroma=(3, 5, 5, 2))
+    headers = row_headers(config, 1, 32, 0.0, rng)
+    return config, headers, Policy(rng, detail=(9.0, 12.0), empty_residual=0.5, residual_bins=12)
+
+
+def case_above_columns(rng):
+    config = draw_config(rng, 768, 768, luma=(3, 5, 5, 2), chroma=(3, 5, 5, 3))
+    headers = row_headers(config, 1, 30, 0.0, rng)
+    return config, headers, ColumnPolicy(rng, detail=(11.0, 12.5), empty_residual=0.9, residual_bins=4)
+
+
+def case_bare_rows(rng):
+    config = draw_config(rng, 128, 384)
+    headers = row_headers(config, 1, 36, 0.0, rng)
+    return config, headers, Policy(rng, detail=(7.0, 10.0), empty_residual=1.0)
+
+
+def case_mode_pairs(rng):
+    tools = {"mip": False, "mrl": False, "isp": True, "bdpcm": False, "cclm": True}
+    config = draw_config(rng, 128, 384, tools=tools, luma=(2, 5, 5, 2), chroma=(4, 5, 5, 1))
+    headers = row_headers(config, 1, 38, 0.0, rng)
+    return config, headers, Policy(rng, detail=(5.0, 7.0), chroma_detail=(11.0, 12.5), empty_residual=0.7,
+                                   residual_bins=6, flags={"intra_luma_mpm_flag": 0.3}, near_modes=0.9)
+
+
 CASES = [
     ("smoke", 1, case_smoke,
      "One 256x256 picture (two rows of two CTUs) with the registers' reset configuration."),
@@ -187,6 +256,26 @@ CASES = [
      "MIP, MRL, ISP, BDPCM and CCLM disabled, MaxMttDepth 1 in both trees."),
     ("deep", 13, case_deep,
      "MaxMttDepth 8 and MinQtSize 4 in both trees, with many 4xN luma blocks."),
+    ("chroma420_limits", 14, case_chroma420_limits,
+     "Three rows of 4:2:0 chroma trees that split down to the chroma area limits after every split mode, "
+     "and luma trees with MIP off, MRL on and modes near their neighbors' modes."),
+    ("chroma422_limits", 15, case_chroma422_limits,
+     "Three rows of 4:2:2 chroma trees split down to the chroma area limits, with many blocks four samples "
+     "high."),
+    ("edges", 16, case_edges,
+     "A 232x680 picture of six rows, so that every engine meets the right edge and the last engine the "
+     "bottom edge. MinQtSizeY is 64, so the luma tree infers chains of binary splits there, and the chroma "
+     "tree infers quad splits."),
+    ("above_columns", 17, case_above_columns,
+     "Six rows of 64x64 luma coding units and chroma trees whose top and bottom edges change every 8 luma "
+     "samples, so that the engines stream line-buffer words at once and the rows below use every chroma column."),
+    ("bare_rows", 18, case_bare_rows,
+     "Three rows of one CTU each with every residual segment empty, so that a gap in the substream stops an "
+     "engine inside its own bins."),
+    ("mode_pairs", 19, case_mode_pairs,
+     "Three rows of one CTU each with small luma coding units, MIP off and most modes drawn near the ends of "
+     "the angular range or next to a neighbor's mode, so that every rule of the MPM list meets its boundary "
+     "cases on every engine."),
 ]
 
 

@@ -1356,17 +1356,17 @@ module gulbene_ctd_tb;
       ring_gaps = 1'b1;
       pad_packets = 1'b1;
     end else if (test_name == "limits") begin
-      list = "wide8192,one_row,few_rows,odd_size,two_pictures";
+      list = "wide8192,one_row,few_rows,odd_size,two_pictures,edges";
     end else if (test_name == "snapshot") begin
       list = "snapshot,uneven";
     end else if (test_name == "residual") begin
-      list = "residual_mix,chroma422,tools_off";
+      list = "residual_mix,chroma422,tools_off,chroma420_limits,chroma422_limits,above_columns,mode_pairs";
     end else if (test_name == "core_reset") begin
       list = "snapshot";
       answer_delay = 30;
       scenario = SCENARIO_CORE_RESET;
     end else if (test_name == "idle_reset") begin
-      list = "two_pictures";
+      list = "two_pictures,bare_rows";
       scenario = SCENARIO_IDLE_RESET;
     end else if (test_name == "ring_reset") begin
       list = "two_pictures";
