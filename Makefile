@@ -117,8 +117,11 @@ check:
 	echo "check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS)
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || exit 1; done
 
 clean:
