@@ -39,7 +39,7 @@ FLOORPLAN_CHECK ?= $(PYTHON) flow/check_floorplan.py --def $(FLOW_PLACED_DEF)
 # CHECKS
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 LAYOUT_STEPS := xprop-rtl synth eq place eq-placed early floorplan
-SIGNOFF_SCRIPTS ?= project-checks clock-report legality-slack
+SIGNOFF_SCRIPTS ?= project-checks floorplan clock-report legality-slack
 
 .PHONY: synth eq eq-placed bench early floorplan check signoff clean FORCE
 

@@ -63,24 +63,28 @@ copy the width and height of that run into ``die_width`` and ``die_height`` in
 the settings, and the outline no longer moves. The floorplan check then holds
 the netlist to 53% within 1.5 points.
 
-The first synthesis of the whole RTL (the trial netlist) came out larger than
-the estimate, mostly in flops:
+The first synthesis of the whole RTL (the trial netlist, four engines) came
+out larger than the estimate, mostly in flops. Three engines were then chosen,
+as the plan explains, and the netlist of the RTL freeze (commit 16a0077) set the
+outline:
 
-=====================================================  ==========  =============
-item                                                   estimate    trial netlist
-=====================================================  ==========  =============
-standard cells                                         50,000      70,990
-flops                                                  14,000      18,140
-cell area after the scan swap (um2)                    7,983       12,255
-macros (um2)                                           4,915       4,916
-core L at 53% (um2)                                    24,638      32,862
-die (um)                                               184.14 x    244.62 x
-                                                       184.14      184.14
-=====================================================  ==========  =============
+=====================================================  ==========  =============  =============
+item                                                   estimate    trial netlist  RTL freeze
+                                                                   (4 engines)    (3 engines)
+=====================================================  ==========  =============  =============
+standard cells                                         50,000      70,990         51,807
+flops                                                  14,000      18,140         13,758
+cell area after the scan swap (um2)                    7,983       12,255         9,103
+macros (um2)                                           4,915       4,916          4,740
+core L at 53% (um2)                                    24,638      32,862         26,475
+die (um)                                               184.14 x    244.62 x       197.64 x
+                                                       184.14      184.14         184.14
+=====================================================  ==========  =============  =============
 
 The elbow's height does not depend on the area, so the extra area widens both
-arms. The RTL was still changing at that synthesis, so the outline is not yet
-frozen.
+arms. The outline is frozen at 197.64 x 184.14 um less the 98.82 x 92.07 um
+notch, a die of 27,295 um2, and ``die_width`` and ``die_height`` hold it in the
+settings.
 
 Elbow
 -----

@@ -18,6 +18,7 @@ L3     16a0077 + flow edits   3           final (routed)    +0.049    0         
 SO1    L3                     3           whole sign-off    +0.058    0         +0.010      --        0      63,516      ``first_signoff.rst``
 L4     3d50b14                3           final (routed)    +0.043    0         +0.011      1         0      63,501      ``layout_closure.rst``
 SO2    L4 (3d50b14)           3           whole sign-off    +0.052    0         +0.006      --        0      63,683      ``first_signoff.rst``
+SO3    ba9e204 (clean)        3           whole sign-off    +0.052    0         +0.006      --        0      63,683      ``release_signoff.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L runs) or from
