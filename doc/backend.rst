@@ -35,7 +35,7 @@ or out of an SRAM is therefore an estimate.
 
 The FF library of the RVT simple cells lacks the arc from A to Y of the XOR
 and XNOR cells (STA-1122). Hold through those arcs is not timed at FF, here or
-in sign-off. ``read_corners`` in ``flow/helpers.tcl`` loads both corners for
+in sign-off. ``read_corners`` in ``flow/common.tcl`` loads both corners for
 every stage, times the design once, and stops the flow if any STA-1122
 warning names another cell. It then silences the warning, so that it lands
 neither in the logs of later steps nor in the constraints check.

@@ -3,7 +3,7 @@
 # each writes its database, a DEF and a log to the flow's build folder.
 FLOW_DIR := $(BUILD)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_SCRIPTS := flow/settings.tcl flow/helpers.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS)
 OPENROAD ?= openroad
 

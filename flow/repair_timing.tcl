@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] helpers.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set_thread_count $thread_count
 
 read_corners cts

@@ -25,7 +25,6 @@ out identical to L4, so its figures equal SO2's.
     PASS  power        4 of 4 items passed, 1911 s
     PASS  mutants      2 of 2 items passed, 1932 s
     PASS  ir           2 of 2 items passed, 2050 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS gulbene_ctd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
