@@ -35,7 +35,9 @@ out identical to L4, so its figures equal SO2's.
 The clone stood where the specification's locked files were not beside it, so
 ``lock`` had nothing to compare. It was run again alone in the same clone with
 them beside it and passed (2 of 2 items). The run wrote ``runs/signoff.csv``,
-against which later whole runs check their main figures.
+against which later whole runs check their main figures. After the flow's
+procedure file was renamed (commit 3f8c9fd), ``make layout`` in a fresh clone
+wrote the same final DEF byte for byte, and the own checks passed again.
 
 ==================================  ===========  =====================
 figure                              limit        SO3
