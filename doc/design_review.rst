@@ -65,3 +65,47 @@ R12   medium    The area estimate left out the neighbor     Utilization is count
 R13   medium    The throughput goal had no margin with two  Bypass bins at one per cycle; only waits    run ``workload`` (``FIGURE
                 cycles a bin and bypass bins no faster.     caused outside the engine are excluded.     engine_bins_per_cycle``)
 ====  ========  ==========================================  ==========================================  ==========================================
+
+Second review
+-------------
+
+After the RTL freeze the plan was read again, against the requirements, by a
+reviewer who had taken no part in it, and six cases were reported. None had
+been run. Each was turned into a directed test or a check and run on the RTL
+of the freeze first. Three failed there and were fixed in the design, and three
+passed, so the design was left as it was for them and the rule was written into
+the interface document. The ``outcome`` column says which.
+
+====  ========  ==========================================  ==========================================  ==========================================
+id    severity  failing case                                outcome and fix                             covered by
+====  ========  ==========================================  ==========================================  ==========================================
+R14   high      WPP progress named no picture, so the       Already handled. ``row_seq`` counts rows    run ``limits`` on case ``picture_seam``
+                first rows of a picture could take the      in decoding order across pictures, so the   (two pictures of four rows on three
+                last rows of the one before as later rows,  first row of a picture waits for the last   engines, a heavy last row and a flat first
+                hang, or overwrite line-buffer entries      row of the one before, column by column.    row); the request-order wavefront check
+                that they had not read yet.                 The rule is now stated for pictures.        in every run
+R15   high      After a core reset a row header could       Already handled. An engine that holds a     run ``commit`` (the last row's header
+                wait in an engine whose configuration       header but has not started the row is       waits in an idle engine while the right
+                would be applied only with no row pending.  idle, and the set is applied when every     height is committed; the row decodes with
+                                                            engine is idle.                             it)
+R16   high      Nothing decoded the SAO and ALF syntax at   Fixed. A row header bit ``ctu_filters``     runs ``workload`` and ``stalls +seed=2``
+                the start of each CTU, so the first split   and a CTU filter request (request type 1,   (every slice with filters), ``residual``
+                flag of every CTU was read from SAO bins.   bit 35 of ``res_req_cu``) at the start of   on case ``filters`` (filters in some
+                                                            each CTU hand that syntax to the residual   slices only, at the picture's edges)
+                                                            parser with the decoder's state.
+R17   high      After a core reset in mid-row the DMA's     Fixed. After every core reset the           run ``core_reset`` (a word in mid-row
+                next word was taken as a row header.        substream inputs stay closed until the      held over a 150-cycle reset and refused);
+                                                            host has flushed the DMA and written        run ``idle_reset``
+                                                            ``RESTART`` (``STATUS[5]`` shows them
+                                                            closed).
+R18   high      The synchronized resets asserted            Fixed. Both edges of each reset pass two    the port-edge rule in every run; the
+                asynchronously, so ports and clock-gate     flops, so ports, flops and clock gates      two-cycle reset of ``core_reset`` with
+                enables could change inside a running       change only on clock edges. The minimum     ``cu_valid``, ``res_req_valid`` and
+                receiver's setup window.                    reset pulse is now two periods.             ``sub_tready`` at 1; the four-state reset
+                                                                                                        simulation
+R19   high      The automatic resend after a core reset     Already handled. The ring node resends      run ``commit`` (a partial write, then a
+                could send ring registers that were never   only its committed set, whose valid bit a   core reset alone: the case decodes with
+                committed, or defaults after a ring         ring reset clears.                          the committed set); run ``idle_reset``
+                reset.                                                                                  (ring reset, then core reset: nothing is
+                                                                                                        applied before a commit)
+====  ========  ==========================================  ==========================================  ==========================================

@@ -35,10 +35,15 @@ port           period    notes
 =============  ========  ======================================================
 
 Both resets are active low and may be asserted at any time, each alone. Each is
-synchronized inside the block, so the top needs no synchronizer of its own. A
-pulse of one period of the domain's clock is enough. After a core reset the
-ring resends the last committed configuration by itself. After a ring reset the
-host must write and commit a configuration before the next core reset.
+synchronized inside the block on both edges, so the top needs no synchronizer
+of its own, and the block's outputs change only on their clock's edges also
+when a reset falls. A pulse must last two periods of the domain's clock with the
+clock running. After a core reset the ring resends the last committed
+configuration by itself, but the substream inputs stay closed until the host
+has flushed the slice-data DMA, restarted it at the first row of a picture with
+``row_seq`` 0, and written ``RESTART`` (the interface document gives the
+sequence). After a ring reset the host must write and commit a configuration
+before the next core reset.
 
 Timing budgets
 --------------

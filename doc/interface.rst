@@ -18,8 +18,8 @@ port               dir    function
 =================  =====  =============================================================
 ``clk``            in     core clock, 850 MHz (1.176 ns)
 ``ring_clk``       in     register ring clock, 100 MHz, asynchronous to ``clk``
-``rst_n``          in     core reset, active low, asserted asynchronously
-``ring_rst_n``     in     ring reset, active low, asserted asynchronously
+``rst_n``          in     core reset, active low, asynchronous to ``clk``
+``ring_rst_n``     in     ring reset, active low, asynchronous to ``ring_clk``
 ``test_mode``      in     1 in every test mode: bypasses the reset synchronizers
 ``scan_en``        in     scan shift enable
 ``scan_in[8:0]``   in     chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
@@ -32,41 +32,79 @@ are 1 and both clocks run at 10 ns.
 Resets
 ~~~~~~
 
-Each reset is synchronized to its own clock. The synchronized reset asserts
-asynchronously with the port and releases two edges of its clock after the port
-rises. Every other flop resets synchronously on that signal, and every clock
-gate is forced on while its domain is in reset, so one edge of the clock while
-the synchronized reset is 1 resets the whole domain.
+Each reset is synchronized to its own clock by two flops, on both edges. The
+synchronized reset rises on the second rising edge of the clock after the port
+falls and falls on the second rising edge after the port rises, or one edge
+later when the port changes within the first flop's setup or hold window. Every
+flop resets synchronously on that signal, and every clock gate is forced on
+while its domain is in reset, so one edge of the clock while the synchronized
+reset is 1 resets the whole domain. The block has no asynchronous flop.
 
-The minimum reset pulse is one period of the domain's clock (``rst_n`` low for
-at least 1.176 ns, ``ring_rst_n`` low for at least 10 ns). A shorter pulse that
-still clears the synchronizer has the same effect, since the synchronized reset
-is then held for two edges.
+The minimum reset pulse is two periods of the domain's clock with the clock
+running (``rst_n`` low for at least 2.352 ns, ``ring_rst_n`` low for at least
+20 ns), so that at least one edge samples the port cleanly.
 
 Core reset alone (``rst_n``)
   All engines, the crossbar, the WPP and snapshot state, and the core's copy of
   the configuration return to their reset values. The contents of the SRAMs are
   not cleared. A row may read line-buffer words that no row has written since
-  the reset, but their data is never used, because the row above is then
-  unavailable. The core sets
-  its configuration-lost bit and starts no row until a configuration arrives
-  from the ring. The ring keeps its registers and keeps forwarding frames. While
-  its last committed configuration exists, the ring node sends it again as soon
-  as it sees the configuration-lost bit, so no host action is needed after a
-  core reset unless no commit has been made since the last ring reset.
+  the reset, but their data is never used, because the first row after a core
+  reset starts a picture and the row above is then unavailable. The core sets
+  its configuration-lost bit and its inputs-closed bit, and every engine holds
+  ``sub_tready`` at 0 until the inputs are opened by a restart (see
+  `Restart after a core reset`_). The ring keeps its registers and keeps
+  forwarding frames. While its last committed configuration exists, the ring
+  node sends it again as soon as it sees the configuration-lost bit, so the
+  configuration needs no host action unless no commit has been made since the
+  last ring reset.
 
 Ring reset alone (``ring_rst_n``)
   The ring node's registers return to their defaults and the node holds no
   committed configuration. Nothing is sent to the core without a new commit, so
-  the core keeps its configuration and goes on decoding. Status values seen on
-  the ring are refreshed by the next status transfer from the core.
+  the core keeps its configuration, keeps its inputs open and goes on decoding.
+  Status values seen on the ring are refreshed by the next status transfer from
+  the core.
 
 While a domain is in reset, no port on it accepts or offers a transfer:
 ``sub_tready``, ``res_req_valid``, ``res_rsp_ready`` and ``cu_valid`` are 0
 while the synchronized core reset is 1, and ``ring_out_valid`` is 0 while the
-synchronized ring reset is 1. Both hold from the first edge of the port's reset
-because the synchronized reset asserts asynchronously. The first transfer after
-a reset can happen on the first edge at which the synchronized reset is 0.
+synchronized ring reset is 1. Because the synchronized reset changes only on
+clock edges, every output port changes only on a rising edge of its own clock,
+in the same cycle in which the logic behind it enters or leaves reset. A
+transfer on an edge before the synchronized reset rises is an ordinary
+transfer. The first transfer after a reset can happen on the first edge at
+which the synchronized reset is 0, except on ``sub_tready``, which waits for
+the restart.
+
+Restart after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset can fall in the middle of a row, while the slice-data DMA still
+holds the rest of the row's packet. The engines cannot tell a row header from
+slice data, so after every core reset, and at power-up, they take no substream
+word until the host has flushed the DMA and written ``RESTART``:
+
+1. The host stops and flushes the DMA, and restarts it at the first row of a
+   picture with ``row_seq`` 0, which goes to engine 0.
+2. The host writes ``CONTROL`` with bit 0 set (``RESTART``).
+3. The ring node sends its committed configuration to the core with the restart
+   mark. The core applies it as it applies any configuration, and opens its
+   inputs in the same cycle.
+4. The host reads ``STATUS`` until bit 5 (inputs closed) is 0.
+
+A ``RESTART`` written while no committed configuration exists (after a ring
+reset) waits for the next commit, whose transfer carries the mark. At power-up
+the host therefore writes the configuration, commits it and writes
+``RESTART``, in either order of the last two. A ``RESTART`` while the inputs are
+open sends the committed configuration again, which is applied between rows,
+and leaves the inputs open.
+
+A transfer that is already on its way when a core reset ends may have been
+loaded before the reset, so the core acknowledges it without using it. The ring
+node then sends its committed configuration again, because it sees the
+configuration-lost bit, but without the restart mark unless a new ``RESTART``
+waits. A ``RESTART`` that meets a core reset can therefore be lost. Bit 5 of
+``STATUS`` shows this, and the host writes ``RESTART`` again.
 
 Substream input (``sub_``)
 --------------------------
@@ -98,13 +136,17 @@ word    bits         field
 1       ``[6]``      ``slice_start``: the row starts a slice
 1       ``[7]``      ``next_continues``: the next row in decoding order belongs
                      to the same slice
-1       ``[31:8]``   reserved, 0
+1       ``[8]``      ``ctu_filters``: every CTU of the slice starts with SAO or
+                     ALF syntax (slice_sao_luma_flag, slice_sao_chroma_flag or
+                     slice_alf_enabled_flag is 1)
+1       ``[31:9]``   reserved, 0
 ======  ===========  =======================================================
 
 A row with ``slice_start`` initializes its contexts from ``slice_qp``, and the
 row above it is unavailable for context selection. A row without it copies the
 snapshot of the row above. A row with ``next_continues`` stores a snapshot
-after its first CTU. Slices therefore start and end at row boundaries.
+after its first CTU. Slices therefore start and end at row boundaries, and
+every row of a slice carries the same ``ctu_filters``.
 
 Substream bits
 ~~~~~~~~~~~~~~
@@ -123,6 +165,14 @@ decoder's state to the residual parser and waits. The parser decodes the
 transform tree from the same substream, which it reads from the DMA on its own,
 and returns its state. The engine then skips its input forward to the returned
 bit position and goes on.
+
+In a row whose header has ``ctu_filters``, the engine also sends a CTU filter
+request at the start of every CTU, once the CTU's wavefront wait has passed and
+before its first bin. The parser decodes the CTU's ``sao( )`` syntax and its
+ALF syntax (alf_ctb_flag to alf_ctb_cc_cr_idc) with contexts of its own, which
+it initializes and carries from row to row with its residual contexts, and
+answers as for a transform tree. ``res_rsp_tu`` is ignored in the answer to a
+CTU filter request, and no descriptor follows it.
 
 ======================  ====  =====  ==========================================
 port                    dir   width  function
@@ -154,6 +204,9 @@ the engine then goes on from its own state (see `Stream errors`_).
 ``res_req_cu``
 ~~~~~~~~~~~~~~
 
+A CTU filter request carries the CTU's x0 / 4 and y0 / 4, 7 as both log2
+sizes, 1 in bit 35, and 0 in every other field.
+
 ===========  ===================================================================
 bits         field
 ===========  ===================================================================
@@ -166,7 +219,8 @@ bits         field
 ``[32]``     intra_mip_flag
 ``[33]``     BDPCM flag of the tree (intra_bdpcm_luma_flag or intra_bdpcm_chroma_flag)
 ``[34]``     BDPCM direction flag of the tree
-``[47:35]``  reserved, 0
+``[35]``     request type: 0 transform tree, 1 CTU filter syntax
+``[47:36]``  reserved, 0
 ===========  ===================================================================
 
 ``res_rsp_tu``
@@ -297,9 +351,11 @@ addr     name             type  reset     fields
                                           ``[3]`` BDPCM, ``[4]`` CCLM enabled,
                                           ``[6:5]`` chroma_format_idc, ``[9:7]`` log2
                                           MaxTsSize, ``[10]`` MaxTbSizeY is 64
+0x06     ``CONTROL``      WO    --        ``[0]`` RESTART when written as 1; reads 0
 0x10     ``STATUS``       RO    --        ``[0]`` configuration lost, ``[1]`` core
                                           idle, ``[2]`` reserved (0), ``[3]``
-                                          stream error, ``[4]`` commit pending
+                                          stream error, ``[4]`` commit pending,
+                                          ``[5]`` inputs closed
 0x11     ``CU_COUNT``     RO    --        descriptors sent by all engines, modulo 65,536
 0x12     ``ROW_COUNT``    RO    --        rows completed by all engines, modulo 65,536
 0x20+2e  ``PERF_BINS``    RO    --        bins decoded by engine ``e``, modulo 65,536
@@ -321,9 +377,9 @@ it waits on the row above, on an empty input or on a full descriptor FIFO.
 Snapshot copies, implicit splits and coding-unit boundaries count as decoding
 cycles, and bypass and terminate bins count as bins.
 
-The status bits of the core (configuration lost, core idle, stream error and
-commit pending) reach the ring through two-flop synchronizers, and the
-counters through a request and acknowledge handshake that the core repeats as
+The status bits of the core (configuration lost, core idle, stream error,
+commit pending and inputs closed) reach the ring through two-flop
+synchronizers, and the counters through a request and acknowledge handshake that the core repeats as
 soon as the previous copy has been taken. A status read therefore shows the
 core as it was a few ring cycles before. Stream error is cleared when the core
 applies a configuration.
@@ -336,10 +392,13 @@ acknowledge handshake, so the core never sees a half-written field. The core
 keeps the set as a staged copy and sets commit pending. While a staged copy
 waits, engines finish their current rows but start no new one. The copy is
 applied on the first cycle in which every engine is idle, and commit pending
-and configuration lost then clear.
+and configuration lost then clear. An engine that holds a row header but has
+not started the row is idle, so a row that waits for a configuration never
+blocks it. A transfer carries one more bit, the restart mark, which opens the
+substream inputs when its set is applied.
 
-Decoding starts only after a configuration has been applied since the last core
-reset.
+Decoding starts only after a set with the restart mark has been applied since
+the last core reset.
 
 Stream errors
 -------------
@@ -376,6 +435,13 @@ commit while a staged copy waits            the later set replaces the staged co
 response with no request outstanding        taken and dropped.
 core reset with a request outstanding       the request is abandoned, and a response to it is dropped as
                                             above.
-ring frame during a core reset              forwarded and executed as usual. A commit waits in the
-                                            handshake until the core is out of reset.
+ring frame during a core reset              forwarded and executed as usual. A transfer that is up when
+                                            the core leaves reset is acknowledged and dropped, and the
+                                            committed set is sent again (see `Restart after a core
+                                            reset`_).
+substream word during a core reset or       not taken: ``sub_tready`` stays 0 until the restart.
+before the restart
+rows of two pictures at once                ordered by ``row_seq``, which continues across pictures: the
+                                            first row of a picture waits for the last row of the one
+                                            before, as any row waits for the row above it.
 ==========================================  ============================================================

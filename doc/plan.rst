@@ -50,17 +50,21 @@ Function
 The slice-data DMA sends each engine the substreams of its rows. Row ``s`` in
 decoding order goes to engine ``s mod ENGINES``. Each substream starts with a
 two-word row header that gives the picture, the row's position, its sequence
-number, the slice QP, and whether the row starts a slice and whether the next
-row continues it. Sequence-level settings (picture size, partition limits and
+number, the slice QP, whether the row starts a slice and whether the next row
+continues it, and whether its CTUs carry SAO or ALF syntax. Sequence-level
+settings (picture size, partition limits and
 tool enables) come over the register ring.
 
 For each row an engine:
 
-1. waits until a configuration has been applied and no commit is pending;
+1. waits until a configuration has been applied and no commit is pending (after
+   a core reset the engine also takes no substream word until the host's
+   restart);
 2. initializes its 48 contexts from the slice QP, or copies the snapshot that
    the row above stored after its first CTU;
 3. initializes its arithmetic decoder on the substream's first nine bits;
-4. decodes each CTU: the implicit split into 64x64 nodes, then the luma and the
+4. decodes each CTU: the hand-over of the CTU's SAO and ALF syntax where the
+   slice has it, the implicit split into 64x64 nodes, then the luma and the
    chroma coding tree of each node, and for each coding unit its intra syntax,
    the residual hand-over, and lfnst_idx and mts_idx;
 5. after its first CTU, stores its contexts into its snapshot if the next row
@@ -82,6 +86,13 @@ complete. Every row waits, also one that starts a slice or a picture, because
 the line buffer holds one row of entries: a row reads a column only after the
 row above wrote it, and writes it only after its own read.
 
+The sequence number counts rows in decoding order across pictures and slices,
+modulo 65,536, and starts at 0 after every core reset. The first row of a
+picture therefore waits for the last row of the picture before, column by
+column, and a row never takes a row of an earlier picture for a later one. The
+test is a 16-bit difference, so it holds while the rows in flight span fewer
+than 32,768 sequence numbers.
+
 Snapshots
 ~~~~~~~~~
 
@@ -99,7 +110,10 @@ Residual hand-over
 
 At each coding unit's transform tree the engine sends its range, offset and
 bit position with the coding unit's size, tree type, ISP split, MIP and BDPCM
-flags, and waits. The residual parser returns its state after the transform
+flags, and waits. In a slice with SAO or ALF, the engine sends the same state at
+the start of every CTU with the CTU's position and a request type of 1, and the
+parser decodes the CTU's ``sao( )`` and ALF syntax, which come ahead of the
+coding tree in the same substream. The residual parser returns its state after the transform
 tree and two flags that say whether lfnst_idx and mts_idx follow. The engine
 skips its input forward to the returned bit position. The parser holds at most
 one request per engine. The engine keeps its response ready high whenever it is
@@ -115,18 +129,27 @@ core stages the copy. While it waits, engines finish their rows and start no new
 one, and the copy is applied on the first cycle in which every engine is idle.
 After a core reset the core holds a configuration-lost bit, and the ring node
 sends its last committed set again while it sees that bit, so that even a reset
-shorter than a ring period is seen. Status flags cross back through
-synchronizers and counters through a handshake.
+shorter than a ring period is seen. The core also keeps its substream inputs
+closed after a core reset, because the DMA may still hold the middle of a row,
+until the host has flushed the DMA and written ``RESTART``. The restart travels
+as a mark on the next transfer of the committed set. A transfer that is
+already up when the core leaves reset is acknowledged and dropped, since it may
+date from before the reset. Status flags cross back through synchronizers and
+counters through a handshake.
 
 Resets
 ~~~~~~
 
 ``rst_n`` resets the core alone and ``ring_rst_n`` the ring alone. Each is
-synchronized to its clock and asserts asynchronously. While a side is in reset
-no port on it accepts or offers a transfer. All other flops use synchronous
-resets, because ASAP7 has no scan flop with an asynchronous reset, and each clock
+synchronized to its clock on both edges by two flops, so the synchronized reset
+asserts and releases on a clock edge. Every flop uses it as a synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset, and each clock
 gate is forced on while its domain is in reset, so gated flops see the reset.
-The minimum reset pulse is one period of the domain's clock. The outcome of each
+While a side is in reset no port on it accepts or offers a transfer, and since
+the ports are forced low by the synchronized reset, they change only on their
+clock's edges and a receiver that is not in reset never sees them change inside
+its setup window. The minimum reset pulse is two periods of the domain's clock,
+with the clock running. The outcome of each
 reset is given in the interface document.
 
 Micro-architecture
@@ -285,8 +308,12 @@ and halos. The derivation is in the floorplan document.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 16a0077. Later RTL changes need a reason from a
-report, a review or a failing test. The outline frozen with it, from that
+The RTL was frozen at commit 16a0077. Later RTL changes need a reason from a
+report, a review or a failing test. The second review of this plan (see
+`Design review`) led to three such changes, after which rev A was built and
+signed off again with the same outline: the CTU filter request, the restart
+after a core reset, and reset synchronizers that also assert on a clock edge.
+The outline frozen at 16a0077, from that
 commit's netlist (51,807 cells, 9,103 um2 of cells after the scan swap and
 4,740 um2 of macros) at 53% over the core L, is:
 

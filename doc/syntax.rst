@@ -17,10 +17,13 @@ Scope
   equal to 1), a CTU of 128x128 luma samples, and chroma formats 4:2:0 and 4:2:2.
 - One tile per picture, wavefront parallel processing on, and slices made of
   whole CTU rows.
-- SAO, ALF, palette, IBC, ACT, LMCS and CU-level QP and chroma QP offsets are
-  not in the coding-tree syntax that the engine decodes. Syntax elements of the
-  transform tree (coded block flags, QP deltas, transform skip, residuals) are
-  the residual parser's.
+- The SAO and ALF syntax at the start of each CTU (``sao( )`` and alf_ctb_flag
+  to alf_ctb_cc_cr_idc) is the residual parser's, which the engine hands it on
+  a CTU filter request whenever the row header has ``ctu_filters``. Syntax
+  elements of the transform tree (coded block flags, QP deltas, transform skip,
+  residuals) are the residual parser's too.
+- Palette, IBC, ACT and LMCS are off in the sequences that the block decodes,
+  so their syntax never occurs.
 
 Sizes below are in luma samples, also in the chroma tree, as in the standard.
 SubWidthC is 2, and SubHeightC is 2 for 4:2:0 and 1 for 4:2:2.
@@ -135,6 +138,7 @@ The CTU is split implicitly into 64x64 nodes, each decoded first as a luma tree
 and then as a chroma tree::
 
     coding_tree_unit(x0, y0):
+        if ctu_filters: CTU filter request (sao( ) and ALF syntax, by the parser)
         for (xn, yn) in z-order of the four 64x64 nodes of the CTU:
             if xn < pic_width and yn < pic_height:
                 coding_tree(xn, yn, 64, 64, cqtDepth 1, mttDepth 0, depthOffset 0, partIdx 0, LUMA)
