@@ -45,11 +45,22 @@ The engine's decoder goes on from that state. The residual parser's contexts
 are initialized from the slice QP at the start of every row and are never seen
 by the engine.
 
+In a row whose header has ``ctu_filters`` set, every CTU begins with a CTU
+filter request, which stands for sao() and the CTU's ALF syntax. The decoder
+records it after the CTU has started and before the first split bin of its
+first 64x64 node. It holds the decoder's range, offset and bit position at that
+point, as a transform-tree request does, and a ``res_req_cu`` with the CTU's
+x0/4 and y0/4, log2 sizes 7 and 7, and bit 35 (``request_type``) set.
+Transform-tree requests keep bit 35 at 0. The parser then plays a segment exactly as for a coding unit
+and returns ``res_rsp_tu`` 0. The stand-in decodes these segments on its eight
+residual contexts, whereas the real parser keeps SAO and ALF contexts of its
+own, which makes no difference to the engine.
+
 The parser cannot tell a segment's length or bin kinds from the bits, because a
 segment can be empty. The encoder therefore hands the decoder a script per
-coding unit (the context of each bin, or bypass, and ``res_rsp_tu``), much as
-the real parser's own syntax would tell it. The bin values themselves are
-decoded.
+segment, coding unit or CTU filter (the context of each bin, or bypass, and
+``res_rsp_tu``), much as the real parser's own syntax would tell it. The bin
+values themselves are decoded.
 
 Encoding
 --------
@@ -91,11 +102,21 @@ The policy draws the syntax as follows.
 - The first row of a picture starts a slice. Other slice starts are drawn or
   fixed per case, and ``next_continues`` is set when the next row does not start
   one.
+- ``ctu_filters`` is drawn per slice, with a per-case probability or a fixed
+  list, so that every row of a slice has the same value. It is 0 unless a case
+  asks for it. ``workload`` and ``residual_mix`` set it in every slice, as in a
+  broadcast stream with SAO on, and ``filters`` mixes slices with and without
+  it. CTU filter segments are drawn like residual segments, empty with
+  probability 0.3 and otherwise of 1 to 40 bins (24 to 40 in ``filters``).
 
 Register values are drawn within the ranges of the interface document, with
 MaxMttDepth of at least 1, MaxBt and MaxTt sizes not below MinQtSize, and
 picture sizes in multiples of 8. Each case has one configuration and a fixed
-seed, so ``python3 model/make_cases.py`` writes the same files every time.
+seed, so ``python3 model/make_cases.py`` writes the same files every time. The
+``ctu_filters`` values and the filter segments come from a second generator
+seeded with the case's seed plus 1,000. Turning filters on in a case therefore
+leaves its coding trees and residual segments as they were, and a case without
+filters keeps its files.
 
 Case files
 ----------
@@ -109,21 +130,30 @@ file             bits  line
 ``config.hex``   24    {addr[7:0], data[15:0]}, a ring register write; the list ends with
                        ``FFFFFF``
 ``packets.hex``  33    {tlast, tdata[31:0]}, every row's packet in decoding order
-``rows.hex``     104   {word_start[23:0], word_count[15:0], cu_start[23:0], cu_count[15:0],
-                       bins[23:0]}, per row; the list ends with 26 F digits
+``rows.hex``     144   {word_start[23:0], word_count[15:0], cu_start[23:0], cu_count[15:0],
+                       bins[23:0], filter_start[23:0], filter_count[15:0]}, per row; the
+                       list ends with 36 F digits
 ``cus.hex``      280   {req_range[8:0], req_offset[8:0], req_bitpos[31:0], req_cu[47:0],
                        rsp_range[8:0], rsp_offset[8:0], rsp_bitpos[31:0], rsp_tu[3:0],
                        descriptor[127:0]}, per coding unit in decoding order
+``filters.hex``  152   {req_range[8:0], req_offset[8:0], req_bitpos[31:0], req_cu[47:0],
+                       rsp_range[8:0], rsp_offset[8:0], rsp_bitpos[31:0], rsp_tu[3:0]}, per
+                       CTU filter request in decoding order; the list ends with 38 F digits
 ``info.hex``     64    {num_rows[15:0], num_cus[23:0], num_words[23:0]}
 ===============  ====  ======================================================================
 
-``word_start`` and ``cu_start`` are line numbers in ``packets.hex`` and
-``cus.hex``. ``bins`` counts the regular, bypass and terminate bins that the
-engine decodes in the row, without the residual parser's. The testbench
-writes the configuration, commits it, and sends row ``s`` to engine
-``s mod ENGINES``. A case holds at most 65,536 words, 16,384 coding units and
-1,024 rows. ``tests/cases/README.rst`` lists the cases and what each one
-exercises.
+``word_start``, ``cu_start`` and ``filter_start`` are line numbers in
+``packets.hex``, ``cus.hex`` and ``filters.hex``, and ``filter_count`` is the
+number of CTU filter requests of the row (one per CTU when the row has
+``ctu_filters``, else 0). A CTU filter request has no descriptor, so the
+testbench can check filter requests apart from coding units. ``filters.hex``
+exists in every case and holds only its end line when no row has filters.
+``bins`` counts the regular, bypass and terminate bins that the engine decodes
+in the row, without the residual parser's. The testbench writes the
+configuration, commits it, and sends row ``s`` to engine ``s mod ENGINES``. A
+case holds at most 65,536 words, 16,384 coding units, 4,096 CTU filter
+requests and 1,024 rows. ``tests/cases/README.rst`` lists the cases and what
+each one exercises.
 
 Checks
 ------
@@ -132,10 +162,11 @@ Checks
 any case fails or a file is missing. For each case it:
 
 - decodes ``packets.hex`` with the configuration read from ``config.hex`` and
-  compares every syntax element, every residual bin value, the bin count and
-  the final bit position of each row with what the encoder drew;
+  compares every syntax element, every bin value of the residual and CTU filter
+  segments, the CTU filter requests, the bin count and the final bit position
+  of each row with what the encoder drew;
 - checks that the coding units of each tree cover the picture exactly once;
-- derives all five files again from that decoding and compares them with the
+- derives all six files again from that decoding and compares them with the
   folder;
 - generates the case again and compares the files, so that a change of the
   generator shows.
@@ -143,7 +174,9 @@ any case fails or a file is missing. For each case it:
 Generation runs the same decoding comparison before it writes anything. The
 check was seen to fail on a copy of the cases with one bit flipped in a data
 word of ``smoke/packets.hex``: the decoded values part from the drawn ones a
-few bins later, and the check exits with 1.
+few bins later, and the check exits with 1. It also fails when one bit of a
+response bit position in ``filters/filters.hex`` is flipped, or when a case
+has no ``filters.hex``.
 
 ``python3 model/make_cases.py --bins FILE CASE`` writes the engine's bins of a
 case to a file, one line per bin with the context, range, offset, bit position
@@ -159,7 +192,7 @@ Limits
   does follow the interface document's rules for them, which keeps the
   ``--check`` meaningful on damaged input.
 - The residual parser is a stand-in. Its segments are random bins, not
-  H.266 transform trees, and the transform-tree syntax is not modelled.
+  H.266 transform trees, sao() or ALF syntax, and neither is modelled.
 - Resets, ring traffic and configuration changes within a case are not
   modelled. Every case has one configuration.
 - The model follows the syntax note where it differs from H.266 (CCLM in every

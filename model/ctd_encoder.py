@@ -67,7 +67,8 @@ class Policy:
 
     def __init__(self, rng, detail=(6.0, 11.0), split_weights=None, flags=None,
                  empty_residual=0.3, residual_bins=40, bypass_share=0.4, lfnst=0.4, mts=0.4,
-                 chroma_detail=None, chroma_split_weights=None, near_modes=0.0):
+                 chroma_detail=None, chroma_split_weights=None, near_modes=0.0,
+                 ctu_filters=0.0, empty_filter=0.3, filter_bins=(1, 40)):
         self.rng = rng
         self.detail = detail
         self.chroma_detail = chroma_detail or detail
@@ -89,6 +90,10 @@ class Policy:
         self.mts = mts
         self.targets = {}
         self.header = None
+        self.ctu_filters = ctu_filters
+        self.empty_filter = empty_filter
+        self.filter_bins = filter_bins
+        self.filter_rng = None
 
     def start_row(self, header, config):
         self.header = header
@@ -194,6 +199,38 @@ class Policy:
                 entries.append((context, int(rng.random() < 0.1 + 0.1 * context)))
         return entries, self.residual_tu(cu)
 
+    # CTU FILTER SEGMENTS
+
+    def start_filters(self, headers, rng):
+        """Sets ctu_filters per slice and keeps rng for the filter segments.
+        ctu_filters is the probability that a slice codes filters, or a list
+        of values, one per slice in decoding order. The filters draw from a
+        generator of their own so that the coding trees stay as they were."""
+        self.filter_rng = rng
+        slice_index = -1
+        value = False
+        for header in headers:
+            if header.slice_start:
+                slice_index += 1
+                if isinstance(self.ctu_filters, (list, tuple)):
+                    value = bool(self.ctu_filters[slice_index % len(self.ctu_filters)])
+                else:
+                    value = rng.random() < self.ctu_filters
+            header.ctu_filters = value
+
+    def filter_segment(self, unit):
+        rng = self.filter_rng
+        if rng.random() < self.empty_filter:
+            return [], 0
+        entries = []
+        for _ in range(rng.randint(*self.filter_bins)):
+            if rng.random() < self.bypass_share:
+                entries.append((None, rng.randint(0, 1)))
+            else:
+                context = rng.randrange(RESIDUAL_CONTEXTS)
+                entries.append((context, int(rng.random() < 0.1 + 0.1 * context)))
+        return entries, 0
+
 
 def row_headers(config, pictures, slice_qp, slice_starts, rng):
     """Headers of every row in decoding order. The first row of each picture
@@ -249,7 +286,7 @@ def encode_stream(config, headers, policy):
         bits = io.arith.byte_aligned_bits()
         rows.append({
             "header": header, "words": packet_words(header, bits), "trace": syntax.trace,
-            "scripts": io.scripts, "bins": io.bins, "units": syntax.units,
+            "scripts": io.scripts, "bins": io.bins, "units": syntax.units, "filters": syntax.filters,
             "bits": len(io.arith.bits),
         })
     return rows

@@ -25,6 +25,9 @@ REG_LUMA_TREE = 0x03
 REG_CHROMA_TREE = 0x04
 REG_TOOLS = 0x05
 
+# res_req_cu of a CTU filter request
+REQUEST_CTU_FILTER = 1 << 35
+
 
 def log2(value):
     return value.bit_length() - 1
@@ -115,23 +118,25 @@ class Config:
 
 
 class RowHeader:
-    def __init__(self, picture, ctu_row, row_seq, slice_qp, slice_start, next_continues):
+    def __init__(self, picture, ctu_row, row_seq, slice_qp, slice_start, next_continues, ctu_filters=False):
         self.picture = picture
         self.ctu_row = ctu_row
         self.row_seq = row_seq
         self.slice_qp = slice_qp
         self.slice_start = slice_start
         self.next_continues = next_continues
+        self.ctu_filters = ctu_filters
 
     def words(self):
         word0 = (self.picture & 0xFF) | ((self.ctu_row & 0xFF) << 8) | ((self.row_seq & 0xFFFF) << 16)
-        word1 = (self.slice_qp & 0x3F) | (int(self.slice_start) << 6) | (int(self.next_continues) << 7)
+        word1 = ((self.slice_qp & 0x3F) | (int(self.slice_start) << 6) | (int(self.next_continues) << 7)
+                 | (int(self.ctu_filters) << 8))
         return [word0, word1]
 
     @classmethod
     def from_words(cls, word0, word1):
         return cls(word0 & 0xFF, (word0 >> 8) & 0xFF, (word0 >> 16) & 0xFFFF, word1 & 0x3F,
-                   bool(word1 & 0x40), bool(word1 & 0x80))
+                   bool(word1 & 0x40), bool(word1 & 0x80), bool(word1 & 0x100))
 
 
 class NeighborMap:
@@ -210,6 +215,21 @@ class CodingUnit:
         return word
 
 
+class CtuFilter:
+    """The CTU filter request at the start of a CTU: the residual parser
+    decodes sao() and the CTU's ALF syntax and answers with its state."""
+
+    def __init__(self, x0, y0):
+        self.x0 = x0
+        self.y0 = y0
+        self.tu = 0
+        self.request = None
+        self.response = None
+
+    def request_word(self):
+        return (self.x0 >> 2) | ((self.y0 >> 2) << 11) | (7 << 22) | (7 << 25) | REQUEST_CTU_FILTER
+
+
 def mpm_list(cand_a, cand_b):
     if cand_a == cand_b and cand_a > 1:
         return [cand_a, 2 + ((cand_a + 61) % 64), 2 + ((cand_a - 1) % 64),
@@ -261,6 +281,7 @@ class RowSyntax:
         self.policy = policy
         self.trace = []
         self.units = []
+        self.filters = []
         self.ctu_column = 0
 
     # BINS AND BINARIZATIONS
@@ -318,6 +339,8 @@ class RowSyntax:
         for column in range(columns):
             self.ctu_column = column
             first_unit = len(self.units)
+            if self.header.ctu_filters:
+                self.ctu_filter(column * CTU_SIZE, y_ctu)
             for index in range(4):
                 xn = column * CTU_SIZE + (index & 1) * 64
                 yn = y_ctu + (index >> 1) * 64
@@ -619,6 +642,15 @@ class RowSyntax:
         self.trace.append(("residual", tuple(values)))
         self.trace.append(("res_rsp_tu", cu.tu))
 
+    def ctu_filter(self, x0, y0):
+        unit = CtuFilter(x0, y0)
+        script = None
+        if self.policy is not None:
+            script = self.policy.filter_segment(unit)
+        unit.request, unit.response, _, values = self.io.residual(unit, script)
+        self.trace.append(("ctu_filter", tuple(values)))
+        self.filters.append(unit)
+
     def finish_unit(self, cu):
         cu.picture = self.header.picture & 0xFF
         cu.ctu_row = self.header.ctu_row & 0xFF
@@ -693,8 +725,9 @@ class DecoderIO:
                 values.append(parser.regular(self.residual_contexts[context]))
         response = parser.state()
         if self.log is not None:
-            self.log.append("       residual  request %d %d %d, %d bins, response %d %d %d, tu %d" % (
-                request + (len(kinds),) + response + (tu,)))
+            kind = "filter" if cu.request_word() & REQUEST_CTU_FILTER else "residual"
+            self.log.append("       %-9s request %d %d %d, %d bins, response %d %d %d, tu %d" % (
+                (kind,) + request + (len(kinds),) + response + (tu,)))
         if parser.overrun:
             self.arith.overrun = True
         if response[2] < request[2]:
@@ -726,9 +759,10 @@ def substream_bits(words):
 
 
 def decode_stream(config, packets, scripts, log=None):
-    """Decodes rows in decoding order. scripts[row] lists each coding unit's
-    residual script (contexts, None for bypass) and res_rsp_tu. A log list,
-    if given, receives one line per engine bin."""
+    """Decodes rows in decoding order. scripts[row] lists the script of each
+    residual and CTU filter segment in the row's order (contexts, None for
+    bypass, and res_rsp_tu). A log list, if given, receives one line per
+    engine bin."""
     rows = []
     maps = {}
     snapshot = None
@@ -744,16 +778,16 @@ def decode_stream(config, packets, scripts, log=None):
         row_scripts = scripts[row_index] if row_index < len(scripts) else []
         io = DecoderIO(bits, contexts, header.slice_qp, row_scripts)
         if log is not None:
-            log.append("row_seq %d picture %d ctu_row %d slice_qp %d slice_start %d next_continues %d" % (
-                header.row_seq, header.picture, header.ctu_row, header.slice_qp,
-                header.slice_start, header.next_continues))
+            log.append("row_seq %d picture %d ctu_row %d slice_qp %d slice_start %d next_continues %d "
+                       "ctu_filters %d" % (header.row_seq, header.picture, header.ctu_row, header.slice_qp,
+                                           header.slice_start, header.next_continues, header.ctu_filters))
             io.log = log
         syntax = RowSyntax(config, header, io, maps[header.picture])
         syntax.run()
         snapshot = io.snapshot
         rows.append({
-            "header": header, "units": syntax.units, "trace": syntax.trace, "bins": io.bins,
-            "bitpos": io.arith.bitpos, "bits": len(bits), "overrun": io.overrun,
+            "header": header, "units": syntax.units, "filters": syntax.filters, "trace": syntax.trace,
+            "bins": io.bins, "bitpos": io.arith.bitpos, "bits": len(bits), "overrun": io.overrun,
             "stream_error": io.stream_error or io.overrun,
         })
     return rows

@@ -18,7 +18,11 @@ CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
 MAX_WORDS = 65536
 MAX_UNITS = 16384
+MAX_FILTERS = 4096
 MAX_ROWS = 1024
+
+# The CTU filters of a case draw from random.Random(FILTER_SEED + seed)
+FILTER_SEED = 1000
 
 
 # CASE POLICIES
@@ -68,6 +72,17 @@ class UnevenPolicy(Policy):
         return 15.0
 
 
+class SeamPolicy(Policy):
+    """Flat CTUs, except the first two CTUs of the first picture's last row,
+    which are heavy, so that the next picture's first row catches up with it."""
+
+    def node_target(self, syntax, x0, y0, tree):
+        header = syntax.header
+        if header.picture == 0 and header.ctu_row == self.config.ctu_rows() - 1 and x0 < 2 * CTU_SIZE:
+            return self.rng.uniform(8.0, 8.5)
+        return self.rng.uniform(12.5, 13.5)
+
+
 class ColumnPolicy(Policy):
     """Chroma nodes of 32x32 along the top and bottom of each CTU row split into
     parts 8, 16 and 8 or 8, 8 and 16 wide (the top always the first), so that
@@ -108,7 +123,7 @@ def case_workload(rng):
                                                   "cclm": True, "log2_max_ts": 4, "max_tb_64": True},
                          luma=(3, 5, 5, 3), chroma=(3, 5, 5, 2))
     headers = row_headers(config, 1, 32, 0.0, rng)
-    return config, headers, Policy(rng, detail=(6.5, 12.0))
+    return config, headers, Policy(rng, detail=(6.5, 12.0), ctu_filters=1.0)
 
 
 def case_wide8192(rng):
@@ -157,7 +172,8 @@ def case_residual_mix(rng):
     config = draw_config(rng, 256, 256, tools={"log2_max_ts": 5, "max_tb_64": True},
                          luma=(2, 6, 6, 4), chroma=(2, 6, 6, 4))
     headers = row_headers(config, 1, 33, 0.0, rng)
-    return config, headers, Policy(rng, detail=(5.0, 12.0), empty_residual=0.45, lfnst=0.5, mts=0.5)
+    return config, headers, Policy(rng, detail=(5.0, 12.0), empty_residual=0.45, lfnst=0.5, mts=0.5,
+                                   ctu_filters=1.0)
 
 
 def case_chroma422(rng):
@@ -224,12 +240,25 @@ def case_mode_pairs(rng):
                                    residual_bins=6, flags={"intra_luma_mpm_flag": 0.3}, near_modes=0.9)
 
 
+def case_filters(rng):
+    config = draw_config(rng, 360, 680, luma=(4, 5, 5, 2), chroma=(3, 5, 5, 2))
+    headers = row_headers(config, 1, 30, {2, 5}, rng)
+    return config, headers, Policy(rng, detail=(9.0, 12.0), empty_residual=0.5, residual_bins=12,
+                                   ctu_filters=(1, 0, 1), empty_filter=0.3, filter_bins=(24, 40))
+
+
+def case_picture_seam(rng):
+    config = draw_config(rng, 512, 512, luma=(4, 5, 5, 2), chroma=(4, 5, 5, 2))
+    headers = row_headers(config, 2, 32, 0.0, rng)
+    return config, headers, SeamPolicy(rng, empty_residual=0.6, residual_bins=8)
+
+
 CASES = [
     ("smoke", 1, case_smoke,
      "One 256x256 picture (two rows of two CTUs) with the registers' reset configuration."),
     ("workload", 2, case_workload,
-     "Sustained run: a 1024x1024 picture (eight rows of eight CTUs) with a realistic mix of coding-unit sizes. "
-     "Its bins give the throughput figure."),
+     "Sustained run: a 1024x1024 picture (eight rows of eight CTUs) with a realistic mix of coding-unit sizes "
+     "and ctu_filters in every slice, as with SAO on. Its bins give the throughput figure."),
     ("wide8192", 3, case_wide8192,
      "An 8192x192 picture (two rows of 64 CTUs, the second one half high), mostly large coding units."),
     ("one_row", 4, case_one_row,
@@ -249,7 +278,7 @@ CASES = [
      "(review findings R3 and R4)."),
     ("residual_mix", 10, case_residual_mix,
      "Empty residual segments with res_rsp_tu 0 and segments of up to 40 bins with every res_rsp_tu value, "
-     "on coding units of many sizes in both trees (review finding R1)."),
+     "on coding units of many sizes in both trees (review finding R1), and a CTU filter request at every CTU."),
     ("chroma422", 11, case_chroma422,
      "chroma_format_idc 2: rules N1 to N3 are off, so chroma blocks two samples wide occur."),
     ("tools_off", 12, case_tools_off,
@@ -276,6 +305,14 @@ CASES = [
      "Three rows of one CTU each with small luma coding units, MIP off and most modes drawn near the ends of "
      "the angular range or next to a neighbor's mode, so that every rule of the MPM list meets its boundary "
      "cases on every engine."),
+    ("filters", 20, case_filters,
+     "A 360x680 picture of six rows in three slices (rows 0 to 1, 2 to 4 and 5) with ctu_filters 1, 0 and 1, "
+     "so that with three engines each engine decodes a row with filters and one without. CTU filter segments "
+     "are empty or 24 to 40 bins long, also in the CTUs at the right and bottom edges."),
+    ("picture_seam", 21, case_picture_seam,
+     "Two 512x512 pictures of four rows each, row_seq 0 to 7. The first two CTUs of the first picture's last "
+     "row are heavy and the second picture's first row is flat, so that it must wait on the row above across "
+     "the picture boundary while rows of both pictures are in flight."),
 ]
 
 
@@ -284,6 +321,7 @@ CASES = [
 def build(seed, builder):
     rng = random.Random(seed)
     config, headers, policy = builder(rng)
+    policy.start_filters(headers, random.Random(FILTER_SEED + seed))
     problems = config.check()
     if problems:
         raise ValueError("configuration out of range: " + ", ".join(problems))
@@ -299,33 +337,44 @@ def hex_lines(config, packets, decoded):
     packet_lines = []
     row_lines = []
     unit_lines = []
+    filter_lines = []
     for packet, row in zip(packets, decoded):
-        row_lines.append("%06X%04X%06X%04X%06X" % (len(packet_lines), len(packet), len(unit_lines),
-                                                  len(row["units"]), row["bins"]))
+        row_lines.append("%06X%04X%06X%04X%06X%06X%04X" % (
+            len(packet_lines), len(packet), len(unit_lines), len(row["units"]), row["bins"],
+            len(filter_lines), len(row["filters"])))
         for index, word in enumerate(packet):
             packet_lines.append("%09X" % ((int(index == len(packet) - 1) << 32) | word))
         for cu in row["units"]:
             unit_lines.append("%070X" % unit_word(cu))
+        for unit in row["filters"]:
+            filter_lines.append("%038X" % request_word(unit))
     files["packets.hex"] = packet_lines
-    files["rows.hex"] = row_lines + ["F" * 26]
+    files["rows.hex"] = row_lines + ["F" * 36]
     files["cus.hex"] = unit_lines
+    files["filters.hex"] = filter_lines + ["F" * 38]
     files["info.hex"] = ["%04X%06X%06X" % (len(decoded), len(unit_lines), len(packet_lines))]
     return files
 
 
-def unit_word(cu):
-    request_range, request_offset, request_bitpos = cu.request
-    response_range, response_offset, response_bitpos = cu.response
+def request_word(unit):
+    """The residual link's request and response, as in a cus.hex line."""
+    request_range, request_offset, request_bitpos = unit.request
+    response_range, response_offset, response_bitpos = unit.response
     fields = [
-        (request_range, 9), (request_offset, 9), (request_bitpos, 32), (cu.request_word(), 48),
-        (response_range, 9), (response_offset, 9), (response_bitpos, 32), (cu.tu, 4),
-        (cu.descriptor(), 128),
+        (request_range, 9), (request_offset, 9), (request_bitpos, 32), (unit.request_word(), 48),
+        (response_range, 9), (response_offset, 9), (response_bitpos, 32), (unit.tu, 4),
     ]
     word = 0
     for value, width in fields:
         assert 0 <= value < (1 << width)
         word = (word << width) | value
     return word
+
+
+def unit_word(cu):
+    descriptor = cu.descriptor()
+    assert descriptor < (1 << 128)
+    return (request_word(cu) << 128) | descriptor
 
 
 def compare_traces(expected_rows, decoded_rows):
@@ -351,6 +400,10 @@ def compare_traces(expected_rows, decoded_rows):
         got_units = [cu.descriptor() for cu in decoded["units"]]
         if want_units != got_units:
             return "row %d: descriptors differ" % index
+        want_filters = [unit.request_word() for unit in expected["filters"]]
+        got_filters = [unit.request_word() for unit in decoded["filters"]]
+        if want_filters != got_filters:
+            return "row %d: CTU filter requests differ" % index
     return None
 
 
@@ -381,6 +434,8 @@ def check_limits(files):
         problems.append("more than %d packet words" % MAX_WORDS)
     if len(files["cus.hex"]) > MAX_UNITS:
         problems.append("more than %d coding units" % MAX_UNITS)
+    if len(files["filters.hex"]) - 1 > MAX_FILTERS:
+        problems.append("more than %d CTU filter requests" % MAX_FILTERS)
     if len(files["rows.hex"]) - 1 > MAX_ROWS:
         problems.append("more than %d rows" % MAX_ROWS)
     return problems
@@ -413,7 +468,7 @@ def read_packets(lines):
 def summary(name, encoded, files):
     bins = sum(row["bins"] for row in encoded)
     return {"name": name, "rows": len(encoded), "units": len(files["cus.hex"]),
-            "words": len(files["packets.hex"]), "bins": bins}
+            "filters": len(files["filters.hex"]) - 1, "words": len(files["packets.hex"]), "bins": bins}
 
 
 def generate(selected, cases_dir):
@@ -438,8 +493,9 @@ def generate(selected, cases_dir):
             with open(os.path.join(folder, file_name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
         summaries.append(summary(name, encoded, files))
-        print("%-13s rows %4d  coding units %6d  words %6d  engine bins %7d" % (
-            name, summaries[-1]["rows"], summaries[-1]["units"], summaries[-1]["words"], summaries[-1]["bins"]))
+        item = summaries[-1]
+        print("%-16s rows %4d  coding units %6d  filters %4d  words %6d  engine bins %7d" % (
+            name, item["rows"], item["units"], item["filters"], item["words"], item["bins"]))
     if not selected:
         write_readme(summaries, cases_dir)
 
@@ -468,7 +524,7 @@ def check(selected, cases_dir):
 def check_case(folder, seed, builder):
     config, encoded = build(seed, builder)
     disk = {name: read_lines(os.path.join(folder, name))
-            for name in ("config.hex", "packets.hex", "rows.hex", "cus.hex", "info.hex")}
+            for name in ("config.hex", "packets.hex", "rows.hex", "cus.hex", "filters.hex", "info.hex")}
 
     # Decode what is on disk
     disk_config = read_config(disk["config.hex"])
@@ -513,11 +569,16 @@ def write_bin_log(selected, cases_dir, path):
 
 def write_readme(summaries, cases_dir):
     descriptions = {name: text for name, _, _, text in CASES}
-    header = ("Case", "Rows", "CUs", "Bins", "Exercises")
-    table = [(item["name"], str(item["rows"]), str(item["units"]), str(item["bins"]),
+    header = ("Case", "Rows", "CUs", "Filters", "Bins", "Exercises")
+    table = [(item["name"], str(item["rows"]), str(item["units"]), str(item["filters"]), str(item["bins"]),
               descriptions[item["name"]]) for item in summaries]
-    widths = [max(len(header[column]), max(len(row[column]) for row in table)) for column in range(4)]
+    numbers = len(header) - 1
+    widths = [max(len(header[column]), max(len(row[column]) for row in table)) for column in range(numbers)]
     rule = "  ".join("=" * width for width in widths) + "  " + "=" * 40
+
+    def line(row):
+        return "  ".join(row[column].ljust(widths[column]) for column in range(numbers)) + "  " + row[numbers]
+
     lines = [
         "Test cases",
         "==========",
@@ -528,15 +589,15 @@ def write_readme(summaries, cases_dir):
         "with what the encoder drew. Edit the generator, never the files. The model and",
         "the file format are described in doc/model.rst.",
         "",
-        "Bins are the bins that the engines decode themselves (regular, bypass and",
-        "terminate), summed over the rows.",
+        "Filters counts the CTU filter requests. Bins are the bins that the engines",
+        "decode themselves (regular, bypass and terminate), summed over the rows,",
+        "without the residual parser's bins of residual and CTU filter segments.",
         "",
         rule,
-        "  ".join(header[column].ljust(widths[column]) for column in range(4)) + "  " + header[4],
+        line(header),
         rule,
     ]
-    for row in table:
-        lines.append("  ".join(row[column].ljust(widths[column]) for column in range(4)) + "  " + row[4])
+    lines.extend(line(row) for row in table)
     lines.append(rule)
     with open(os.path.join(cases_dir, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
