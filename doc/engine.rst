@@ -186,10 +186,12 @@ Input FIFO and header
 
 The FIFO keeps its head in one register, so the aligner reads it without a
 mux. Its ready register follows the exact count, so a word can be taken on
-every edge. After a core reset the FIFO is empty and ``sub_tready`` is 1 from
-the first cycle in which ``core_reset`` is 0.
+every edge. After a core reset the FIFO is empty and ``sub_tready`` stays 0
+until core control raises ``inputs_open``, which it does when a configuration
+with the restart mark is applied.
 
-The first two words of a packet go to the header registers. ``hdr_valid``
+The first two words of a packet go to the header registers, ``ctu_filters``
+among them. ``hdr_valid``
 rises in the cycle after word 1, and the window starts to fill at once, so the
 substream's first bits are ready when ``arith_init`` arrives. The header fields
 hold until ``row_finish`` lets the next header in.
@@ -558,8 +560,8 @@ full head fills the tail.
 
 ``cu_ready`` arrives 590 ps into the cycle, so it drives only the head's load
 enable and the two valid bits. ``cu_valid`` is the head's valid bit gated by
-``core_reset``, which asserts asynchronously, so no descriptor is offered from
-the first edge of a core reset. The reset empties both entries.
+``core_reset``, so no descriptor is offered from the edge at which the
+synchronized core reset rises, and the port changes only on clock edges. The reset empties both entries.
 
 Bits 127 to 95 of a descriptor are reserved and 0, so each entry stores bits
 94 to 0 and ``cu_data[127:95]`` are tied to 0. The unit has no scan-enable
@@ -682,7 +684,16 @@ CTUs and terminate bins
 
 The walker begins a CTU with ``ctu_begin`` once ``ctu_ready`` is 1. The swap of
 the above arrays shows one edge later, so the lookup of the CTU's first node
-comes in the cycle after ``ctu_begin``. After the CTU's last coding unit the
+comes in the cycle after ``ctu_begin``.
+
+In a row with ``ctu_filters`` the walker then waits in a filter phase of its
+own. It sets ``filter_due`` with ``ctu_begin``, and ``filter_start`` follows
+as soon as the decoder could take a bin (``bin_ready``), which for CTU 0 also
+waits for the decoder's initialization. The parser sends the CTU filter
+request and answers with ``filter_done`` once the decoder has its state back,
+or once a response below the request's bit position has been refused. The
+next-node search runs from ``ctu_begin`` meanwhile, so the first node's
+request usually follows the resume directly. After the CTU's last coding unit the
 walker decodes end_of_slice_segment_flag and, for the row's last CTU,
 end_of_subset_one_bit. After CTU 0 of a row whose header has
 ``next_continues`` it first asks the row control for the snapshot store, so the
@@ -725,6 +736,11 @@ At the edge where the last flag before the transform tree is decided:
    last-in-CTU and last-in-row bits. A complete hold register is pushed into
    the descriptor FIFO.
 
+A CTU filter request uses the same registers and steps, with its own element
+(``FILTER``) and ``request_type`` set, which selects the CTU's fields for
+``res_req_cu``. Its response never reaches ``response_tu`` or a descriptor, and
+the parser returns to idle after it.
+
 No request is made in the cycle of ``res_resume``, which the decoder does not
 allow. A response with no request outstanding is taken (``res_rsp_ready`` is
 ``!core_reset``) and dropped.
@@ -759,7 +775,8 @@ those in which:
 - a residual request is transferred or outstanding, or its response has come
   and the next request has not been taken yet;
 - the walker waits for ``ctu_ready`` while ``wait_above`` is 1;
-- a request waits while the bitstream unit's ``bits_ready`` is 0;
+- a request, or a due CTU filter request, waits while the bitstream unit's
+  ``bits_ready`` is 0;
 - a coding unit waits for the descriptor hold register.
 
 A cycle with ``bin_valid`` always counts, so ``perf_cycles`` never falls below

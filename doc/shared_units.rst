@@ -148,6 +148,12 @@ configuration crossing to send it. While the core reports its configuration
 lost and a committed set exists since the last ring reset, the node sends that
 set again each time the crossing is free.
 
+A write of 1 to bit 0 of ``CONTROL`` sets ``restart_waiting``. While a
+committed set exists, the node then sends it with the restart mark, which is
+``restart_waiting`` at the cycle that the transfer is loaded, and loading it
+clears the flag. Without a committed set the flag waits for the next commit.
+A ring reset clears it.
+
 Clock-domain crossings
 ----------------------
 
@@ -156,8 +162,8 @@ signal                         direction        scheme
 =============================  ===============  ==================================================
 configuration request          ring to core     ``ctd_sync``, four-phase with its acknowledge
 configuration acknowledge      core to ring     ``ctd_sync``
-committed set (65 bits)        ring to core     held in the transfer register, taken by the core
-                                                on the first cycle that it sees the request
+committed set (65 bits) and    ring to core     held in the transfer registers, taken by the core
+restart mark                                    on the first cycle that it sees the request
 status request                 core to ring     ``ctd_sync``, four-phase with its acknowledge
 status acknowledge             ring to core     ``ctd_sync``
 status copy (16-bit words)     core to ring     held in the copy register, taken by the ring on
@@ -172,11 +178,13 @@ request and holds while the request is up. The request reaches the other side
 through two stages, so the data is stable for at least one period of the
 receiving clock before it is taken.
 
-The configuration's transfer register has no reset. After a ring reset the node
-holds no committed set, and the next commit needs at least four ring cycles, so
-a request dropped by the reset can still be taken by the core without the data
-changing. A request that is still up after a core reset is taken again, which
-stages the same set once more.
+The configuration's transfer registers have no reset. After a ring reset the
+node holds no committed set, and the next commit needs at least four ring
+cycles, so a request dropped by the reset can still be taken by the core
+without the data changing. On the core side ``request_low_seen`` is cleared by
+a core reset and set once the synchronized request is 0. A request that is up
+before that is acknowledged but not staged, because it may have been loaded
+before the reset, and the node sends its set again on configuration lost.
 
 The status copy is repeated as soon as the previous one has been taken, about
 every six ring cycles. After a core reset the ring can still see the old request
@@ -185,8 +193,8 @@ cycles (74 ns) before it loads new counters. This holds for a ring clock of 50
 MHz or more with the core at 850 MHz.
 
 The flags are configuration lost (``STATUS[0]``), core idle (``STATUS[1]``),
-the reserved bit (``STATUS[2]``), stream error (``STATUS[3]``) and commit pending
-(``STATUS[4]``). The reserved bit is a tie to 0 in the core in rev A. Its
+the reserved bit (``STATUS[2]``), stream error (``STATUS[3]``), commit pending
+(``STATUS[4]``) and inputs closed (``STATUS[5]``). The reserved bit is a tie to 0 in the core in rev A. Its
 synchronizer registers and its read path must be kept by synthesis, since rev B
 moves its source to a spare register beside the crossing.
 
@@ -207,6 +215,10 @@ pending, configuration lost and ``hold_new_rows``, each in a register.
   because the apply decision uses ``idle`` from the cycle before.
 - Stream error is set one cycle after any engine's ``stream_error`` pulse. A
   pulse in the cycle of an apply keeps the bit set.
+- ``inputs_closed`` and its copy ``inputs_open`` are set by a core reset and
+  change when a staged copy with the restart mark is applied. The engines read
+  ``inputs_open``, so that their fan-out stays off the register that the
+  status synchronizer reads.
 - ``CU_COUNT`` and ``ROW_COUNT`` add the transfers ``cu_valid && cu_ready`` and
   the ``row_done`` pulses of all engines. Both inputs are registered first, so a
   count follows its event by two cycles.
@@ -216,12 +228,13 @@ pending, configuration lost and ``hold_new_rows``, each in a register.
 Resets
 ------
 
-Each domain has its own reset synchronizer. Its output asserts as soon as the
-reset port is low and releases at the second edge of its clock after the port
-rises, and in test mode it follows the port directly. Every other register uses
-a synchronous reset where it needs one, and every clock gate is forced open
-while its domain is in reset. A reset pulse must therefore last at least one
-period of the domain's clock (1.176 ns for ``rst_n``, 10 ns for
+Each domain has its own reset synchronizer, two plain flops that take the
+inverted port on every edge of the domain's clock. Its output rises at the
+second edge after the port falls and falls at the second edge after the port
+rises, and in test mode it follows the port directly. Every register uses a
+synchronous reset where it needs one, and every clock gate is forced open while
+its domain is in reset. A reset pulse must last at least two periods of the
+domain's clock with the clock running (2.352 ns for ``rst_n``, 20 ns for
 ``ring_rst_n``).
 
 ===========================  ===========================================================
@@ -230,17 +243,20 @@ core reset                   effect on the shared units
 crossbar                     queues and responses empty, arbiters back to engine 0 first
 wavefront registers          ``16'hFFFF`` and 64
 snapshot flags               0
-core control                 default ``cfg``, configuration lost and ``hold_new_rows`` 1,
-                             commit pending and stream error 0, counters 0
+core control                 default ``cfg``, configuration lost, inputs closed and
+                             ``hold_new_rows`` 1, commit pending and stream error 0,
+                             counters 0
 status crossing              request down, first copy after 63 cycles
-configuration crossing       acknowledge down, a request still up is taken again
+configuration crossing       acknowledge down, a request still up is acknowledged and
+                             dropped
 ===========================  ===========================================================
 
 ===========================  ===========================================================
 ring reset                   effect on the shared units
 ===========================  ===========================================================
-ring node                    defaults in the working registers, no committed set, byte
-                             count 0, ``ring_out_valid`` 0 while the reset lasts
+ring node                    defaults in the working registers, no committed set, no
+                             restart waiting, byte count 0, ``ring_out_valid`` 0 while
+                             the reset lasts
 ring status registers        0 until the next status copy
 configuration crossing       request down, transfer register kept
 ===========================  ===========================================================

@@ -2,6 +2,7 @@
 module ctd_bitstream (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        inputs_open,
   // substream
   input  logic [31:0] sub_tdata,
   input  logic        sub_tvalid,
@@ -15,6 +16,7 @@ module ctd_bitstream (
   output logic [5:0]  hdr_slice_qp,
   output logic        hdr_slice_start,
   output logic        hdr_next_continues,
+  output logic        hdr_ctu_filters,
   input  logic        hdr_take,
   // arithmetic decoder
   output logic [9:0]  bits_window,        // next bit in bit 9
@@ -52,7 +54,7 @@ module ctd_bitstream (
   logic        fifo_has_word;
   logic        head_last;
 
-  assign sub_tready = fifo_ready & !core_reset;
+  assign sub_tready = fifo_ready & inputs_open & !core_reset;
   assign fifo_push = sub_tvalid & sub_tready;
   assign fifo_count_next = fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
   assign fifo_has_word = fifo_count != 2'd0;
@@ -254,6 +256,7 @@ module ctd_bitstream (
       hdr_slice_qp <= fifo_head[5:0];
       hdr_slice_start <= fifo_head[6];
       hdr_next_continues <= fifo_head[7];
+      hdr_ctu_filters <= fifo_head[8];
     end
   end
 

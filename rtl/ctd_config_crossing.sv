@@ -7,20 +7,24 @@ module ctd_config_crossing
   input  logic    ring_reset,
   input  logic    send_request,  // a committed set waits to be sent
   input  config_t send_config,
+  input  logic    send_restart,  // restart mark of the set
   output logic    send_taken,    // the set has been loaded for transfer
 
   // CORE SIDE
   input  logic    clk,
   input  logic    core_reset,
   output logic    config_valid,  // one cycle: config_data holds a new set
-  output config_t config_data
+  output config_t config_data,
+  output logic    config_restart
 );
 
   logic    request;
   logic    acknowledge;
   logic    request_seen;
   logic    acknowledge_seen;
+  logic    request_low_seen;
   config_t transfer;
+  logic    transfer_restart;
 
   // RING SIDE OF THE HANDSHAKE
   // The transfer register has no reset and changes only when a new request
@@ -40,6 +44,7 @@ module ctd_config_crossing
   always_ff @(posedge ring_clk) begin
     if (send_taken) begin
       transfer <= send_config;
+      transfer_restart <= send_restart;
     end
   end
 
@@ -50,8 +55,9 @@ module ctd_config_crossing
   );
 
   // CORE SIDE OF THE HANDSHAKE
-  // A request that is still up after a core reset is taken again, which
-  // stages the same set once more.
+  // A request that is up when a core reset ends may have been loaded before
+  // the reset, so it is acknowledged but not staged until the core has seen
+  // the request low once. The ring sends its set again on configuration lost.
   ctd_sync u_request_sync (
     .clk     (clk),
     .data_in (request),
@@ -61,12 +67,17 @@ module ctd_config_crossing
   always_ff @(posedge clk) begin
     if (core_reset) begin
       acknowledge <= 1'b0;
+      request_low_seen <= 1'b0;
     end else begin
       acknowledge <= request_seen;
+      if (!request_seen) begin
+        request_low_seen <= 1'b1;
+      end
     end
   end
 
-  assign config_valid = request_seen & !acknowledge & !core_reset;
+  assign config_valid = request_seen & !acknowledge & request_low_seen & !core_reset;
   assign config_data = transfer;
+  assign config_restart = transfer_restart;
 
 endmodule

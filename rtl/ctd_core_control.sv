@@ -10,8 +10,10 @@ module ctd_core_control
   // CONFIGURATION FROM THE RING
   input  logic                             config_valid,    // config_data holds a new committed set
   input  config_t                          config_data,
+  input  logic                             config_restart,  // the set carries the restart mark
   output config_t                          cfg,
   output logic                             hold_new_rows,
+  output logic                             inputs_open,     // the engines may take substream words
 
   // ENGINES
   input  logic [ENGINES-1:0]               engine_idle,
@@ -28,12 +30,14 @@ module ctd_core_control
   output logic                             reserved_flag,
   output logic                             stream_error_flag,
   output logic                             commit_pending,
+  output logic                             inputs_closed,
   output logic [2*ENGINES+1:0][15:0]       status_words  // CU_COUNT, ROW_COUNT, then bins and cycles of each engine
 );
 
   localparam config_t RESET_CONFIG = config_from_registers(RESET_PIC_WIDTH, RESET_PIC_HEIGHT, RESET_TREE, RESET_TREE, RESET_TOOLS);
 
   config_t            staged;
+  logic               staged_restart;
   logic               apply_armed;
   logic               apply;
   logic               commit_pending_next;
@@ -56,6 +60,7 @@ module ctd_core_control
   always_ff @(posedge clk) begin
     if (config_valid) begin
       staged <= config_data;
+      staged_restart <= config_restart;
     end
   end
 
@@ -74,6 +79,21 @@ module ctd_core_control
       apply_armed <= commit_pending & !apply;
       config_lost <= config_lost_next;
       hold_new_rows <= commit_pending_next | config_lost_next;
+    end
+  end
+
+  // SUBSTREAM INPUTS
+  // Closed from every core reset until a set with the restart mark is
+  // applied, because the DMA may still hold the rest of a row from before
+  // the reset. The engines read inputs_open, a register of its own, so that
+  // their fan-out stays off the flag that the status synchronizer reads.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      inputs_closed <= 1'b1;
+      inputs_open <= 1'b0;
+    end else if (apply && staged_restart) begin
+      inputs_closed <= 1'b0;
+      inputs_open <= 1'b1;
     end
   end
 

@@ -37,6 +37,8 @@ module ctd_cu_parser
   output logic [11:0]  next_ctx,
   output logic [1:0]   next_done,
   output logic         cu_written,
+  input  logic         filter_start,       // at this edge the CTU filter request is raised
+  output logic         filter_done,        // pulse: the filter response has been applied or refused
   // bins
   input  logic         bin_valid,
   input  logic         bin_value,
@@ -124,6 +126,7 @@ module ctd_cu_parser
     CHROMA_MODE_1,
     CHROMA_MODE_2,
     RESIDUAL,
+    FILTER,
     RESUME,
     RETIRE,
     LFNST_0,
@@ -361,12 +364,16 @@ module ctd_cu_parser
       element <= IDLE;
     end else if (cu_start) begin
       element <= first_element;
+    end else if (filter_start) begin
+      element <= FILTER;
     end else if (cu_finish) begin
       element <= IDLE;
     end else if (own_bin) begin
       element <= successor[bin_value];
     end else if (element == RESIDUAL && response_taken) begin
       element <= RESUME;
+    end else if (element == FILTER && response_taken) begin
+      element <= IDLE;
     end else if (element == RESUME) begin
       element <= RETIRE;
     end else if (retire) begin
@@ -549,7 +556,10 @@ module ctd_cu_parser
                                    : {mip, intra_mode, node_cqt_depth, node_log2_height, node_log2_width};
 
   // RESIDUAL LINK
+  // A CTU filter request carries the CTU's position and size in the fields
+  // of a coding unit, and request_type tells the two kinds apart.
   logic        outstanding;
+  logic        request_type;       // 1 for a CTU filter request
   logic        request_transfer;
   logic [8:0]  response_range;
   logic [8:0]  response_offset;
@@ -557,28 +567,39 @@ module ctd_cu_parser
   logic [1:0]  isp_type;
   logic [10:0] x_in_picture;
   logic [10:0] y_in_picture;
+  logic [47:0] unit_request;
+  logic [47:0] filter_request;
 
   assign request_transfer = res_req_valid && res_req_ready;
   assign response_taken = res_rsp_valid && outstanding;
   assign isp_type = isp_mode ? {isp_split, !isp_split} : 2'd0;
   assign x_in_picture = {ctu_column, node_x};
   assign y_in_picture = {ctu_row[5:0], node_y};
-  assign res_req_cu = {13'd0, bdpcm_dir, bdpcm, mip, isp_type, node_chroma ? TREE_CHROMA : TREE_LUMA,
-                       node_log2_height, node_log2_width, y_in_picture, x_in_picture};
+  assign unit_request = {13'd0, bdpcm_dir, bdpcm, mip, isp_type, node_chroma ? TREE_CHROMA : TREE_LUMA,
+                         node_log2_height, node_log2_width, y_in_picture, x_in_picture};
+  assign filter_request = {12'd0, 1'b1, 7'd0, 3'd7, 3'd7, ctu_row[5:0], 5'd0, ctu_column, 5'd0};
+  assign res_req_cu = request_type ? filter_request : unit_request;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       res_req_valid <= 1'b0;
+      request_type <= 1'b0;
       outstanding <= 1'b0;
       residual_wait <= 1'b0;
       resume_pending <= 1'b0;
       res_resume <= 1'b0;
       backward_error <= 1'b0;
+      filter_done <= 1'b0;
     end else begin
-      if (enter_residual) begin
+      if (enter_residual || filter_start) begin
         res_req_valid <= 1'b1;
       end else if (request_transfer) begin
         res_req_valid <= 1'b0;
+      end
+      if (filter_start) begin
+        request_type <= 1'b1;
+      end else if (enter_residual) begin
+        request_type <= 1'b0;
       end
       if (request_transfer) begin
         outstanding <= 1'b1;
@@ -590,9 +611,10 @@ module ctd_cu_parser
       end else if (request_taken) begin
         residual_wait <= 1'b0;
       end
-      resume_pending <= element == RESIDUAL && response_taken;
+      resume_pending <= (element == RESIDUAL || element == FILTER) && response_taken;
       res_resume <= resume_pending && response_bitpos >= res_state_bitpos;
       backward_error <= resume_pending && response_bitpos < res_state_bitpos;
+      filter_done <= resume_pending && request_type;
     end
   end
 
@@ -601,6 +623,8 @@ module ctd_cu_parser
       response_range <= res_rsp_range;
       response_offset <= res_rsp_offset;
       response_bitpos <= res_rsp_bitpos;
+    end
+    if (response_taken && element == RESIDUAL) begin
       response_tu <= res_rsp_tu;
     end
   end

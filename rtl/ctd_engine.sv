@@ -10,6 +10,7 @@ module ctd_engine
   input  logic         scan_en,
   input  config_t      cfg,
   input  logic         hold_new_rows,
+  input  logic         inputs_open,
   output logic         idle,
   // substream
   input  logic [31:0]  sub_tdata,
@@ -89,12 +90,14 @@ module ctd_engine
   logic [5:0]  hdr_slice_qp;
   logic        hdr_slice_start;
   logic        hdr_next_continues;
+  logic        hdr_ctu_filters;
   logic        hdr_take;
   logic [7:0]  picture;
   logic [7:0]  ctu_row;
   logic [15:0] row_seq;
   logic        slice_start;
   logic        next_continues;
+  logic        ctu_filters;
   logic [5:0]  last_ctu;
   logic        ctx_init;
   logic [5:0]  ctx_init_qp;
@@ -180,6 +183,9 @@ module ctd_engine
   logic [11:0] parser_next_ctx;
   logic [1:0]  parser_next_done;
   logic        cu_written;
+  logic        filter_due;
+  logic        filter_start;
+  logic        filter_done;
   logic        write_valid;
   logic        write_chroma;
   logic [4:0]  write_column;
@@ -210,6 +216,7 @@ module ctd_engine
     .hdr_slice_qp      (hdr_slice_qp),
     .hdr_slice_start   (hdr_slice_start),
     .hdr_next_continues(hdr_next_continues),
+    .hdr_ctu_filters   (hdr_ctu_filters),
     .hdr_take          (hdr_take),
     .wpp_above_seq     (wpp_above_seq),
     .pic_width         (cfg.pic_width),
@@ -218,6 +225,7 @@ module ctd_engine
     .row_seq           (row_seq),
     .slice_start       (slice_start),
     .next_continues    (next_continues),
+    .ctu_filters       (ctu_filters),
     .last_ctu          (last_ctu),
     .ctx_init          (ctx_init),
     .ctx_init_qp       (ctx_init_qp),
@@ -239,7 +247,7 @@ module ctd_engine
     .waits_for_ctu     (waits_for_ctu),
     .wait_above        (wait_above),
     .residual_excluded (residual_wait || (res_req_valid && res_req_ready)),
-    .input_starved     (bin_req_valid && !bits_ready),
+    .input_starved     ((bin_req_valid || filter_due) && !bits_ready),
     .descriptor_wait   (descriptor_wait),
     .perf_bins         (perf_bins),
     .perf_cycles       (perf_cycles)
@@ -249,6 +257,7 @@ module ctd_engine
   ctd_bitstream u_bitstream (
     .clk               (clk),
     .core_reset        (core_reset),
+    .inputs_open       (inputs_open),
     .sub_tdata         (sub_tdata),
     .sub_tvalid        (sub_tvalid),
     .sub_tlast         (sub_tlast),
@@ -260,6 +269,7 @@ module ctd_engine
     .hdr_slice_qp      (hdr_slice_qp),
     .hdr_slice_start   (hdr_slice_start),
     .hdr_next_continues(hdr_next_continues),
+    .hdr_ctu_filters   (hdr_ctu_filters),
     .hdr_take          (hdr_take),
     .bits_window       (bits_window),
     .bits_ready        (bits_ready),
@@ -331,6 +341,7 @@ module ctd_engine
     .ctu_row             (ctu_row),
     .slice_start         (slice_start),
     .next_continues      (next_continues),
+    .ctu_filters         (ctu_filters),
     .last_ctu            (last_ctu),
     .snapshot_wanted     (snapshot_wanted),
     .snapshot_done       (snapshot_done),
@@ -380,7 +391,10 @@ module ctd_engine
     .parser_next_kind    (parser_next_kind),
     .parser_next_ctx     (parser_next_ctx),
     .parser_next_done    (parser_next_done),
-    .cu_written          (cu_written)
+    .cu_written          (cu_written),
+    .filter_due          (filter_due),
+    .filter_start        (filter_start),
+    .filter_done         (filter_done)
   );
 
   // CODING-UNIT PARSER
@@ -417,6 +431,8 @@ module ctd_engine
     .next_ctx         (parser_next_ctx),
     .next_done        (parser_next_done),
     .cu_written       (cu_written),
+    .filter_start     (filter_start),
+    .filter_done      (filter_done),
     .bin_valid        (bin_valid),
     .bin_value        (bin_value),
     .request_taken    (request_taken),

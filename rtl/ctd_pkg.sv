@@ -18,10 +18,14 @@ package ctd_pkg;
   localparam logic [7:0] REG_LUMA_TREE = 8'h03;
   localparam logic [7:0] REG_CHROMA_TREE = 8'h04;
   localparam logic [7:0] REG_TOOLS = 8'h05;
+  localparam logic [7:0] REG_CONTROL = 8'h06;
   localparam logic [7:0] REG_STATUS = 8'h10;
   localparam logic [7:0] REG_CU_COUNT = 8'h11;
   localparam logic [7:0] REG_ROW_COUNT = 8'h12;
   localparam logic [7:0] REG_PERF_BASE = 8'h20;
+
+  // CONTROL REGISTER BITS
+  localparam int CONTROL_RESTART = 0;
 
   // REGISTER RESET VALUES
   localparam logic [15:0] RESET_PIC_WIDTH = 16'h0780;

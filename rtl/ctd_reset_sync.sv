@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer that asserts and releases on edges of its own clock.
 module ctd_reset_sync (
   input  logic clk,
   input  logic reset_n,
@@ -9,13 +9,10 @@ module ctd_reset_sync (
   logic [1:0] stages;
   (* keep *) logic test_reset;
 
-  // The only registers of the block with an asynchronous control
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      stages <= 2'b11;
-    end else begin
-      stages <= {stages[0], 1'b0};
-    end
+  // Both edges of the port pass two flops, so every output that the reset
+  // forces low changes only on an edge of this clock.
+  always_ff @(posedge clk) begin
+    stages <= {stages[0], !reset_n};
   end
 
   // Test modes take the port directly so that scan controls the reset. The

@@ -15,11 +15,12 @@ module ctd_ring_node
 
   // STATUS FROM THE CORE, ALREADY IN THIS DOMAIN
   input  logic [2*ENGINES+1:0][15:0]     status_words,
-  input  logic [4:0]                     status_flags,  // commit pending, stream error, reserved, core idle, configuration lost
+  input  logic [5:0]                     status_flags,  // inputs closed, commit pending, stream error, reserved, core idle, configuration lost
 
   // CONFIGURATION TO THE CORE
   output logic                           send_request,
   output config_t                        send_config,
+  output logic                           send_restart,
   input  logic                           send_taken
 );
 
@@ -45,12 +46,14 @@ module ctd_ring_node
   logic        execute;
   logic        write_strobe;
   logic        commit_strobe;
+  logic        restart_strobe;
   config_t     working;
   config_t     written;
   config_t     committed;
   logic        committed_exists;
   logic        commit_waiting;
   logic        config_lost_seen;
+  logic        restart_waiting;
 
   // REGISTER IMAGES
   // Only the fields are stored, and the other bits read as 0.
@@ -70,7 +73,7 @@ module ctd_ring_node
       REG_LUMA_TREE: read_value = luma_tree_image;
       REG_CHROMA_TREE: read_value = chroma_tree_image;
       REG_TOOLS: read_value = tools_image;
-      REG_STATUS: read_value = {11'd0, status_flags};
+      REG_STATUS: read_value = {10'd0, status_flags};
       REG_CU_COUNT: read_value = status_words[0];
       REG_ROW_COUNT: read_value = status_words[1];
       default: begin
@@ -89,6 +92,7 @@ module ctd_ring_node
   assign execute = ring_in_valid & (byte_index == 2'd3) & frame_for_node;
   assign write_strobe = execute & (frame_command == RING_WRITE);
   assign commit_strobe = execute & (frame_command == RING_COMMIT);
+  assign restart_strobe = write_strobe & (frame_address == REG_CONTROL) & ring_in_data[CONTROL_RESTART];
   assign write_value = {data_high, ring_in_data};
 
   always_comb begin
@@ -175,7 +179,8 @@ module ctd_ring_node
 
   // COMMITTED SET
   // The set is sent on a commit, and sent again while the core reports its
-  // configuration lost, so that a core reset of any length is recovered.
+  // configuration lost, so that a core reset of any length is recovered. A
+  // restart also sends it, and the transfer then carries the restart mark.
   always_ff @(posedge ring_clk) begin
     if (commit_strobe) begin
       committed <= working;
@@ -198,9 +203,24 @@ module ctd_ring_node
     end
   end
 
+  // RESTART
+  // A restart without a committed set waits for the next commit, whose
+  // transfer then carries the mark. A restart written in the cycle that a
+  // marked transfer is loaded stays set.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      restart_waiting <= 1'b0;
+    end else if (restart_strobe) begin
+      restart_waiting <= 1'b1;
+    end else if (send_taken) begin
+      restart_waiting <= 1'b0;
+    end
+  end
+
   assign config_lost_seen = status_flags[0];
-  assign send_request = commit_waiting | (committed_exists & config_lost_seen);
+  assign send_request = commit_waiting | (committed_exists & (config_lost_seen | restart_waiting));
   assign send_config = committed;
+  assign send_restart = restart_waiting;
 
   function automatic logic [15:0] tree_image(input tree_limits_t limits);
     return {limits.max_mtt_depth, 1'b0, limits.log2_max_tt, 1'b0, limits.log2_max_bt, 1'b0, limits.log2_min_qt};

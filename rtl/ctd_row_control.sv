@@ -13,6 +13,7 @@ module ctd_row_control (
   input  logic [5:0]  hdr_slice_qp,
   input  logic        hdr_slice_start,
   input  logic        hdr_next_continues,
+  input  logic        hdr_ctu_filters,
   output logic        hdr_take,
   input  logic [15:0] wpp_above_seq,
   // the row's fields
@@ -22,6 +23,7 @@ module ctd_row_control (
   output logic [15:0] row_seq,
   output logic        slice_start,
   output logic        next_continues,
+  output logic        ctu_filters,
   output logic [5:0]  last_ctu,
   // commands
   output logic        ctx_init,
@@ -163,6 +165,7 @@ module ctd_row_control (
       row_seq <= hdr_row_seq;
       slice_start <= hdr_slice_start;
       next_continues <= hdr_next_continues;
+      ctu_filters <= hdr_ctu_filters;
       ctx_init_qp <= hdr_slice_qp;
       last_ctu <= 6'((pic_width - 14'd1) >> 7);
     end

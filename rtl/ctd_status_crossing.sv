@@ -11,12 +11,13 @@ module ctd_status_crossing #(
   input  logic                         reserved_flag,
   input  logic                         stream_error_flag,
   input  logic                         commit_pending,
+  input  logic                         inputs_closed,
 
   // RING SIDE
   input  logic                         ring_clk,
   input  logic                         ring_reset,
   output logic [WORDS-1:0][15:0]       ring_status_words,
-  output logic [4:0]                   ring_flags  // commit pending, stream error, reserved, core idle, configuration lost
+  output logic [5:0]                   ring_flags  // inputs closed, commit pending, stream error, reserved, core idle, configuration lost
 );
 
   logic                   request;
@@ -94,7 +95,13 @@ module ctd_status_crossing #(
   ) u_flag_sync (
     .clk     (ring_clk),
     .data_in ({commit_pending, stream_error_flag, reserved_flag, core_idle, config_lost}),
-    .data_out(ring_flags)
+    .data_out(ring_flags[4:0])
+  );
+
+  ctd_sync u_inputs_closed_sync (
+    .clk     (ring_clk),
+    .data_in (inputs_closed),
+    .data_out(ring_flags[5])
   );
 
 endmodule

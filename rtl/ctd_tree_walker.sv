@@ -10,6 +10,7 @@ module ctd_tree_walker
   input  logic [7:0]  ctu_row,
   input  logic        slice_start,
   input  logic        next_continues,
+  input  logic        ctu_filters,        // every CTU of the row starts with its filter syntax
   input  logic [5:0]  last_ctu,
   output logic        snapshot_wanted,    // CTU 0 has ended and the snapshot must be stored now
   input  logic        snapshot_done,      // pulse
@@ -63,7 +64,10 @@ module ctd_tree_walker
   input  logic [3:0]  parser_next_kind,
   input  logic [11:0] parser_next_ctx,
   input  logic [1:0]  parser_next_done,
-  input  logic        cu_written          // the parser's coding unit has written its neighbor entries
+  input  logic        cu_written,         // the parser's coding unit has written its neighbor entries
+  output logic        filter_due,         // the CTU's filter request waits for the decoder
+  output logic        filter_start,       // at this edge the parser raises the CTU filter request
+  input  logic        filter_done         // pulse: the decoder has its state back after the filter syntax
 );
 
   // BIN KINDS
@@ -71,9 +75,10 @@ module ctd_tree_walker
   localparam logic [1:0] KIND_TERMINATE = 2'd3;
 
   // PHASES
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PHASE_IDLE,
     PHASE_CTU_WAIT,
+    PHASE_FILTER,
     PHASE_ENTER,
     PHASE_NODE,
     PHASE_CU,
@@ -244,13 +249,19 @@ module ctd_tree_walker
   // CONFIGURATION OF THE TREES
   tree_limits_t current_limits;
   tree_limits_t next_limits;
-  logic         narrow_rules;
+  (* keep *) logic narrow_rules;
   logic         chroma_422;
 
   assign current_limits = tree_chroma ? cfg.chroma : cfg.luma;
   assign next_limits = next_chroma ? cfg.chroma : cfg.luma;
-  assign narrow_rules = cfg.chroma_format == 2'd1;
   assign chroma_422 = cfg.chroma_format == 2'd2;
+
+  // The narrow-chroma rules are enabled from a register of their own, so that
+  // a metal change of its input alone can extend them to another chroma
+  // format. The configuration changes only while the engines are idle.
+  always_ff @(posedge clk) begin
+    narrow_rules <= cfg.chroma_format == 2'd1;
+  end
 
   // CURRENT NODE
   syntax_t    syntax_next;
@@ -1157,6 +1168,7 @@ module ctd_tree_walker
       phase <= PHASE_IDLE;
       element <= ELEMENT_SPLIT_CU;
       ctu_begin_pulse <= 1'b0;
+      filter_due <= 1'b0;
       row_syntax_done <= 1'b0;
       end_error <= 1'b0;
       owns_ctu <= 1'b0;
@@ -1177,9 +1189,18 @@ module ctd_tree_walker
         end
         PHASE_CTU_WAIT: begin
           if (ctu_ready && !ctu_begin_pulse) begin
-            phase <= PHASE_ENTER;
+            phase <= ctu_filters ? PHASE_FILTER : PHASE_ENTER;
             ctu_begin_pulse <= 1'b1;
+            filter_due <= ctu_filters;
             owns_ctu <= 1'b1;
+          end
+        end
+        PHASE_FILTER: begin
+          if (filter_start) begin
+            filter_due <= 1'b0;
+          end
+          if (filter_done) begin
+            phase <= PHASE_ENTER;
           end
         end
         PHASE_SNAPSHOT: begin
@@ -1233,6 +1254,12 @@ module ctd_tree_walker
       endcase
     end
   end
+
+  // CTU FILTER REQUEST
+  // The request carries the decoder's state, so it waits until the decoder
+  // could take a bin, which also covers CTU 0 before the initialization has
+  // read its nine bits.
+  assign filter_start = filter_due && bin_ready;
 
   assign snapshot_wanted = phase == PHASE_SNAPSHOT;
   assign waits_for_ctu = phase == PHASE_CTU_WAIT;

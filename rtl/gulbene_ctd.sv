@@ -54,21 +54,25 @@ module gulbene_ctd
   // Core configuration and status
   config_t                        cfg;
   logic                           hold_new_rows;
+  logic                           inputs_open;
   logic                           config_valid;
   config_t                        config_data;
+  logic                           config_restart;
   logic                           config_lost;
   logic                           core_idle;
   logic                           reserved_flag;
   logic                           stream_error_flag;
   logic                           commit_pending;
+  logic                           inputs_closed;
   logic [STATUS_WORDS-1:0][15:0]  status_words;
 
   // Ring side of the crossings
   logic                           send_request;
   config_t                        send_config;
+  logic                           send_restart;
   logic                           send_taken;
   logic [STATUS_WORDS-1:0][15:0]  ring_status_words;
-  logic [4:0]                     ring_flags;
+  logic [5:0]                     ring_flags;
 
   // Engine outputs
   logic [ENGINES-1:0]             engine_idle;
@@ -136,6 +140,7 @@ module gulbene_ctd
       .scan_en           (scan_en),
       .cfg               (cfg),
       .hold_new_rows     (hold_new_rows),
+      .inputs_open       (inputs_open),
       .idle              (engine_idle[e]),
       .sub_tdata         (sub_tdata[32*e +: 32]),
       .sub_tvalid        (sub_tvalid[e]),
@@ -243,8 +248,10 @@ module gulbene_ctd
     .core_reset       (core_reset),
     .config_valid     (config_valid),
     .config_data      (config_data),
+    .config_restart   (config_restart),
     .cfg              (cfg),
     .hold_new_rows    (hold_new_rows),
+    .inputs_open      (inputs_open),
     .engine_idle      (engine_idle),
     .stream_error     (engine_stream_error),
     .row_done         (engine_row_done),
@@ -257,20 +264,23 @@ module gulbene_ctd
     .reserved_flag    (reserved_flag),
     .stream_error_flag(stream_error_flag),
     .commit_pending   (commit_pending),
+    .inputs_closed    (inputs_closed),
     .status_words     (status_words)
   );
 
   // CLOCK-DOMAIN CROSSINGS
   ctd_config_crossing u_config_crossing (
-    .ring_clk    (ring_clk),
-    .ring_reset  (ring_reset),
-    .send_request(send_request),
-    .send_config (send_config),
-    .send_taken  (send_taken),
-    .clk         (clk),
-    .core_reset  (core_reset),
-    .config_valid(config_valid),
-    .config_data (config_data)
+    .ring_clk      (ring_clk),
+    .ring_reset    (ring_reset),
+    .send_request  (send_request),
+    .send_config   (send_config),
+    .send_restart  (send_restart),
+    .send_taken    (send_taken),
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .config_valid  (config_valid),
+    .config_data   (config_data),
+    .config_restart(config_restart)
   );
 
   ctd_status_crossing #(
@@ -284,6 +294,7 @@ module gulbene_ctd
     .reserved_flag    (reserved_flag),
     .stream_error_flag(stream_error_flag),
     .commit_pending   (commit_pending),
+    .inputs_closed    (inputs_closed),
     .ring_clk         (ring_clk),
     .ring_reset       (ring_reset),
     .ring_status_words(ring_status_words),
@@ -304,6 +315,7 @@ module gulbene_ctd
     .status_flags  (ring_flags),
     .send_request  (send_request),
     .send_config   (send_config),
+    .send_restart  (send_restart),
     .send_taken    (send_taken)
   );
 
