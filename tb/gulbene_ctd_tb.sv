@@ -7,6 +7,7 @@ module gulbene_ctd_tb;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_CUS = 16384;
   localparam int MAX_ROWS = 1024;
+  localparam int MAX_FILTERS = 4096;
   localparam int MAX_CONFIG = 256;
   localparam int MAX_CASES = 16;
   localparam int MAX_ERRORS = 8;
@@ -21,6 +22,7 @@ module gulbene_ctd_tb;
   localparam logic [7:0] ADDR_LUMA_TREE = 8'h03;
   localparam logic [7:0] ADDR_CHROMA_TREE = 8'h04;
   localparam logic [7:0] ADDR_TOOLS = 8'h05;
+  localparam logic [7:0] ADDR_CONTROL = 8'h06;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
   localparam logic [7:0] ADDR_CU_COUNT = 8'h11;
   localparam logic [7:0] ADDR_ROW_COUNT = 8'h12;
@@ -40,6 +42,18 @@ module gulbene_ctd_tb;
   localparam int STATUS_RESERVED = 2;
   localparam int STATUS_ERROR = 3;
   localparam int STATUS_PENDING = 4;
+  localparam int STATUS_CLOSED = 5;
+  localparam logic [15:0] STATUS_SETTLED = 16'h0031;   // lost, pending and closed all 0
+
+  // ALWAYS-ON RULES, REPORTED ONCE PER RESET WITH A COUNT AT THE END
+  localparam int RULE_EDGE_SUB = 0;
+  localparam int RULE_EDGE_REQUEST = 1;
+  localparam int RULE_EDGE_RESPONSE = 2;
+  localparam int RULE_EDGE_DESCRIPTOR = 3;
+  localparam int RULE_EDGE_RING = 4;
+  localparam int RULE_CLOSED = 5;
+  localparam int RULE_STATUS_CLOSED = 6;
+  localparam int RULES = 7;
 
   // SCENARIOS
   localparam int SCENARIO_PLAIN = 0;
@@ -144,8 +158,9 @@ module gulbene_ctd_tb;
 
   // CASE DATA
   logic [32:0] packet_memory [MAX_WORDS];
-  logic [103:0] row_memory [MAX_ROWS+1];
+  logic [143:0] row_memory [MAX_ROWS+1];
   logic [279:0] cu_memory [MAX_CUS];
+  logic [151:0] filter_memory [MAX_FILTERS+1];
   logic [23:0] config_memory [MAX_CONFIG];
   logic [63:0] info_memory [1];
   string case_name;
@@ -153,19 +168,29 @@ module gulbene_ctd_tb;
   int num_cus;
   int num_words;
   int num_config;
+  int num_filters;
   int row_word_start [MAX_ROWS];
   int row_word_count [MAX_ROWS];
   int row_cu_start [MAX_ROWS];
   int row_cu_count [MAX_ROWS];
   int row_bins [MAX_ROWS];
+  int row_filter_start [MAX_ROWS];
+  int row_filter_count [MAX_ROWS];
   int engine_bins [ENGINES];
   int engine_rows [ENGINES];
   bit row_slice_start [MAX_ROWS];
   logic [15:0] case_pic_width;
+  logic [15:0] case_pic_height;
 
   // CONTROL FROM THE MAIN SEQUENCE
   bit dma_enable;
   bit hold_descriptors [ENGINES];
+  bit hold_requests [ENGINES];
+  bit dma_pause;                               // no new word offered
+  int dma_hold_row;                            // rows from here on are not offered
+  int dma_flush_arm;
+  bit inputs_closed_expected;
+  bit strict_freeze;                           // an idle engine may start no row while frozen
   bit quiet_expected;
   int freeze_arm;
   int damage_row;
@@ -176,7 +201,7 @@ module gulbene_ctd_tb;
 
   // CORE-SIDE STATE
   longint core_cycle;
-  int core_release_edges;
+  logic [1:0] core_sync;                       // the two stages of the core's reset synchronizer
   int cycles_since_reset;
   bit core_judged;
   longint last_progress_cycle;
@@ -188,12 +213,15 @@ module gulbene_ctd_tb;
   int dma_gap [ENGINES];                       // cycles left of a long substream gap
   int request_row [ENGINES];
   int request_unit [ENGINES];
+  int request_filter [ENGINES];
   int descriptor_row [ENGINES];
   int descriptor_unit [ENGINES];
   int requests_done [ENGINES];
   int answers_done [ENGINES];
+  int unit_answers_done [ENGINES];             // responses to transform-tree requests
   int descriptors_done [ENGINES];
   bit outstanding [ENGINES];
+  bit outstanding_filter [ENGINES];
   logic [53:0] answer_payload [ENGINES];
   int answer_wait [ENGINES];
   bit answer_offer [ENGINES];
@@ -206,14 +234,18 @@ module gulbene_ctd_tb;
   logic [127:0] previous_descriptor_payload [ENGINES];
   int wpp_row [ENGINES];
   int wpp_column [ENGINES];
+  int order_row [ENGINES];                     // request transferred on this edge, for the order check
+  int order_column [ENGINES];
   int row_started [MAX_ROWS];
   int row_descriptors [MAX_ROWS];
   int row_ctus_done [MAX_ROWS];
   int requests_total;
+  int filter_requests_total;
   int descriptors_total;
   int stale_dropped;
   int stale_created;
   int freeze_taken;
+  int dma_flush_taken;
   bit freeze_active;
   int freeze_row [ENGINES];
   int drain_count;
@@ -229,7 +261,7 @@ module gulbene_ctd_tb;
   bit drive_descriptor_ready [ENGINES];
 
   // RING-SIDE STATE
-  int ring_release_edges;
+  logic [1:0] ring_sync;
   bit ring_judged;
   int ring_rx_count;
   logic [7:0] ring_rx_bytes [4];
@@ -242,15 +274,50 @@ module gulbene_ctd_tb;
   longint perf_total_bins [ENGINES];
   longint perf_total_cycles [ENGINES];
   longint run_decode_cycles;
+  longint decode_start_cycle;                  // the RESTART that opened the inputs
   real lowest_ratio;
   bit figure_valid;
 
+  // PORT EDGES
+  realtime clk_rise_time;
+  realtime ring_rise_time;
+
   // ERRORS
+  int max_errors;
+  int rule_count [RULES];
+  int rule_episode [RULES];                    // the reset after which the rule last printed
+  int core_reset_number;
+  int ring_reset_number;
+
   function automatic void fail(input string message);
     error_count++;
     $display("BENCH FAIL at %0.3f ns (%s, case %s): %s", $realtime, test_name, case_name, message);
-    if (error_count >= MAX_ERRORS) $fatal(1, "BENCH FAIL: %0d errors, run stopped", error_count);
+    if (error_count >= max_errors) $fatal(1, "BENCH FAIL: %0d errors, run stopped", error_count);
   endfunction
+
+  function automatic string rule_name(input int rule);
+    case (rule)
+      RULE_EDGE_SUB: return "sub_tready changing between edges";
+      RULE_EDGE_REQUEST: return "res_req_* changing between edges";
+      RULE_EDGE_RESPONSE: return "res_rsp_ready changing between edges";
+      RULE_EDGE_DESCRIPTOR: return "cu_valid or cu_data changing between edges";
+      RULE_EDGE_RING: return "ring_out_* changing between edges";
+      RULE_CLOSED: return "inputs closed until RESTART";
+      default: return "STATUS inputs-closed bit";
+    endcase
+  endfunction
+
+  // an always-on rule prints its first violation after each reset of its side, and the count at the end
+  function automatic void fail_rule(input int rule, input string message);
+    int episode;
+    episode = (rule == RULE_EDGE_RING) ? ring_reset_number : core_reset_number;
+    rule_count[rule]++;
+    if (rule_count[rule] == 1 || rule_episode[rule] != episode) fail(message);
+    rule_episode[rule] = episode;
+  endfunction
+
+  always @(negedge rst_n) core_reset_number++;
+  always @(negedge ring_rst_n) ring_reset_number++;
 
   // a check that cannot go on ends the run at once
   function automatic void abort(input string message);
@@ -290,11 +357,37 @@ module gulbene_ctd_tb;
     return cu_memory[index][127:0];
   endfunction
 
+  function automatic logic [97:0] expected_filter_request(input int index);
+    return filter_memory[index][151:54];
+  endfunction
+
+  function automatic logic [53:0] filter_answer(input int index);
+    return filter_memory[index][53:0];
+  endfunction
+
+  function automatic int unit_column(input int index);
+    return int'(cu_memory[index][88:83]);
+  endfunction
+
+  // x0 / 4 of the CTU, over 32
+  function automatic int filter_column(input int index);
+    return int'(filter_memory[index][64:59]);
+  endfunction
+
   function automatic int first_row_with_units(input int row);
     int next;
     next = row;
-    while (next < num_rows && row_cu_count[next] == 0) next += ENGINES;
+    while (next < num_rows && row_cu_count[next] == 0 && row_filter_count[next] == 0) next += ENGINES;
     return next;
+  endfunction
+
+  // a CTU's filter request comes ahead of the CTU's first transform-tree request
+  function automatic bit filter_expected(input int e);
+    int row;
+    row = request_row[e];
+    if (row >= num_rows || request_filter[e] >= row_filter_count[row]) return 1'b0;
+    if (request_unit[e] >= row_cu_count[row]) return 1'b1;
+    return filter_column(row_filter_start[row] + request_filter[e]) <= unit_column(row_cu_start[row] + request_unit[e]);
   endfunction
 
   // CLOCKS
@@ -309,12 +402,40 @@ module gulbene_ctd_tb;
     real half_period;
     half_period = core_period() / 2.0;
     clk = 1'b0;
-    forever #(half_period) clk = ~clk;
+    forever begin
+      #(half_period);
+      if (!clk) clk_rise_time = $realtime;
+      clk = ~clk;
+    end
   end
 
   initial begin
     ring_clk = 1'b0;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      if (!ring_clk) ring_rise_time = $realtime;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // OUTPUTS CHANGE ONLY WITH THEIR OWN CLOCK
+  function automatic void check_core_edge(input int rule, input string port, input logic [ENGINES-1:0] valid);
+    if (core_judged && test_mode === 1'b0 && $realtime != clk_rise_time) begin
+      fail_rule(rule, $sformatf("%s changed %0.3f ns after the last rising edge of clk (now %b)", port, $realtime - clk_rise_time, valid));
+    end
+  endfunction
+
+  always @(sub_tready) check_core_edge(RULE_EDGE_SUB, "sub_tready", sub_tready);
+  always @(res_req_valid or res_req_range or res_req_offset or res_req_bitpos or res_req_cu) begin
+    check_core_edge(RULE_EDGE_REQUEST, "res_req_valid or its payload", res_req_valid);
+  end
+  always @(res_rsp_ready) check_core_edge(RULE_EDGE_RESPONSE, "res_rsp_ready", res_rsp_ready);
+  always @(cu_valid or cu_data) check_core_edge(RULE_EDGE_DESCRIPTOR, "cu_valid or cu_data", cu_valid);
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (ring_judged && test_mode === 1'b0 && $realtime != ring_rise_time) begin
+      fail_rule(RULE_EDGE_RING, $sformatf("ring_out_* changed %0.3f ns after the last rising edge of ring_clk", $realtime - ring_rise_time));
+    end
   end
 
   // WATCHDOG
@@ -328,20 +449,40 @@ module gulbene_ctd_tb;
   end
 
   // PROGRESS BOOKKEEPING
-  function automatic void restart_progress();
+  // the DMA keeps what it holds over a core reset until the host flushes it
+  function automatic void dma_restart();
     for (int e = 0; e < ENGINES; e++) begin
       dma_row[e] = e;
       dma_word[e] = 0;
       dma_offer[e] = 1'b0;
       dma_gap[e] = 0;
+    end
+  endfunction
+
+  function automatic string dma_positions();
+    string text;
+    text = "";
+    for (int e = 0; e < ENGINES; e++) begin
+      text = {text, $sformatf(" engine %0d row %0d word %0d", e, dma_row[e], dma_word[e])};
+      if (dma_offer[e]) text = {text, " offered"};
+    end
+    return text;
+  endfunction
+
+  function automatic void restart_progress();
+    for (int e = 0; e < ENGINES; e++) begin
       request_row[e] = first_row_with_units(e);
       request_unit[e] = 0;
+      request_filter[e] = 0;
       descriptor_row[e] = first_row_with_units(e);
       descriptor_unit[e] = 0;
       requests_done[e] = 0;
       answers_done[e] = 0;
+      unit_answers_done[e] = 0;
       descriptors_done[e] = 0;
       outstanding[e] = 1'b0;
+      outstanding_filter[e] = 1'b0;
+      order_row[e] = -1;
       answer_offer[e] = 1'b0;
       answer_wait[e] = 0;
       descriptor_block[e] = 0;
@@ -355,6 +496,7 @@ module gulbene_ctd_tb;
       row_ctus_done[r] = 0;
     end
     requests_total = 0;
+    filter_requests_total = 0;
     descriptors_total = 0;
     observed_descriptors = 0;
     damage_diverged = 1'b0;
@@ -377,7 +519,7 @@ module gulbene_ctd_tb;
 
   function automatic bit decode_complete();
     bit complete;
-    complete = (requests_total == num_cus) && (descriptors_total == num_cus);
+    complete = (requests_total == num_cus) && (descriptors_total == num_cus) && (filter_requests_total == num_filters);
     for (int e = 0; e < ENGINES; e++) begin
       if (outstanding[e] || dma_row[e] < num_rows || stale_offer[e]) complete = 1'b0;
     end
@@ -385,20 +527,45 @@ module gulbene_ctd_tb;
   endfunction
 
   // RESIDUAL REQUEST
+  function automatic string request_text(input logic [97:0] request);
+    return $sformatf("range %h offset %h bitpos %h cu %h", request[97:89], request[88:80], request[79:48], request[47:0]);
+  endfunction
+
+  function automatic string request_kind(input logic filter);
+    string kind;
+    kind = (filter === 1'b1) ? "CTU filter request" : "transform-tree request";
+    return kind;
+  endfunction
+
   function automatic void take_request(input int e, input logic [97:0] payload);
     int row;
     int index;
+    bit filter;
     bit damaged;
+    bit row_end;
+    string what;
     logic [97:0] expected;
     logic [53:0] answer;
     row = request_row[e];
     if (row >= num_rows) begin
-      fail($sformatf("engine %0d sent a residual request beyond the case: %h", e, payload));
+      fail($sformatf("engine %0d sent a residual request beyond the case: %s", e, request_text(payload)));
       return;
     end
-    index = row_cu_start[row] + request_unit[e];
-    expected = expected_request(index);
-    answer = case_answer(index);
+    filter = filter_expected(e);
+    if (filter) begin
+      index = row_filter_start[row] + request_filter[e];
+      expected = expected_filter_request(index);
+      answer = filter_answer(index);
+      what = $sformatf("CTU filter request %0d", index);
+      order_column[e] = filter_column(index);
+    end else begin
+      index = row_cu_start[row] + request_unit[e];
+      expected = expected_request(index);
+      answer = case_answer(index);
+      what = $sformatf("cu %0d residual request", index);
+      order_column[e] = unit_column(index);
+    end
+    order_row[e] = row;
 
     // a truncated row is answered at the engine's own state once it leaves the case
     damaged = row == damage_row && damage_kind == DAMAGE_TRUNCATED;
@@ -407,27 +574,33 @@ module gulbene_ctd_tb;
         damage_diverged = 1'b1;
         answer = {payload[97:48], 4'd0};
       end
+    end else if (payload[35] !== expected[35]) begin
+      fail($sformatf("engine %0d row %0d: %s where a %s is expected (%s): got %s, expected %s", e, row,
+                     request_kind(payload[35]), request_kind(filter), what, request_text(payload), request_text(expected)));
     end else if (payload !== expected) begin
-      fail($sformatf("engine %0d row %0d cu %0d residual request: got range %h offset %h bitpos %h cu %h, expected range %h offset %h bitpos %h cu %h",
-                     e, row, index, payload[97:89], payload[88:80], payload[79:48], payload[47:0],
-                     expected[97:89], expected[88:80], expected[79:48], expected[47:0]));
+      fail($sformatf("engine %0d row %0d %s: got %s, expected %s", e, row, what, request_text(payload), request_text(expected)));
     end
-    if (row == damage_row && damage_kind == DAMAGE_BACKWARD && request_unit[e] == row_cu_count[row] - 1) begin
+    if (!filter && row == damage_row && damage_kind == DAMAGE_BACKWARD && request_unit[e] == row_cu_count[row] - 1) begin
       answer = {answer[53:36], payload[79:48] - 32'd5, 4'd0};
     end
-    if (row == damage_row && damage_kind == DAMAGE_FORWARD && request_unit[e] == row_cu_count[row] - 1) begin
+    if (!filter && row == damage_row && damage_kind == DAMAGE_FORWARD && request_unit[e] == row_cu_count[row] - 1) begin
       answer = {answer[53:36], 32'(32 * row_word_count[row] + 1000), 4'd0};
     end
 
+    // res_rsp_tu of a filter response is ignored, so the stall runs fill it at random
+    if (filter && stall_response) answer[3:0] = 4'(random_below(16));
+
     // new row while a staged configuration waits
-    if (request_unit[e] == 0) begin
+    if (request_unit[e] == 0 && request_filter[e] == 0) begin
       row_started[row] = 1;
       if (freeze_active && row > freeze_row[e]) begin
         fail($sformatf("engine %0d started row %0d while a commit was pending", e, row));
       end
     end
 
+    // the engine's own request type decides whether a descriptor may follow the response
     outstanding[e] = 1'b1;
+    outstanding_filter[e] = damaged ? filter : payload[35];
     answer_payload[e] = answer;
     answer_offer[e] = 1'b0;
     if (stall_response) begin
@@ -438,14 +611,45 @@ module gulbene_ctd_tb;
     end
 
     // a truncated row ends with its descriptor that has the last-of-row flag
-    request_unit[e]++;
     requests_done[e]++;
+    if (filter) request_filter[e]++;
+    else request_unit[e]++;
     if (!damaged) begin
-      requests_total++;
-      if (request_unit[e] >= row_cu_count[row]) begin
+      if (filter) filter_requests_total++;
+      else requests_total++;
+      row_end = request_unit[e] >= row_cu_count[row] && request_filter[e] >= row_filter_count[row];
+      if (row_end) begin
         request_row[e] = first_row_with_units(row + ENGINES);
         request_unit[e] = 0;
+        request_filter[e] = 0;
       end
+    end
+  endfunction
+
+  // WPP ORDER OF REQUESTS: ROW S ASKS NOTHING IN CTU X BEFORE ROW S-1 HAS ASKED ALL OF CTU X
+  function automatic void check_request_order(input int e);
+    int row;
+    int column;
+    int above;
+    int engine;
+    int next;
+    row = order_row[e];
+    column = order_column[e];
+    order_row[e] = -1;
+    if (row <= 0) return;
+    above = row - 1;
+    if (row_cu_count[above] == 0) return;
+    if (damage_kind == DAMAGE_TRUNCATED && (row == damage_row || above == damage_row)) return;
+    engine = above % ENGINES;
+    if (request_row[engine] > above) return;
+    if (request_row[engine] < above) begin
+      fail($sformatf("wavefront order: row %0d sent a request in CTU %0d before row %0d sent any", row, column, above));
+      return;
+    end
+    next = request_unit[engine];
+    if (next < row_cu_count[above] && unit_column(row_cu_start[above] + next) <= column) begin
+      fail($sformatf("wavefront order: row %0d sent a request in CTU %0d while row %0d had sent %0d of its %0d requests and was in CTU %0d",
+                     row, column, above, next, row_cu_count[above], unit_column(row_cu_start[above] + next)));
     end
   endfunction
 
@@ -463,7 +667,7 @@ module gulbene_ctd_tb;
     index = row_cu_start[row] + descriptor_unit[e];
     expected = expected_descriptor(index);
     observed_descriptors++;
-    if (descriptors_done[e] >= answers_done[e]) begin
+    if (descriptors_done[e] >= unit_answers_done[e]) begin
       fail($sformatf("engine %0d sent the descriptor of cu %0d before its residual response", e, index));
     end
     descriptors_done[e]++;
@@ -479,10 +683,12 @@ module gulbene_ctd_tb;
         row_descriptors[row] = row_cu_count[row];
         descriptors_total += row_cu_count[row];
         requests_total += row_cu_count[row];
+        filter_requests_total += row_filter_count[row];
         descriptor_row[e] = first_row_with_units(row + ENGINES);
         descriptor_unit[e] = 0;
         request_row[e] = descriptor_row[e];
         request_unit[e] = 0;
+        request_filter[e] = 0;
       end
       return;
     end
@@ -526,9 +732,10 @@ module gulbene_ctd_tb;
     logic [97:0] request_payload;
     logic [127:0] descriptor_payload;
     core_cycle++;
-    in_reset = !rst_n || (!test_mode && core_release_edges < 2);
-    if (!rst_n) core_release_edges = 0;
-    else if (core_release_edges < 1000) core_release_edges++;
+
+    // the synchronized reset rises and falls on the second edge after the port, except in test mode
+    in_reset = test_mode ? !rst_n : core_sync[1];
+    core_sync = {core_sync[0], !rst_n};
     if (in_reset && core_reset_seen) core_judged = 1'b1;
 
     if (ring_rx_count != last_ring_count || !dma_enable) last_progress_cycle = core_cycle;
@@ -552,6 +759,7 @@ module gulbene_ctd_tb;
         end
       end
       restart_progress();
+      inputs_closed_expected = 1'b1;
     end else if (core_judged) begin
       cycles_since_reset++;
       if ($isunknown({sub_tready, res_req_valid, res_rsp_ready, cu_valid})) begin
@@ -563,6 +771,12 @@ module gulbene_ctd_tb;
       end
       if (quiet_expected && (res_req_valid !== '0 || cu_valid !== '0)) begin
         fail("residual request or descriptor offered before a configuration was applied");
+      end
+
+      // after a core reset the inputs stay closed until a configuration with the restart mark is applied
+      if (inputs_closed_expected && (sub_tready !== '0 || res_req_valid !== '0 || cu_valid !== '0)) begin
+        fail_rule(RULE_CLOSED, $sformatf("inputs not closed before RESTART: sub_tready %b (sub_tvalid %b), res_req_valid %b, cu_valid %b,%s",
+                                         sub_tready, sub_tvalid, res_req_valid, cu_valid, dma_positions()));
       end
 
       for (int e = 0; e < ENGINES; e++) begin
@@ -602,6 +816,7 @@ module gulbene_ctd_tb;
             answer_offer[e] = 1'b0;
             outstanding[e] = 1'b0;
             answers_done[e]++;
+            if (!outstanding_filter[e]) unit_answers_done[e]++;
           end
         end
 
@@ -647,13 +862,19 @@ module gulbene_ctd_tb;
       end
 
       // every transfer of the edge is counted before the order is judged
-      for (int e = 0; e < ENGINES; e++) check_wavefront(e);
+      for (int e = 0; e < ENGINES; e++) begin
+        check_wavefront(e);
+        check_request_order(e);
+      end
 
       // staged configuration: every engine finishes its current row, then all stop
       if (freeze_arm != freeze_taken) begin
         freeze_taken = freeze_arm;
         freeze_active = 1'b1;
-        for (int e = 0; e < ENGINES; e++) freeze_row[e] = descriptor_row[e];
+        for (int e = 0; e < ENGINES; e++) begin
+          freeze_row[e] = descriptor_row[e];
+          if (strict_freeze && (freeze_row[e] >= num_rows || row_started[freeze_row[e]] == 0)) freeze_row[e] -= ENGINES;
+        end
       end
       if (freeze_active) begin
         bit drained;
@@ -668,13 +889,19 @@ module gulbene_ctd_tb;
       end
     end
 
+    // the host flushes the DMA and starts it again at row 0
+    if (dma_flush_arm != dma_flush_taken) begin
+      dma_flush_taken = dma_flush_arm;
+      dma_restart();
+    end
+
     // NEXT VALUES TO DRIVE
     for (int e = 0; e < ENGINES; e++) begin
       if (!dma_enable || dma_row[e] >= num_rows) begin
         dma_offer[e] = 1'b0;
       end else if (dma_gap[e] > 0) begin
         dma_gap[e]--;
-      end else if (!dma_offer[e]) begin
+      end else if (!dma_offer[e] && !dma_pause && dma_row[e] < dma_hold_row) begin
         dma_offer[e] = !stall_substream || random_below(8) < 5;
       end
       drive_sub_valid[e] = dma_offer[e];
@@ -686,7 +913,7 @@ module gulbene_ctd_tb;
         drive_sub_word[e] = '0;
       end
 
-      drive_request_ready[e] = !stall_request || random_below(3) != 0;
+      drive_request_ready[e] = !hold_requests[e] && (!stall_request || random_below(3) != 0);
 
       if (stale_offer[e]) begin
         drive_answer_valid[e] = 1'b1;
@@ -709,7 +936,7 @@ module gulbene_ctd_tb;
   // PORT DRIVERS
   always @(negedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      sub_tvalid[e] = rst_n && drive_sub_valid[e];
+      sub_tvalid[e] = drive_sub_valid[e];
       sub_tdata[32*e +: 32] = drive_sub_word[e][31:0];
       sub_tlast[e] = drive_sub_word[e][32];
       res_req_ready[e] = drive_request_ready[e];
@@ -722,9 +949,8 @@ module gulbene_ctd_tb;
   // RING-SIDE SAMPLING AND CHECKS
   always @(posedge ring_clk) begin : ring_side
     bit in_reset;
-    in_reset = !ring_rst_n || (!test_mode && ring_release_edges < 2);
-    if (!ring_rst_n) ring_release_edges = 0;
-    else if (ring_release_edges < 1000) ring_release_edges++;
+    in_reset = test_mode ? !ring_rst_n : ring_sync[1];
+    ring_sync = {ring_sync[0], !ring_rst_n};
     if (in_reset && ring_reset_seen) ring_judged = 1'b1;
 
     if (in_reset) begin
@@ -845,6 +1071,10 @@ module gulbene_ctd_tb;
     expect_register(ADDR_IDENT, IDENT_VALUE, "IDENT");
     ring_write(ADDR_UNUSED, 16'hFFFF);
     expect_register(ADDR_UNUSED, 16'h0000, "unused address");
+
+    // a CONTROL write without bit 0 issues no RESTART, which the inputs-closed rule would show after the commit
+    ring_write(ADDR_CONTROL, 16'hFFFE);
+    expect_register(ADDR_CONTROL, 16'h0000, "CONTROL");
   endtask
 
   task automatic expect_reset_registers(input string what);
@@ -883,6 +1113,8 @@ module gulbene_ctd_tb;
     string path;
     int words_seen;
     int units_seen;
+    int filters_seen;
+    bit ctu_filters;
     case_name = name;
 
     // cleared first, so that a missing file fails the format checks below
@@ -891,6 +1123,7 @@ module gulbene_ctd_tb;
     for (int i = 0; i <= MAX_ROWS; i++) row_memory[i] = '0;
     for (int i = 0; i < MAX_WORDS; i++) packet_memory[i] = '0;
     for (int i = 0; i < MAX_CUS; i++) cu_memory[i] = '0;
+    for (int i = 0; i <= MAX_FILTERS; i++) filter_memory[i] = '0;
 
     path = {case_dir, "/", name, "/info.hex"};
     $readmemh(path, info_memory);
@@ -902,6 +1135,8 @@ module gulbene_ctd_tb;
     $readmemh(path, packet_memory);
     path = {case_dir, "/", name, "/cus.hex"};
     $readmemh(path, cu_memory);
+    path = {case_dir, "/", name, "/filters.hex"};
+    $readmemh(path, filter_memory);
 
     if ($isunknown(info_memory[0]) || info_memory[0] === '1) begin
       abort($sformatf("case %s has no info.hex", name));
@@ -917,19 +1152,22 @@ module gulbene_ctd_tb;
     if (num_config == MAX_CONFIG) abort($sformatf("case %s: config.hex has no end line", name));
     if (row_memory[num_rows] !== '1) abort($sformatf("case %s: rows.hex does not end after %0d rows", name, num_rows));
 
-    // rows must tile the packet and coding-unit lists in order
+    // rows must tile the packet, coding-unit and filter lists in order
     words_seen = 0;
     units_seen = 0;
+    filters_seen = 0;
     for (int e = 0; e < ENGINES; e++) begin
       engine_bins[e] = 0;
       engine_rows[e] = 0;
     end
     for (int r = 0; r < num_rows; r++) begin
-      row_word_start[r] = int'(row_memory[r][103:80]);
-      row_word_count[r] = int'(row_memory[r][79:64]);
-      row_cu_start[r] = int'(row_memory[r][63:40]);
-      row_cu_count[r] = int'(row_memory[r][39:24]);
-      row_bins[r] = int'(row_memory[r][23:0]);
+      row_word_start[r] = int'(row_memory[r][143:120]);
+      row_word_count[r] = int'(row_memory[r][119:104]);
+      row_cu_start[r] = int'(row_memory[r][103:80]);
+      row_cu_count[r] = int'(row_memory[r][79:64]);
+      row_bins[r] = int'(row_memory[r][63:40]);
+      row_filter_start[r] = int'(row_memory[r][39:16]);
+      row_filter_count[r] = int'(row_memory[r][15:0]);
       engine_bins[r % ENGINES] += row_bins[r];
       engine_rows[r % ENGINES]++;
       if (row_word_start[r] != words_seen || row_cu_start[r] != units_seen || row_word_count[r] < 3
@@ -937,6 +1175,18 @@ module gulbene_ctd_tb;
         abort($sformatf("case %s: row %0d does not follow the previous one", name, r));
       end
       row_slice_start[r] = packet_memory[row_word_start[r] + 1][6];
+      ctu_filters = packet_memory[row_word_start[r] + 1][8];
+      if (row_filter_start[r] != filters_seen || ctu_filters != (row_filter_count[r] > 0)
+          || filters_seen + row_filter_count[r] > MAX_FILTERS) begin
+        abort($sformatf("case %s: row %0d has ctu_filters %0d and filters %0d to %0d, after %0d", name, r, ctu_filters,
+                        row_filter_start[r], row_filter_start[r] + row_filter_count[r] - 1, filters_seen));
+      end
+      for (int f = filters_seen; f < filters_seen + row_filter_count[r]; f++) begin
+        if ($isunknown(filter_memory[f]) || filter_memory[f][89] !== 1'b1 || filter_memory[f][81:76] !== 6'o77) begin
+          abort($sformatf("case %s: filters.hex line %0d is no CTU filter request: %h", name, f, filter_memory[f]));
+        end
+      end
+      filters_seen += row_filter_count[r];
       for (int w = 0; w < row_word_count[r]; w++) begin
         if (packet_memory[words_seen + w][32] !== (w == row_word_count[r] - 1)) begin
           abort($sformatf("case %s: row %0d has tlast on the wrong word", name, r));
@@ -949,11 +1199,15 @@ module gulbene_ctd_tb;
     if (words_seen != num_words || units_seen != num_cus) begin
       abort($sformatf("case %s: rows hold %0d words and %0d cus, info.hex says %0d and %0d", name, words_seen, units_seen, num_words, num_cus));
     end
+    num_filters = filters_seen;
+    if (filter_memory[num_filters] !== '1) abort($sformatf("case %s: filters.hex does not end after %0d lines", name, num_filters));
     case_pic_width = 16'h0780;
+    case_pic_height = 16'h0438;
     for (int i = 0; i < num_config; i++) begin
       if (config_memory[i][23:16] == ADDR_PIC_WIDTH) case_pic_width = config_memory[i][15:0];
+      if (config_memory[i][23:16] == ADDR_PIC_HEIGHT) case_pic_height = config_memory[i][15:0];
     end
-    $display("case %s: %0d rows, %0d coding units, %0d words", name, num_rows, num_cus, num_words);
+    $display("case %s: %0d rows, %0d coding units, %0d CTU filter requests, %0d words", name, num_rows, num_cus, num_filters, num_words);
   endtask
 
   // CONFIGURATION
@@ -961,6 +1215,28 @@ module gulbene_ctd_tb;
     for (int i = 0; i < num_config; i++) ring_write(config_memory[i][23:16], config_memory[i][15:0]);
   endtask
 
+  task automatic expect_closed(input string what);
+    logic [15:0] value;
+    ring_read(ADDR_STATUS, value);
+    if (value[STATUS_CLOSED] !== 1'b1) fail_rule(RULE_STATUS_CLOSED, $sformatf("%s: STATUS reads %h, inputs closed expected", what, value));
+  endtask
+
+  // the host flushes the DMA, which then offers row 0 again
+  task automatic dma_flush();
+    dma_flush_arm++;
+    wait_cycles(2);
+    dma_enable = 1'b1;
+  endtask
+
+  task automatic open_inputs(input string what);
+    inputs_closed_expected = 1'b0;
+    decode_start_cycle = core_cycle;
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_idle(8);
+    wait_status(STATUS_SETTLED, 16'h0000, 60, what);
+  endtask
+
+  // the DMA offers row 0 for a while before RESTART, which the closed inputs must refuse
   task automatic configure_case();
     write_case_config();
     for (int i = 0; i < num_config; i++) begin
@@ -969,6 +1245,21 @@ module gulbene_ctd_tb;
     ring_commit();
     ring_idle(8);
     wait_status(16'h0011, 16'h0000, 60, "configuration not applied after the commit");
+    expect_closed("configuration applied without RESTART");
+    dma_flush();
+    wait_cycles(100);
+    open_inputs("inputs not opened by RESTART after the commit");
+  endtask
+
+  // host sequence after a core reset, while the DMA still offers what it held
+  task automatic host_restart();
+    ring_idle(8);
+    wait_status(16'h0011, 16'h0000, 60, "committed set not sent again after the core reset");
+    expect_closed("committed set sent again after the core reset");
+    wait_cycles(100);
+    dma_flush();
+    wait_cycles(20);
+    open_inputs("inputs not opened by RESTART after the core reset");
   endtask
 
   // PERFORMANCE COUNTERS
@@ -1021,8 +1312,9 @@ module gulbene_ctd_tb;
     ring_idle(40);
     ring_read(ADDR_STATUS, value);
     if (value[STATUS_LOST] !== 1'b0 || value[STATUS_IDLE] !== 1'b1 || value[STATUS_RESERVED] !== 1'b0
-        || value[STATUS_ERROR] !== (damage_kind != DAMAGE_NONE) || value[STATUS_PENDING] !== 1'b0) begin
-      fail($sformatf("STATUS reads %h after the case, expected lost 0, idle 1, error %0d, pending 0",
+        || value[STATUS_ERROR] !== (damage_kind != DAMAGE_NONE) || value[STATUS_PENDING] !== 1'b0
+        || value[STATUS_CLOSED] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h after the case, expected lost 0, idle 1, error %0d, pending 0, closed 0",
                      value, damage_kind != DAMAGE_NONE));
     end
     expect_register(ADDR_CU_COUNT, 16'(observed_descriptors), "CU_COUNT");
@@ -1076,12 +1368,57 @@ module gulbene_ctd_tb;
     while (descriptors_total < count && !decode_complete()) @(posedge clk);
   endtask
 
-  // core reset with requests outstanding, then a one-cycle core reset
+  // rst_n falls a quarter period after an edge while requests, descriptors and ready inputs are up
+  task automatic reset_with_traffic();
+    int waited;
+    bit found;
+
+    // descriptors are held and the DMA paused, then requests are held once an input FIFO has room
+    dma_pause = 1'b1;
+    for (int e = 0; e < ENGINES; e++) hold_descriptors[e] = 1'b1;
+    waited = 0;
+    while ((sub_tready & ~sub_tvalid) == '0 && waited < 3000) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      waited++;
+    end
+    for (int e = 0; e < ENGINES; e++) hold_requests[e] = 1'b1;
+    waited = 0;
+    found = 1'b0;
+    while (!found && waited < 3000) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      waited++;
+      found = (cu_valid & res_req_valid & sub_tready) != '0;
+      if (waited > 1500 && cu_valid != '0 && res_req_valid != '0 && sub_tready != '0) found = 1'b1;
+    end
+    if (!found) fail("no cycle with cu_valid, res_req_valid and sub_tready at 1 to reset against");
+    $display("core reset of two cycles falling with cu_valid %b, res_req_valid %b, sub_tready %b, after %0d descriptors",
+             cu_valid, res_req_valid, sub_tready, descriptors_total);
+    core_reset_seen = 1'b1;
+    rst_n = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      hold_requests[e] = 1'b0;
+      hold_descriptors[e] = 1'b0;
+    end
+    dma_pause = 1'b0;
+    repeat (2) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // a reset of the minimum length under traffic, then a long one in mid-row with requests outstanding
   task automatic scenario_core_reset();
     logic [15:0] value;
     int dropped;
     int created;
+    bit mid_row;
     wait_descriptors(num_cus / 5);
+    reset_with_traffic();
+    $display("DMA after the reset:%s", dma_positions());
+    host_restart();
+
+    wait_descriptors(num_cus / 3);
     wait_until_outstanding(2);
     dropped = stale_dropped;
     created = stale_created;
@@ -1089,24 +1426,28 @@ module gulbene_ctd_tb;
     fork
       core_reset_pulse(150);
       begin
-        ring_idle(1);
+        ring_idle(2);
         ring_read(ADDR_STATUS, value);
         if (value[STATUS_LOST] !== 1'b1) fail($sformatf("STATUS reads %h during a core reset", value));
         ring_commit();
       end
     join
+
+    // the first edge out of reset takes the stale answer and refuses the held word
+    mid_row = 1'b0;
+    for (int e = 0; e < ENGINES; e++) if (dma_offer[e] && dma_word[e] >= 2) mid_row = 1'b1;
+    $display("DMA after the reset:%s", dma_positions());
+    if (!mid_row) fail("no DMA stream held a word in mid-row over the core reset");
     wait_cycles(4);
     if (stale_created == created) fail("no residual request was outstanding at the core reset");
     if (stale_dropped - dropped != stale_created - created) begin
       fail("a stale residual response was not taken in the first cycle after the core reset");
     end
-    wait_descriptors(num_cus / 3);
-    $display("core reset of one cycle after %0d descriptors", descriptors_total);
-    core_reset_pulse(1);
+    host_restart();
     wait_decode(4000);
   endtask
 
-  // core reset with every engine idle, and again while unconfigured with words waiting
+  // core reset with every engine idle, and again while unconfigured with row 0 offered
   task automatic scenario_idle_reset();
     logic [15:0] value;
     longint plain_cycles [ENGINES];
@@ -1119,17 +1460,26 @@ module gulbene_ctd_tb;
     $display("ring reset, then core reset with every engine idle");
     ring_reset_pulse(3);
     ring_idle(3);
-    dma_enable = 1'b1;
     core_reset_pulse(2);
     quiet_expected = 1'b1;
     wait_cycles(400);
     ring_read(ADDR_STATUS, value);
     if (value[STATUS_LOST] !== 1'b1) fail($sformatf("STATUS reads %h after a core reset with nothing committed", value));
+    expect_closed("core reset with nothing committed");
 
     // every counter starts again from the core reset
     expect_register(ADDR_CU_COUNT, 16'h0000, "CU_COUNT after a core reset");
     expect_register(ADDR_ROW_COUNT, 16'h0000, "ROW_COUNT after a core reset");
     for (int e = 0; e < 2 * ENGINES; e++) expect_register(ADDR_PERF + 8'(e), 16'h0000, "performance counter after a core reset");
+
+    // with nothing committed a RESTART waits for the next commit
+    $display("RESTART with nothing committed, row 0 offered");
+    dma_flush();
+    ring_write(ADDR_CONTROL, 16'h0001);
+    wait_cycles(300);
+    ring_read(ADDR_STATUS, value);
+    if (value[STATUS_LOST] !== 1'b1) fail($sformatf("STATUS reads %h after a RESTART with nothing committed", value));
+    expect_closed("RESTART with nothing committed");
 
     // the second pass stalls every port, which must not change the decoding cycles
     stall_substream = 1'b1;
@@ -1138,11 +1488,17 @@ module gulbene_ctd_tb;
     stall_descriptor = 1'b1;
     long_gap = 500;
     wpp_check = 1'b0;
-    $display("core reset with the substreams offered and no configuration");
+    $display("core reset with row 0 offered and no configuration");
     core_reset_pulse(3);
     wait_cycles(200);
     quiet_expected = 1'b0;
-    configure_case();
+
+    // the waiting RESTART marks the commit's transfer, so the commit alone opens the inputs
+    write_case_config();
+    inputs_closed_expected = 1'b0;
+    ring_commit();
+    ring_idle(8);
+    wait_status(STATUS_SETTLED, 16'h0000, 60, "the commit after a waiting RESTART did not open the inputs");
     wait_decode(4000);
     perf_clear();
     perf_sample();
@@ -1156,11 +1512,18 @@ module gulbene_ctd_tb;
     end
   endtask
 
-  // ring reset in mid-decoding, with half a frame in flight
+  // RESTART while decoding, then a ring reset in mid-decoding with half a frame in flight
   task automatic scenario_ring_reset();
     logic [15:0] value;
     wait_descriptors(num_cus / 4);
-    ring_write(ADDR_PIC_HEIGHT, 16'h0100);
+
+    // RESTART sends the committed set again, not the registers
+    ring_write(ADDR_PIC_HEIGHT, case_pic_height + 16'd128);
+    $display("RESTART while decoding after %0d descriptors, with PIC_HEIGHT written and not committed", descriptors_total);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_idle(20);
+    wait_status(16'h0031, 16'h0000, 300, "RESTART while decoding not applied");
+
     $display("ring reset after %0d descriptors, with half a frame in flight", descriptors_total);
     ring_send({COMMAND_READ, 6'd0});
     ring_send(ADDR_PIC_WIDTH);
@@ -1175,7 +1538,7 @@ module gulbene_ctd_tb;
     expect_reset_registers("after the ring reset");
     ring_idle(10);
     ring_read(ADDR_STATUS, value);
-    if (value[STATUS_LOST] !== 1'b0) fail($sformatf("STATUS reads %h after a ring reset alone", value));
+    if (value[STATUS_LOST] !== 1'b0 || value[STATUS_CLOSED] !== 1'b0) fail($sformatf("STATUS reads %h after a ring reset alone", value));
     wait_decode(4000);
   endtask
 
@@ -1194,7 +1557,7 @@ module gulbene_ctd_tb;
   endtask
 
   // partial write and two commits while decoding
-  task automatic scenario_commit();
+  task automatic commit_while_decoding();
     int row;
     int engine;
     logic [15:0] wrong_width;
@@ -1235,6 +1598,74 @@ module gulbene_ctd_tb;
     wait_decode(4000);
   endtask
 
+  // a written but uncommitted PIC_WIDTH, a core reset and RESTART: the committed set must come back
+  task automatic restart_keeps_committed_set();
+    logic [15:0] wrong_width;
+    wrong_width = (case_pic_width > 16'd256) ? case_pic_width - 16'd128 : case_pic_width + 16'd128;
+    ring_write(ADDR_PIC_WIDTH, wrong_width);
+    $display("PIC_WIDTH %h written without a commit, then a core reset alone and RESTART", wrong_width);
+    core_reset_pulse(3);
+    host_restart();
+    wait_decode(4000);
+    ring_write(ADDR_PIC_WIDTH, case_pic_width);
+  endtask
+
+  // The case starts under a PIC_HEIGHT that changes only the last CTU row. The right set is
+  // committed while the row above the last one is held and the last row's header waits in
+  // an idle engine, and the last row must decode with it.
+  task automatic commit_with_rows_waiting();
+    int last;
+    int busy;
+    logic [15:0] wrong_height;
+    logic [15:0] value;
+    last = num_rows - 1;
+    busy = last - 1;
+    if (busy < 2) abort("the commit case needs at least four rows");
+    wrong_height = (case_pic_height % 128 == 0) ? case_pic_height - 16'd8 : case_pic_height + 16'd8;
+    core_reset_pulse(3);
+    ring_write(ADDR_PIC_HEIGHT, wrong_height);
+    ring_commit();
+    ring_idle(8);
+    wait_status(16'h0011, 16'h0000, 60, "configuration not applied after the commit");
+    dma_hold_row = last;
+    dma_flush();
+    wait_cycles(20);
+    open_inputs("inputs not opened by RESTART after the core reset");
+    $display("decoding with PIC_HEIGHT %h, row %0d not offered", wrong_height, last);
+
+    // hold the row above the last one and let every other row finish
+    while (descriptor_row[busy % ENGINES] < busy || (descriptor_row[busy % ENGINES] == busy && descriptor_unit[busy % ENGINES] == 0)) begin
+      @(posedge clk);
+    end
+    if (descriptor_row[busy % ENGINES] > busy) abort("the row above the last one finished before it could be held");
+    hold_descriptors[busy % ENGINES] = 1'b1;
+    while (!row_finished(busy - 1) || !row_finished(busy - 2)) @(posedge clk);
+    wait_cycles(50);
+    if (row_finished(busy)) abort("the held row finished before the commit");
+
+    ring_write(ADDR_PIC_HEIGHT, case_pic_height);
+    ring_commit();
+    ring_idle(4);
+    wait_status(16'h0010, 16'h0010, 20, "commit pending not set while one engine decodes");
+    strict_freeze = 1'b1;
+    freeze_arm++;
+    dma_hold_row = MAX_ROWS + 1;
+    wait_cycles(300);
+    $display("row %0d offered while the commit is staged:%s", last, dma_positions());
+    ring_read(ADDR_STATUS, value);
+    if (value[STATUS_PENDING] !== 1'b1) fail($sformatf("STATUS reads %h while one engine is held", value));
+    hold_descriptors[busy % ENGINES] = 1'b0;
+    wait_status(16'h0011, 16'h0000, 200, "staged configuration not applied with a row header waiting");
+    wait_decode(4000);
+    strict_freeze = 1'b0;
+  endtask
+
+  task automatic scenario_commit();
+    commit_while_decoding();
+    restart_keeps_committed_set();
+    commit_with_rows_waiting();
+  endtask
+
   // three damaged substreams, each on a row before a slice start, with a core reset between them
   task automatic scenario_stream_error();
     logic [15:0] value;
@@ -1251,17 +1682,19 @@ module gulbene_ctd_tb;
     damage_kind = DAMAGE_BACKWARD;
     $display("row %0d ends on a residual response that goes back", damage_row);
     core_reset_pulse(3);
+    host_restart();
     wait_decode(4000);
     ring_idle(20);
     ring_read(ADDR_STATUS, value);
     if (value[STATUS_ERROR] !== 1'b1) fail($sformatf("STATUS reads %h after a residual response went back", value));
     ring_commit();
     ring_idle(8);
-    wait_status(16'h0019, 16'h0000, 40, "stream error not cleared by an applied configuration");
+    wait_status(16'h0039, 16'h0000, 40, "stream error not cleared by an applied configuration");
 
     damage_kind = DAMAGE_TRUNCATED;
     $display("row %0d cut to %0d of its %0d words", damage_row, damage_words, row_word_count[damage_row]);
     core_reset_pulse(3);
+    host_restart();
     wait_decode(4000);
     if (!damage_diverged) fail("the truncated row decoded like the whole row");
     $display("row %0d sent %0d descriptors before its end", damage_row, observed_descriptors - num_cus + row_cu_count[damage_row]);
@@ -1283,8 +1716,18 @@ module gulbene_ctd_tb;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     error_count = 0;
+    max_errors = MAX_ERRORS;
     core_cycle = 0;
-    core_release_edges = 0;
+    core_sync = 2'b00;
+    ring_sync = 2'b00;
+    clk_rise_time = 0.0;
+    ring_rise_time = 0.0;
+    core_reset_number = 0;
+    ring_reset_number = 0;
+    for (int i = 0; i < RULES; i++) begin
+      rule_count[i] = 0;
+      rule_episode[i] = 0;
+    end
     cycles_since_reset = 0;
     core_judged = 1'b0;
     ring_judged = 1'b0;
@@ -1292,10 +1735,16 @@ module gulbene_ctd_tb;
     ring_reset_seen = 1'b0;
     last_progress_cycle = 0;
     last_ring_count = 0;
-    ring_release_edges = 0;
     ring_rx_count = 0;
     previous_ring_accepted = 1'b0;
     dma_enable = 1'b0;
+    dma_pause = 1'b0;
+    dma_hold_row = MAX_ROWS + 1;
+    dma_flush_arm = 0;
+    dma_flush_taken = 0;
+    inputs_closed_expected = 1'b0;
+    strict_freeze = 1'b0;
+    decode_start_cycle = 0;
     quiet_expected = 1'b0;
     freeze_arm = 0;
     damage_row = -1;
@@ -1311,9 +1760,11 @@ module gulbene_ctd_tb;
     num_rows = 0;
     num_cus = 0;
     num_words = 0;
+    num_filters = 0;
     case_name = "none";
     for (int e = 0; e < ENGINES; e++) begin
       hold_descriptors[e] = 1'b0;
+      hold_requests[e] = 1'b0;
       stale_offer[e] = 1'b0;
       drive_sub_valid[e] = 1'b0;
       drive_sub_word[e] = '0;
@@ -1323,7 +1774,9 @@ module gulbene_ctd_tb;
       drive_descriptor_ready[e] = 1'b0;
       wpp_row[e] = -1;
       wpp_column[e] = 0;
+      order_column[e] = 0;
     end
+    dma_restart();
     restart_progress();
     perf_clear();
 
@@ -1331,6 +1784,7 @@ module gulbene_ctd_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = MAX_ERRORS;
     random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
     if (random_state == 0) random_state = 32'h1;
     ring_random_state = xorshift(random_state ^ 32'h5bd1e995);
@@ -1356,11 +1810,11 @@ module gulbene_ctd_tb;
       ring_gaps = 1'b1;
       pad_packets = 1'b1;
     end else if (test_name == "limits") begin
-      list = "wide8192,one_row,few_rows,odd_size,two_pictures,edges";
+      list = "wide8192,one_row,few_rows,odd_size,two_pictures,edges,picture_seam";
     end else if (test_name == "snapshot") begin
       list = "snapshot,uneven";
     end else if (test_name == "residual") begin
-      list = "residual_mix,chroma422,tools_off,chroma420_limits,chroma422_limits,above_columns,mode_pairs";
+      list = "residual_mix,chroma422,tools_off,chroma420_limits,chroma422_limits,above_columns,mode_pairs,filters";
     end else if (test_name == "core_reset") begin
       list = "snapshot";
       answer_delay = 30;
@@ -1427,8 +1881,7 @@ module gulbene_ctd_tb;
 
       configure_case();
       perf_clear();
-      dma_enable = 1'b1;
-      started = core_cycle;
+      started = decode_start_cycle;
       case (scenario)
         SCENARIO_CORE_RESET: scenario_core_reset();
         SCENARIO_IDLE_RESET: scenario_idle_reset();
@@ -1447,6 +1900,9 @@ module gulbene_ctd_tb;
       $display("FIGURE engine_bins_per_cycle %0.4f", lowest_ratio);
     end
     $display("FIGURE cycles %0d", run_decode_cycles);
+    for (int i = 0; i < RULES; i++) begin
+      if (rule_count[i] > 1) $display("BENCH FAIL: %s broken %0d times in all", rule_name(i), rule_count[i]);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
