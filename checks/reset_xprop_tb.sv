@@ -4,7 +4,7 @@ module reset_xprop_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 3;
   localparam real CORE_PERIOD_NS = 1.176;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int MAX_WORDS = 65536;
@@ -18,8 +18,10 @@ module reset_xprop_tb;
   localparam logic [1:0] COMMAND_READ = 2'd1;
   localparam logic [1:0] COMMAND_COMMIT = 2'd2;
   localparam logic [7:0] ADDR_IDENT = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h06;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
   localparam logic [15:0] STATUS_LOST_OR_PENDING = 16'h0011;
+  localparam logic [15:0] STATUS_INPUTS_CLOSED = 16'h0020;
 
   // DESIGN PORTS
   logic                     clk = 1'b0;
@@ -100,26 +102,38 @@ module reset_xprop_tb;
   endtask
 
   // RESET WINDOWS
-  // A synchronized reset holds for two rising edges after its port rises, and
-  // the outputs may rise from the edge after that.
-  logic checking = 1'b0;
-  int   core_release_edges = 2;
-  int   ring_release_edges = 2;
-  logic core_in_reset;
-  logic ring_in_reset;
+  // Each synchronized reset follows its port through two flops, so it rises
+  // and falls on the second rising edge after the port changes. The ports
+  // change a quarter period away from any edge, so the model is exact.
+  logic       checking = 1'b0;
+  logic [1:0] core_stages = 2'b00;
+  logic [1:0] ring_stages = 2'b00;
+  logic       core_in_reset;
+  logic       ring_in_reset;
+  logic       core_acted = 1'b0;
+  logic       ring_acted = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) core_release_edges <= 0;
-    else if (core_release_edges < 2) core_release_edges <= core_release_edges + 1;
+    core_stages <= {core_stages[0], rst_n !== 1'b1};
+    if (core_stages[1]) core_acted <= 1'b1;
   end
 
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) ring_release_edges <= 0;
-    else if (ring_release_edges < 2) ring_release_edges <= ring_release_edges + 1;
+    ring_stages <= {ring_stages[0], ring_rst_n !== 1'b1};
+    if (ring_stages[1]) ring_acted <= 1'b1;
   end
 
-  assign core_in_reset = rst_n !== 1'b1 || core_release_edges < 2;
-  assign ring_in_reset = ring_rst_n !== 1'b1 || ring_release_edges < 2;
+  assign core_in_reset = core_stages[1];
+  assign ring_in_reset = ring_stages[1];
+
+  // The design's assertions hold from the first edge of a reset, and before
+  // the power-up reset has passed its synchronizers they would read state
+  // that nothing has set.
+  initial begin
+    $assertoff;
+    wait (core_acted && ring_acted);
+    $asserton;
+  end
 
   // CONTROL OUTPUTS
   // Sampled in the middle of each cycle of their own clock.
@@ -145,7 +159,7 @@ module reset_xprop_tb;
   endtask
 
   always @(negedge clk) begin
-    if (checking) begin
+    if (checking && core_acted) begin
       judge(SUB_TREADY, sub_tready, core_in_reset, 1'b1);
       judge(RES_REQ_VALID, res_req_valid, core_in_reset, 1'b1);
       judge(RES_RSP_READY, res_rsp_ready, core_in_reset, 1'b1);
@@ -158,7 +172,7 @@ module reset_xprop_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (checking) begin
+    if (checking && ring_acted) begin
       judge(RING_OUT_VALID, {7'd0, ring_out_valid}, ring_in_reset, 1'b1);
       if (!ring_in_reset) begin
         judge(SCAN_OUT, {7'd0, scan_out[8]}, 1'b0, 1'b0);
@@ -166,7 +180,7 @@ module reset_xprop_tb;
     end
   end
 
-  // The synchronized resets assert with their ports, before any clock edge
+  // Called just after the second rising edge that follows a reset's fall
   task automatic expect_forced_low(input string when);
     if ({sub_tready, res_req_valid, res_rsp_ready, cu_valid} !== '0) begin
       fail($sformatf("%s: sub_tready %b, res_req_valid %b, res_rsp_ready %b, cu_valid %b", when,
@@ -182,7 +196,7 @@ module reset_xprop_tb;
   string     case_dir;
   logic [63:0]  info_memory [1];
   logic [23:0]  config_memory [MAX_CONFIG];
-  logic [103:0] row_memory [MAX_ROWS + 1];
+  logic [143:0] row_memory [MAX_ROWS + 1];
   logic [32:0]  packet_memory [MAX_WORDS];
   int        num_rows;
   int        num_config;
@@ -254,16 +268,16 @@ module reset_xprop_tb;
     ring_frame(COMMAND_READ, address, 16'h0000, data);
   endtask
 
-  task automatic wait_configured(input string when);
+  task automatic wait_status(input logic [15:0] mask, input string when);
     logic [15:0] status;
     int reads;
     status = 16'hFFFF;
     reads = 0;
-    while (reads < 60 && (status & STATUS_LOST_OR_PENDING) !== 16'h0000) begin
+    while (reads < 60 && (status & mask) !== 16'h0000) begin
       ring_read(ADDR_STATUS, status);
       reads++;
     end
-    if ((status & STATUS_LOST_OR_PENDING) !== 16'h0000) begin
+    if ((status & mask) !== 16'h0000) begin
       $fatal(1, "%s: STATUS reads %h after %0d reads, the configuration was not applied", when, status, reads);
     end
   endtask
@@ -276,8 +290,8 @@ module reset_xprop_tb;
 
   task automatic feed_engine(input int engine);
     for (int row = engine; row < num_rows && feeding; row += ENGINES) begin
-      int first = int'(row_memory[row][103:80]);
-      int count = int'(row_memory[row][79:64]);
+      int first = int'(row_memory[row][143:120]);
+      int count = int'(row_memory[row][119:104]);
       for (int word = first; word < first + count && feeding; word++) begin
         @(negedge clk);
         sub_tvalid[engine] = 1'b1;
@@ -389,10 +403,11 @@ module reset_xprop_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     checking = 1'b1;
-    #(0.1);
+    repeat (2) @(posedge ring_clk);
+    #(0.05);
     expect_forced_low("both resets asserted");
     expect_ring_forced_low("both resets asserted");
-    repeat (4) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge ring_clk);
@@ -402,25 +417,28 @@ module reset_xprop_tb;
     // Configuration from the case, then the commit
     for (int i = 0; i < num_config; i++) ring_write(config_memory[i][23:16], config_memory[i][15:0]);
     ring_frame(COMMAND_COMMIT, 8'h00, 16'h0000, unused);
-    wait_configured("after the commit");
+    ring_write(ADDR_CONTROL, 16'h0001);
+    wait_status(STATUS_LOST_OR_PENDING | STATUS_INPUTS_CLOSED, "after the commit and the restart");
 
     // Traffic, then a core reset in the middle of it
     traffic(TRAFFIC_CYCLES);
     @(negedge clk);
     #(CORE_PERIOD_NS / 4.0);
     rst_n = 1'b0;
+    repeat (2) @(posedge clk);
     #(0.05);
     expect_forced_low("core reset in traffic");
     stop_traffic();
     @(negedge clk);
     rst_n = 1'b1;
     repeat (40) @(negedge clk);
-    wait_configured("after the core reset, from the ring's copy");
+    wait_status(STATUS_LOST_OR_PENDING, "after the core reset, from the ring's copy");
 
     // Ring reset alone
     @(negedge ring_clk);
     #(RING_PERIOD_NS / 4.0);
     ring_rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
     #(0.05);
     expect_ring_forced_low("ring reset");
     repeat (2) @(negedge ring_clk);

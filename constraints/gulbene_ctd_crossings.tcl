@@ -1,8 +1,12 @@
 # RESETS
-# Both resets assert asynchronously and release through two-flop synchronizers,
-# so their paths are only bounded, to one core period.
+# Both reset ports are asynchronous and feed only two-flop synchronizers, so
+# their paths are only bounded, to one core period.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# An asynchronous reset has no hold relation to either clock.
+# The bound needs a start: each port gets an arrival at its own clock's edge.
+set_input_delay 0 -clock clk [get_ports rst_n]
+# The same for the ring reset.
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# An asynchronous reset port has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS

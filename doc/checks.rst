@@ -113,9 +113,9 @@ The gate counts are those of the two rev B changes. The 30 um reach keeps any
 other rev B connection within a few picoseconds of wire.
 
 Split legality is combinational and keeps no names after synthesis. We place it
-at the mean position of the logic that the tree walker's ``room_right`` and
-``room_below`` registers feed, four gates deep, because those registers feed
-only the legality. The core side of the status crossing is the mean position
+at the mean position of the logic that the tree walker's ``room_right``,
+``room_below`` and ``narrow_rules`` registers feed, four gates deep, because
+those registers feed only the legality. The core side of the status crossing is the mean position
 of the core flags and the status request that the ring synchronizes.
 
 Bad inputs

@@ -251,17 +251,17 @@ Scan
 
 After the power grid, every flop is swapped for its scan twin (DFFHQNx1 to x3
 for SDFHx1 to x3). Both have QN only, so every stage of a chain inverts. The
-reset synchronizers keep their asynchronous flops and stay out of the chains,
-and the swap stops on any other flop without a twin.
+block has no asynchronous flop, so the reset synchronizers are swapped too, and
+the swap stops on any flop without a twin.
 
 After the first global placement and the spare cells, the flops are stitched by
 location. Each is traced through clock gates and buffers to ``clk`` or
 ``ring_clk``. The core flops are ordered along a Hilbert curve over the die and
 cut into eight runs of equal length, chains 0 to 7, and the ring flops make
 chain 8, so no chain mixes clocks and none needs a lockup latch. A synchronizer's
-first stage (a flop fed by a flop on the other clock alone, or by a tie, as the
-reserved status bit's is until rev B) is always followed by its own second
-stage, so it never ends a chain and drives nothing outside its synchronizer.
+first stage (a flop fed by a flop on the other clock alone, by a tie, as the
+reserved status bit's is until rev B, or by a reset port) is always followed by
+its own second stage, so it never ends a chain and drives nothing outside its synchronizer.
 Each chain starts at ``scan_in[i]`` and ends at the buffer of ``scan_out[i]``,
 which then takes the chain in place of the netlist's constant.
 
@@ -305,8 +305,9 @@ free.
 
 The synthesized netlist is flat and names only registers, and split legality
 has none. The tree walker's picture-edge registers (``room_right`` and
-``room_below``) feed it alone, so the gates that they feed, four deep, mark its
-place. The same query, run on to the registers that take the legality's result
+``room_below``) and its narrow-chroma enable (``narrow_rules``) feed it alone,
+so the gates that they feed, four deep, mark its place. The enable is a
+register of its own so that rev B can change its input alone. The same query, run on to the registers that take the legality's result
 (the children's and the next node's allowed splits), finds its cells for the
 slack check in the back end and for the rev B change.
 

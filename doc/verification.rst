@@ -15,27 +15,39 @@ fields that differ.
 The testbench plays every neighbor of the block:
 
 - the slice-data DMA, one AXI4-Stream master per engine, which sends row ``s``
-  to engine ``s mod ENGINES`` and starts again from row 0 after each core
-  reset;
+  to engine ``s mod ENGINES``. Over a core reset it keeps offering the word
+  that it held, also in mid-row, and it is flushed and started again from row
+  0 only by the host's restart sequence;
 - the residual parser, which takes each request, compares it with the case and
-  answers with the case's response after a delay;
+  answers with the case's response after a delay, for transform-tree and CTU
+  filter requests alike;
 - the prediction controller, which takes the descriptors;
-- the ring host, which writes the case's configuration, commits it, and reads
-  the status and counter registers.
+- the ring host, which writes the case's configuration, commits it, writes
+  ``RESTART``, and reads the status and counter registers.
 
 Checks
 ------
 
 Requests and descriptors are compared with the case in full (all 98 bits of a
 request and all 128 bits of a descriptor), per engine and in decoding order.
+CTU filter requests are compared with ``filters.hex`` in their place between
+the transform-tree requests, and a request of the wrong type fails by name.
 Each run also checks these rules of the interface on every edge:
 
-- While a side is in reset, no port on it offers or accepts a transfer. On the
-  core side ``sub_tready``, ``res_req_valid``, ``res_rsp_ready`` and
-  ``cu_valid`` are 0 from the first edge of ``rst_n`` low up to and including
-  the second edge after it rises. ``ring_out_valid`` follows the same rule on
+- While a side is in reset, no port on it offers or accepts a transfer. The
+  testbench models each reset synchronizer, and drives every reset a quarter
+  period after an edge, so the reset takes effect exactly on the second edge
+  after the port falls and ends on the second edge after it rises. On the core
+  side ``sub_tready``, ``res_req_valid``, ``res_rsp_ready`` and ``cu_valid``
+  are 0 in that window, and ``ring_out_valid`` follows the same rule on
   ``ring_clk``. With ``test_mode`` at 1 the synchronizers are bypassed, and
   the first edge after the port rises is already out of reset.
+- In ``func``, every output port changes only in the time step of a rising
+  edge of its own clock (``ring_out_*`` on ``ring_clk``, the others on
+  ``clk``), also when a reset falls between edges.
+- After every core reset the inputs stay closed: ``sub_tready`` is 0 on every
+  engine, and no request or descriptor appears, until the host has written
+  ``RESTART``, and ``STATUS[5]`` reads 1 until then.
 - ``res_rsp_ready`` is 1 on every edge out of reset, so the first edge after a
   reset ends takes a response.
 - A valid request or descriptor keeps its valid and payload until it is taken,
@@ -46,6 +58,11 @@ Each run also checks these rules of the interface on every edge:
 - In runs without descriptor stalls, no descriptor of row ``s`` and CTU ``x``
   leaves before the last descriptor of row ``s-1`` and CTU ``x``. This is the
   wavefront order, which also covers the snapshot order at CTU 0.
+- In every run, row ``s`` sends no request in CTU ``x`` before row ``s-1`` has
+  sent all of its requests in CTU ``x``, counting rows in decoding order across
+  pictures. With the descriptors' contents, this is what the ports show of the
+  rule that a row reads the line buffer's entries for a column only after the
+  row before it wrote them, and before the next row overwrites them.
 - Every ring byte leaves exactly one ``ring_clk`` cycle after it arrives. Each
   frame comes back with the command, hop count and data that the frame rules
   give.
@@ -63,7 +80,8 @@ Each run also checks these rules of the interface on every edge:
 A watchdog fails the run after 20,000 core cycles without any transfer on the
 ports or the ring, and after one million core cycles in all. A case that cannot
 be read, or that breaks the file format's rules, ends the run at once. Nothing
-is judged before the first reset edge, so the runs also pass from a random or
+is judged before the power-up reset has passed its synchronizers, and the
+design's assertions are off until then, so the runs also pass from a random or
 all-ones start.
 
 The first case of each run also checks the ring's own rules: frames with a hop
@@ -96,16 +114,18 @@ run                     cases                                   what it exercise
 ``+seed=3``
 ``+test=limits``        ``wide8192``, ``one_row``,              an 8,192-wide picture, a one-row picture, fewer
                         ``few_rows``, ``odd_size``,             rows than engines, sizes that are not multiples
-                        ``two_pictures``, ``edges``             of the CTU, two pictures back to back, picture
-                                                                edges on every engine
+                        ``two_pictures``, ``edges``,            of the CTU, two pictures back to back, picture
+                        ``picture_seam``                        edges on every engine, rows of two pictures in
+                                                                flight at once
 ``+test=snapshot``      ``snapshot``, ``uneven``                snapshot contexts used early in the next row,
                                                                 rows above that finish early or run ahead
 ``+test=residual``      ``residual_mix``, ``chroma422``,        empty and long residual segments with every
                         ``tools_off``, ``chroma420_limits``,    ``res_rsp_tu`` value, 4:2:2, tools disabled,
                         ``chroma422_limits``,                   the chroma area limits in 4:2:0 and 4:2:2, the
-                        ``above_columns``, ``mode_pairs``       line buffer under requests from several
-                                                                engines at once, the boundary cases of the MPM
-                                                                list
+                        ``above_columns``, ``mode_pairs``,      line buffer under requests from several
+                        ``filters``                             engines at once, the boundary cases of the MPM
+                                                                list, CTU filter requests in some slices and
+                                                                not in others
 ``+test=core_reset``    ``snapshot``                            see `Resets and commits`_
 ``+test=idle_reset``    ``two_pictures``, ``bare_rows``         see `Resets and commits`_
 ``+test=ring_reset``    ``two_pictures``                        see `Resets and commits`_
@@ -115,8 +135,12 @@ run                     cases                                   what it exercise
 
 Between two cases of a run the testbench resets the ring and then the core, so
 the ring holds no committed set and the core waits for the next case's
-configuration. After each commit it waits until ``STATUS`` shows configuration
-lost and commit pending at 0 before the DMA starts.
+configuration. The host writes the configuration, commits it, and waits until
+``STATUS`` shows configuration lost and commit pending at 0 and inputs closed
+at 1. The DMA then offers row 0 for 100 cycles, which must not be taken, before
+the host writes ``RESTART`` and waits for inputs closed to read 0. The cases
+``workload``, ``residual_mix`` and ``filters`` carry CTU filter requests, so
+``workload``, ``stalls +seed=2`` and ``residual`` check them.
 
 Resets and commits
 ~~~~~~~~~~~~~~~~~~
@@ -124,22 +148,29 @@ Resets and commits
 Each reset is applied alone, in mid-traffic, and the first edge after it ends
 carries a transfer.
 
-- ``core_reset``. After a fifth of the descriptors, ``rst_n`` falls for 150
-  cycles while at least one residual request is outstanding. During the reset
-  the host reads ``STATUS``, which must show configuration lost, and sends a
-  commit. After the reset the testbench offers the answer to each abandoned
-  request from the first edge on. That answer must be taken on the third edge,
-  the first out of reset, and then be dropped, which the correct decoding of
-  the restarted rows shows. The ring sends the configuration again without
-  help from the host. A second reset of exactly one cycle follows after a third
-  of the descriptors, and the whole case must then decode from row 0.
+- ``core_reset``. After a fifth of the descriptors the testbench holds the
+  descriptors and requests until ``cu_valid``, ``res_req_valid`` and
+  ``sub_tready`` are 1 together (on one engine if it can), and ``rst_n`` falls
+  a quarter period after an edge, for two cycles, the minimum. The ports must
+  go on as before on the first edge and change on the second, and the port
+  edge rule above must hold. After the host's restart sequence the case
+  decodes again from row 0. After a third of the descriptors ``rst_n`` falls
+  for 150 cycles while at least one residual request is outstanding and the DMA
+  holds a word in the middle of a row. During the reset the host reads
+  ``STATUS``, which must show configuration lost, and sends a commit. After the
+  reset the testbench offers the answer to each abandoned request from the
+  first edge on. That answer must be taken on the first edge out of reset and
+  then be dropped. The held word must not be taken, and the whole case must
+  decode from row 0 after the restart sequence.
 - ``idle_reset``. The case decodes to the end and the engines idle for 300
   cycles. The ring is reset, so that it holds no committed set, and the core is
   reset with every engine idle and gated. The DMA offers the rows from the first
   edge after that reset. For 400 cycles no request or descriptor may appear,
-  ``STATUS`` must show configuration lost, and every counter must read 0. A
-  second core reset follows while words may wait in the input FIFOs. The host
-  then configures the block, and the whole case must decode again with every
+  ``STATUS`` must show configuration lost and inputs closed, and every counter
+  must read 0. A ``RESTART`` with nothing committed must leave the inputs
+  closed while row 0 is offered. A second core reset follows. The host then
+  configures the block and commits, and the commit, which carries the waiting
+  restart, must open the inputs, and the whole case must decode again with every
   port stalled as in ``stalls`` but with substream gaps of 500 to 1,500
   cycles. Its counters must start from that reset, and each engine's
   ``PERF_CYCLES`` must match the first pass within the margin given in
@@ -149,7 +180,10 @@ carries a transfer.
   ring while the second byte is still on its way out. A read frame then
   arrives on the third ``ring_clk`` edge after the reset port rises, the first
   out of reset, and every configuration register must read its reset value.
-  Decoding must go on undisturbed. After the case both resets are repeated
+  Decoding must go on undisturbed. Before the ring reset the host writes a
+  wrong ``PIC_HEIGHT`` without a commit and then ``RESTART`` while the engines
+  decode, which sends the committed set again with the inputs open, so decoding
+  goes on with the committed height. After the case both resets are repeated
   with ``test_mode`` at 1, and a ring frame on the first edge after the ring
   reset ends must be executed.
 - ``commit``. After a quarter of the descriptors the testbench holds
@@ -160,7 +194,14 @@ carries a transfer.
   that commit pending was seen, no engine may start a row past the one it had,
   until every engine has finished its row. The set must then be applied, and
   the rest of the case decodes correctly only if the later set replaced the
-  staged one.
+  staged one. Then the host writes a wrong ``PIC_WIDTH`` without a commit and
+  pulses ``rst_n`` alone. After the restart sequence, with no new commit, the
+  whole case must decode with the committed width, which shows that the ring
+  sent its committed set and not its working registers. Last, the case is
+  decoded once more with ``PIC_HEIGHT`` 8 lines short, which changes only the
+  last row. The host holds that row back and the row above it, lets the last
+  row's header wait in its idle engine, and commits the right height. The set
+  must be applied and the last row must decode with it.
 
 Stream errors
 ~~~~~~~~~~~~~

@@ -221,8 +221,9 @@ proc find_control_nets {} {
       lappend queue [$bterm getNet]
     }
   }
+  # The reset synchronizers' last stages drive the synchronized resets
   foreach inst [$block getInsts] {
-    if {[regexp {^DFFASR} [base_master [[$inst getMaster] getName]]]} {
+    if {[string match {u_*reset_sync.stages\[1\]*} [plain_name $inst]]} {
       lappend queue [[$inst findITerm QN] getNet]
     }
   }
@@ -305,8 +306,9 @@ proc source_flop {net} {
 
 # Synchronizer stages: a first stage takes its D from a flop on the other
 # clock alone, or from a tie (a synchronizer whose source an ECO will wire),
-# and a second stage on its own clock takes D from it alone. Returns a dict of
-# first stage to {second stage, source flop or tie}.
+# and a second stage on its own clock takes D from it alone. The reset
+# synchronizers, whose source is a port, are found by name. Returns a dict of
+# first stage to {second stage, source flop, tie or port}.
 proc synchronizer_stages {flops} {
   set ::control_nets [find_control_nets]
   set root {}
@@ -330,6 +332,18 @@ proc synchronizer_stages {flops} {
     if {[dict get $root $first_source] ne [dict get $root $source] && ![dict exists $stages $source]} {
       dict set stages $source [list $flop $first_source]
     }
+  }
+  set by_name {}
+  foreach flop $flops {
+    if {[regexp {^(u_\w*reset_sync)\.stages\[([01])\]} [plain_name $flop] -> unit stage]} {
+      dict set by_name $unit $stage $flop
+    }
+  }
+  dict for {unit pair} $by_name {
+    if {[dict size $pair] != 2} {
+      utl::error FLW 62 "reset synchronizer $unit has [dict size $pair] of its two stages"
+    }
+    dict set stages [dict get $pair 0] [list [dict get $pair 1] port]
   }
   return $stages
 }
@@ -465,14 +479,6 @@ proc value_in_reset {net} {
       if {[dict exists $::reset_state $inst]} {
         set stored [dict get $::reset_state $inst]
         set result [expr {[[$iterm getMTerm] getName] eq "QN" ? 1 - $stored : $stored}]
-      }
-      break
-    }
-    if {[string match DFFASR* $base]} {
-      if {[value_in_reset [[$inst findITerm SETN] getNet]] eq "0"} {
-        set result 0
-      } elseif {[value_in_reset [[$inst findITerm RESETN] getNet]] eq "0"} {
-        set result 1
       }
       break
     }

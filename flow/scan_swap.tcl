@@ -5,10 +5,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SWAP FLOPS FOR SCAN FLOPS
-# ASAP7's scan flops have QN only, like the flops they replace. The reset
-# synchronizers keep their asynchronous flops, which have no scan twin.
+# ASAP7's scan flops have QN only, like the flops they replace. None has an
+# asynchronous control, so a flop without a twin stops the flow.
 set swapped 0
-set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set base [base_master [$master getName]]
@@ -17,10 +16,6 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {![dict exists $scan_twin $base]} {
-    if {[regexp {^DFFASR} $base] && [string match *reset_sync* $name]} {
-      lappend kept [plain_name $inst]
-      continue
-    }
     utl::error FLW 30 "[plain_name $inst] ([$master getName]) has no scan twin"
   }
   set twin [$db findMaster [dict get $scan_twin $base]_ASAP7_75t_[flavor_of [$master getName]]]
@@ -37,7 +32,7 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-utl::report "Swapped $swapped flops for scan flops, kept [llength $kept] asynchronous flops: [join $kept {, }]"
+utl::report "Swapped $swapped flops for scan flops"
 
 global_connect
 check_supplies

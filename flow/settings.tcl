@@ -91,7 +91,7 @@ set spare_hot_clusters 4
 set spare_tie_low TIELOx1
 
 # Registers that feed the split legality alone, and its depth in gates
-set split_legality_sources {*u_tree_walker.room_right* *u_tree_walker.room_below*}
+set split_legality_sources {*u_tree_walker.room_right* *u_tree_walker.room_below* *u_tree_walker.narrow_rules*}
 set split_legality_depth 4
 set split_legality_reserve 200           ;# ps of setup slack at SS kept for rev B
 

@@ -65,7 +65,7 @@ set sum_y 0.0
 set count 0
 dict for {stage pair} [synchronizer_stages $flops] {
   lassign $pair second source
-  if {$source ne "tie" && [clock_root [[$source findITerm CLK] getNet]] eq "clk" && [clock_root [[$stage findITerm CLK] getNet]] ne "clk"} {
+  if {$source ni {tie port} && [clock_root [[$source findITerm CLK] getNet]] eq "clk" && [clock_root [[$stage findITerm CLK] getNet]] ne "clk"} {
     lassign [center_of $source] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]

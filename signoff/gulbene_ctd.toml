@@ -49,18 +49,17 @@ names = ["cu_data[95]", "cu_data[96]", "cu_data[97]", "cu_data[98]", "cu_data[99
   "cu_data[365]", "cu_data[366]", "cu_data[367]", "cu_data[368]", "cu_data[369]",
   "cu_data[370]", "cu_data[371]", "cu_data[372]", "cu_data[373]", "cu_data[374]",
   "cu_data[375]", "cu_data[376]", "cu_data[377]", "cu_data[378]", "cu_data[379]",
-  "cu_data[380]", "cu_data[381]", "cu_data[382]", "cu_data[383]", "res_req_cu[35]",
-  "res_req_cu[36]", "res_req_cu[37]", "res_req_cu[38]", "res_req_cu[39]",
+  "cu_data[380]", "cu_data[381]", "cu_data[382]", "cu_data[383]", "res_req_cu[36]", "res_req_cu[37]", "res_req_cu[38]", "res_req_cu[39]",
   "res_req_cu[40]", "res_req_cu[41]", "res_req_cu[42]", "res_req_cu[43]",
   "res_req_cu[44]", "res_req_cu[45]", "res_req_cu[46]", "res_req_cu[47]",
-  "res_req_cu[83]", "res_req_cu[84]", "res_req_cu[85]", "res_req_cu[86]",
+  "res_req_cu[84]", "res_req_cu[85]", "res_req_cu[86]",
   "res_req_cu[87]", "res_req_cu[88]", "res_req_cu[89]", "res_req_cu[90]",
   "res_req_cu[91]", "res_req_cu[92]", "res_req_cu[93]", "res_req_cu[94]",
-  "res_req_cu[95]", "res_req_cu[131]", "res_req_cu[132]", "res_req_cu[133]",
+  "res_req_cu[95]", "res_req_cu[132]", "res_req_cu[133]",
   "res_req_cu[134]", "res_req_cu[135]", "res_req_cu[136]", "res_req_cu[137]",
   "res_req_cu[138]", "res_req_cu[139]", "res_req_cu[140]", "res_req_cu[141]",
   "res_req_cu[142]", "res_req_cu[143]"]
-reason = "reserved bits of the CU descriptor (127:95) and of res_req_cu (47:35), which the interface specifies as 0"
+reason = "reserved bits of the CU descriptor (127:95) and of res_req_cu (47:36), which the interface specifies as 0"
 
 # SCAN
 [[inserted]]
@@ -74,12 +73,12 @@ reason = "flops are swapped for scan flops and stitched into chains by the flow;
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released by a two-flop reset synchronizer on its own clock; in shift both are held by case analysis"
+reason = "each reset port is asynchronous and reaches only a two-flop synchronizer on its own clock, which asserts and releases the internal reset on clock edges; in shift both are held by case analysis"
 
 # CORE TO RING
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_control.config_lost*", "u_core_control.core_idle*", "u_core_control.stream_error_flag*", "u_core_control.commit_pending*"]
+from = ["u_core_control.config_lost*", "u_core_control.core_idle*", "u_core_control.stream_error_flag*", "u_core_control.commit_pending*", "u_core_control.inputs_closed*"]
 reason = "status flags, each a core register read by one two-flop synchronizer in the ring domain"
 
 [[crossing]]
