@@ -39,7 +39,7 @@ module ctd_core_control
   config_t            staged;
   logic               staged_restart;
   logic               apply_armed;
-  logic               apply;
+  (* keep *) logic    apply;           // named for the status flag of a later metal change
   logic               commit_pending_next;
   logic               config_lost_next;
   logic [ENGINES-1:0] cu_transfer_q;

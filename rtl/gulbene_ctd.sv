@@ -48,7 +48,9 @@ module gulbene_ctd
 
   localparam int STATUS_WORDS = 2 * ENGINES + 2;
 
-  logic core_reset;
+  // The synchronized core reset keeps its name, so that a metal change can
+  // reach it without a new cell.
+  (* keep *) logic core_reset;
   logic ring_reset;
 
   // Core configuration and status
