@@ -123,6 +123,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST) $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || exit 1; done
+	@$(MAKE) --no-print-directory views
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-work
