@@ -281,26 +281,38 @@ Results
 -------
 
 All twelve runs pass on the current RTL (three engines) in Verilator and in
-the four-state simulator. The reset runs and ``stream_error`` also pass from
-random and all-ones start states. The
-times below are Verilator's on one thread, 22 seconds in all.
+the four-state simulator. The times below are Verilator's on one thread, 22
+seconds in all.
 
 ====================  ===========  ======  ================================
 run                   core cycles  time    result
 ====================  ===========  ======  ================================
-workload              81,573       3.2 s   pass, 0.5574 bins per cycle
-stalls +seed=1        45,324       1.5 s   pass
-stalls +seed=2        34,914       1.6 s   pass
-stalls +seed=3        50,086       2.0 s   pass
-limits                67,809       2.8 s   pass
-snapshot              31,187       1.2 s   pass
-residual              114,634      4.0 s   pass
-core_reset            35,430       1.1 s   pass, 2 stale responses dropped
-idle_reset            60,069       2.0 s   pass
-ring_reset            10,963       0.4 s   pass
-commit                11,576       0.5 s   pass
-stream_error          32,150       1.6 s   pass
+workload              81,779       2.9 s   pass, 0.5582 bins per cycle
+stalls +seed=1        44,141       1.5 s   pass
+stalls +seed=2        34,905       1.2 s   pass
+stalls +seed=3        47,822       1.5 s   pass
+limits                77,738       3.0 s   pass
+snapshot              31,283       1.3 s   pass
+residual              124,846      4.3 s   pass
+core_reset            34,269       1.2 s   pass, 3 stale responses dropped
+idle_reset            60,886       2.1 s   pass
+ring_reset            12,823       0.5 s   pass
+commit                34,678       1.1 s   pass
+stream_error          32,817       1.4 s   pass
 ====================  ===========  ======  ================================
+
+The checks added after the second review were run first on the RTL of the
+freeze, the design as it stood. There the CTU filter checks failed in
+``workload``, ``residual`` and ``stalls +seed=2`` (a transform-tree request
+came where a CTU filter request was expected), the closed-input rule failed in
+every run at power-up and on the held mid-row word in ``core_reset``, which the
+engine took as a row header, and the port-edge rule failed at every core reset
+(``sub_tready`` and the other core outputs changed 0.294 ns after an edge, and
+``ring_out_*`` 2.5 ns after a ``ring_clk`` edge). ``picture_seam``, the commit
+with a waiting header and the resend after a partial write decoded correctly
+there. Each of these three new tests was also seen to fail on a bad copy of the
+RTL: a picture's first row that skips the wavefront wait, and a commit of the
+wrong height or of the partial width.
 
 Each check was first seen to fail. We built a behavioral stand-in of the
 block with ten faults that can be switched on (a three-stage reset
@@ -340,6 +352,16 @@ first cycle of an implied split on engine 2                 survived  caught by 
 chroma left entry of CTU row 13 never written, engine 1     survived  caught by ``residual``
 reset value of the status handshake's request               survived  survives, not seen at the ports
 ==========================================================  ========  ==========================================
+
+After the changes of the second review, the check's new draw on the twelve
+runs (run by ``make check``) caught 28 of 30 mutants over all modules and 20 of
+20 in control logic. The two survivors are the status handshake's reset value
+again, and the reset of the wavefront registers that pass on the progress of
+the engine above (``ctd_wpp_control``, ``core_reset`` stuck at 0). The second
+has no effect within the specified reset length: during a reset the registers
+copy, every cycle, the published progress of the engine above, which that
+reset has already set to the same values, and a synchronized reset lasts at
+least two edges. No test at the ports can tell it apart, so it stays listed.
 
 We also switched some of these faults on by hand, in a copy of the RTL or in
 the model, on the engines that the draw did not pick. The input wait counted

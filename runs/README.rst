@@ -19,6 +19,8 @@ SO1    L3                     3           whole sign-off    +0.058    0         
 L4     3d50b14                3           final (routed)    +0.043    0         +0.011      1         0      63,501      ``layout_closure.rst``
 SO2    L4 (3d50b14)           3           whole sign-off    +0.052    0         +0.006      --        0      63,683      ``first_signoff.rst``
 SO3    ba9e204 (clean)        3           whole sign-off    +0.052    0         +0.006      --        0      63,683      ``release_signoff.rst``
+S3     82276e9                3           synthesis         +0.004    --        --          --        --     51,279      ``second_review.rst``
+SO4    82276e9 (clean)        3           whole sign-off    +0.061    0         +0.011      --        0      63,509      ``second_review.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L runs) or from
@@ -30,4 +32,5 @@ fill, taps or decaps.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of
-`trial_synthesis.rst`.
+`trial_synthesis.rst`. S3's is the same tool's later estimate, which also
+counts wires, the clock tree and port buffers as the layout will have them.

@@ -1,16 +1,16 @@
 name,figure,value
-gulbene_ctd,bench_cycles,81573
-gulbene_ctd,bench_engine_bins_per_cycle,0.5574
-gulbene_ctd,cell_area_um2,10360.4
+gulbene_ctd,bench_cycles,81779
+gulbene_ctd,bench_engine_bins_per_cycle,0.5582
+gulbene_ctd,cell_area_um2,10359.4
 gulbene_ctd,core_area_um2,35573.5
 gulbene_ctd,die_area_um2,36393.4
-gulbene_ctd,excepted_endpoints,808
+gulbene_ctd,excepted_endpoints,812
 gulbene_ctd,exceptions,11
-gulbene_ctd,hold_slack_ns,0.00601
+gulbene_ctd,hold_slack_ns,0.011357
 gulbene_ctd,max_delays_ns,1.176
 gulbene_ctd,period_ns,1.176
-gulbene_ctd,power_mw,99.2207
-gulbene_ctd,setup_slack_ns,0.051768
-gulbene_ctd,synth_cells,51807
-gulbene_ctd,timed_endpoints,58977
-gulbene_ctd,wire_length_um,483435
+gulbene_ctd,power_mw,99.4004
+gulbene_ctd,setup_slack_ns,0.061045
+gulbene_ctd,synth_cells,51279
+gulbene_ctd,timed_endpoints,59105
+gulbene_ctd,wire_length_um,484155
