@@ -27,6 +27,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include checks/checks.mk
+-include eco/revb.mk
 
 # LAYOUT FILES
 # The physical flow's include sets these; the defaults only name what is
@@ -124,6 +125,7 @@ signoff: $(SYNTH_NETLIST) $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || exit 1; done
 	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory signoff-revb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-work

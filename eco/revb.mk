@@ -1,0 +1,90 @@
+# REVISION B
+# Rev B is a metal-only change of rev A's routed layout. Its RTL, model and
+# testbench changes are the patch eco/revb.patch, which is applied to a copy
+# of the sources in build/revb/source; rev A's own files never change.
+REVB_DIR := $(BUILD)/revb
+REVB_SOURCE := $(REVB_DIR)/source
+REVB_DESIGN := $(REVB_DIR)/design.json
+REVB_PATCH := eco/revb.patch
+REVB_CONFIG := signoff/$(TOP)_revb.toml
+REVB_SYNTH_DIR := $(REVB_DIR)/synth
+REVB_SYNTH_NETLIST := $(REVB_SYNTH_DIR)/$(TOP).v
+REVB_RTL_FILES := $(addprefix $(REVB_SOURCE)/,$(RTL_FILES))
+
+.PHONY: revb-source revb-synth
+
+revb-source: $(REVB_DESIGN)
+revb-synth: $(REVB_SYNTH_NETLIST)
+
+# PATCHED COPY
+# The copy's design description names the copy's files from the project's
+# root, and every bench run takes the revision and the copy's cases.
+define revb_design
+import json
+root = "$(REVB_SOURCE)/"
+design = json.load(open("design.json"))
+bench = design["bench"]
+design["files"] = [root + name for name in design["files"]]
+design["model"] = root + design["model"]
+bench["files"] = [root + name for name in bench["files"]]
+bench["data"] = [root + name for name in bench["data"]]
+bench["plusargs"] = [run + " +revision=b +case_dir=" + root + "tests/cases" for run in bench["plusargs"]]
+json.dump(design, open("$(REVB_DESIGN)", "w"), indent=2)
+endef
+export revb_design
+
+$(REVB_DIR)/source.sha256: FORCE
+	$(call content_stamp,$@,design.json $(REVB_PATCH) eco/revb.mk $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py),)
+
+$(REVB_DESIGN): $(REVB_DIR)/source.sha256
+	@rm -rf $(REVB_SOURCE) $(REVB_DESIGN)
+	@mkdir -p $(REVB_SOURCE)/tests
+	@cp -r rtl tb model design.json $(REVB_SOURCE)/
+	@patch -p1 -s -d $(REVB_SOURCE) < $(REVB_PATCH)
+	@echo "rev B: cases of the patched model, log in $(REVB_DIR)/cases.log"
+	@cd $(REVB_SOURCE) && $(PYTHON) model/make_cases.py --revision b > ../cases.log 2>&1 || { tail -n 20 ../cases.log; exit 1; }
+	@cd $(REVB_SOURCE) && $(PYTHON) model/make_cases.py --revision b --check >> ../cases.log 2>&1 || { tail -n 20 ../cases.log; exit 1; }
+	@$(PYTHON) -c "$$revb_design"
+
+# SYNTHESIS OF THE PATCHED RTL
+# Equivalence of the rev B layout is proved against this netlist and the
+# patched RTL. The layout itself comes from rev A's, not from this netlist.
+$(REVB_SYNTH_NETLIST): RTL_FILES := $(REVB_RTL_FILES)
+$(REVB_SYNTH_NETLIST): $(REVB_DESIGN) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	@rm -rf $(REVB_SYNTH_DIR)
+	@mkdir -p $(REVB_SYNTH_DIR)
+	$(call synthesize,$(REVB_SYNTH_DIR),$(FUNC_SDC))
+
+# METAL CHANGE
+# The script starts from rev A's routed database and writes rev B's to a
+# folder of its own. Rev A's files are only read.
+REVB_FLOW_DIR := $(REVB_DIR)/flow
+REVB_FINAL_DEF := $(REVB_FLOW_DIR)/final.def
+REVB_FINAL_GDS := $(REVB_FLOW_DIR)/final.gds
+REVB_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(REVB_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FUNC_SDC) \
+	FLOW_THREADS=$(THREADS) ECO_START=$(FLOW_DIR)/final.odb
+
+.PHONY: revb-layout revb-xor signoff-revb
+
+revb-layout: $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+
+$(REVB_FLOW_DIR)/final.odb: eco/revb.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb $(BACKEND_CONSTRAINTS)
+	@mkdir -p $(REVB_FLOW_DIR)
+	@echo "rev B: metal change, log in $(REVB_FLOW_DIR)/eco.log"
+	@$(REVB_ENV) $(PNR) $< > $(REVB_FLOW_DIR)/eco.log 2>&1 || { tail -n 20 $(REVB_FLOW_DIR)/eco.log; exit 1; }
+
+$(REVB_FINAL_DEF) $(REVB_FLOW_DIR)/final.v: $(REVB_FLOW_DIR)/final.odb ;
+
+$(REVB_FINAL_GDS): $(REVB_FINAL_DEF) flow/gds.py
+	@echo "rev B: GDS merge, log in $(REVB_FLOW_DIR)/gds.log"
+	@$(PYTHON) flow/gds.py --def $< --out $@ --platform $(FLOW_HOME)/platforms/asap7 > $(REVB_FLOW_DIR)/gds.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(REVB_FLOW_DIR)/gds.log; exit 1; }
+
+# XOR OF THE BASE LAYERS
+revb-xor: $(FLOW_FINAL_GDS) $(REVB_FINAL_GDS)
+	$(PYTHON) eco/xor.py $(FLOW_FINAL_GDS) $(REVB_FINAL_GDS) --self-test --jobs $(THREADS)
+
+# SIGN-OFF OF REV B
+signoff-revb: $(REVB_DESIGN) $(REVB_SYNTH_NETLIST) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+	signoff run $(REVB_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory revb-xor
