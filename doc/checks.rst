@@ -1,10 +1,10 @@
 Project checks
 ==============
 
-The sign-off command judges most of the block. Four targets that it does not
-measure are checked by our own scripts in ``checks/``: the scan shift through
-every chain, a four-state run from power-up through the resets, the SLVT share
-and the spare cells. Each prints one line per figure and exits non-zero on a
+The sign-off command judges most of the block. Five targets that it does not
+measure are checked by our own scripts: the scan shift through every chain, a
+four-state run from power-up through the resets, the SLVT share and the spare
+cells in ``checks/``, and the XOR of rev B against rev A in ``eco/``. Each prints one line per figure and exits non-zero on a
 miss, and also when an input is missing, a line cannot be read, the simulator
 fails or the run times out.
 
@@ -18,6 +18,7 @@ target             reads                           passes when
                                                    file says
 ``slvt-share``     the placed or routed DEF        SLVT cells are at most 32% of the cells
 ``spares``         that DEF, the chain file        the spare targets below hold
+``revb-xor``       rev A's and rev B's GDS         no shape differs on any layer below M1
 =================  ==============================  ==================================================
 
 ``make project-checks`` runs all of them, and each can run alone. The layout
@@ -33,16 +34,19 @@ The testbench ``checks/reset_xprop_tb.sv`` starts the block with every register
 unknown and every data input floating. Both resets fall before the first clock
 edge. The control outputs are ``sub_tready``, ``res_req_valid``,
 ``res_rsp_ready``, ``cu_valid``, ``ring_out_valid`` and ``scan_out``. Each is
-sampled in the middle of every cycle of its own clock from then on.
+sampled in the middle of every cycle of its own clock once its reset has passed
+the synchronizer, and the design's assertions are turned on at the same point.
 
-- The four port handshakes of the core and ``ring_out_valid`` must be 0 at
-  once when their reset asserts, and at every sample until the second rising
-  edge after the reset port rises.
+- The four port handshakes of the core and ``ring_out_valid`` must be 0 from
+  the second rising edge after their reset port falls up to the second rising
+  edge after it rises. The testbench models the two synchronizer flops, and
+  drives every reset a quarter period away from an edge.
 - Every control output must be known at every sample after that. The chain
   outputs are judged from the end of the reset on, because a chain's last flop
   takes its reset value on a clock edge and not when the reset asserts.
 
-The run then configures the block over the ring from the ``smoke`` case, feeds
+The run then configures the block over the ring from the ``smoke`` case, writes
+``RESTART``, feeds
 its rows to the engines for 3,000 core cycles while the residual requests are
 answered with their own range, offset and position, and asserts the core reset
 in the middle of that traffic. It waits for the ring to send the configuration
@@ -115,8 +119,25 @@ other rev B connection within a few picoseconds of wire.
 Split legality is combinational and keeps no names after synthesis. We place it
 at the mean position of the logic that the tree walker's ``room_right``,
 ``room_below`` and ``narrow_rules`` registers feed, four gates deep, because
-those registers feed only the legality. The core side of the status crossing is the mean position
-of the core flags and the status request that the ring synchronizes.
+those registers feed only the legality. The core side of the status crossing
+is the mean position of the core flags and the status request that the ring
+synchronizes.
+
+Rev B used 52 of the spares. Its gates that read the configuration took spares
+near the configuration registers rather than those near split legality, for
+the slew of the long wires, as `Revision B` explains.
+
+XOR of rev B
+------------
+
+``eco/xor.py`` reads rev A's and rev B's GDS with KLayout, flattens both, and
+compares them on every layer and purpose of the ASAP7 map below M1 (well, fin,
+gate, gate cut, active, implants, local interconnect, V0, the threshold-voltage
+layers), and on the cell outlines, the die and the notch's blockage. It prints
+the shapes of each layer in both files and the count that differs, and fails
+unless every count is 0. It also fails on a layer that it does not know below
+M1, so a new layer is never skipped. ``--self-test`` moves one filler cell of
+rev B by 1 nm in a copy and must see the check fail.
 
 Bad inputs
 ----------
@@ -131,8 +152,16 @@ if a copy passes:
   the spare flops are left out of the chains.
 - For the scan shift, two neighbouring flops are listed in the wrong order,
   and one flop is missing from a chain.
+- For the XOR, one filler cell of rev B is moved by 1 nm.
 
 The simulations were seen to fail by hand, on copies under ``build/checks``:
-the four-state run on RTL whose descriptor FIFO leaves its second entry out of
-reset (``cu_valid`` unknown), and the scan shift on a chain file with two flops
-swapped and on a netlist with one scan input tied low.
+the four-state run on RTL whose descriptor FIFO leaves its head entry out of
+reset (``cu_valid`` unknown at 37.6 ns), and the scan shift on a chain file with two flops
+swapped and on a netlist with one scan input tied low. The XOR also failed on
+a copy of rev B's GDS with one scan flop moved by 1 nm, on 14 layers.
+
+One weakness of the four-state run is known. Before the resets were
+synchronized on both edges it also caught a copy that leaves only the FIFO's
+second entry out of reset. Since then that copy passes: the unknown entry does
+not reach ``cu_valid`` at any sample of the run, so the check does not show
+every register that a reset misses.

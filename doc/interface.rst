@@ -377,6 +377,9 @@ it waits on the row above, on an empty input or on a full descriptor FIFO.
 Snapshot copies, implicit splits and coding-unit boundaries count as decoding
 cycles, and bypass and terminate bins count as bins.
 
+``STATUS[2]`` is reserved and reads 0 in rev A. In rev B it is the sticky
+flag multi-type depth exceeded, which `Revision B` specifies.
+
 The status bits of the core (configuration lost, core idle, stream error,
 commit pending and inputs closed) reach the ring through two-flop
 synchronizers, and the counters through a request and acknowledge handshake that the core repeats as

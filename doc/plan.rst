@@ -362,4 +362,5 @@ patched RTL as a patch under ``eco/``:
    gates and one flop).
 
 Rev B uses spare cells and metal only, and a KLayout XOR of every layer below
-M1 against rev A must be empty.
+M1 against rev A must be empty. The patch, the metal change and its sign-off
+are described in `Revision B`.

@@ -21,6 +21,8 @@ SO2    L4 (3d50b14)           3           whole sign-off    +0.052    0         
 SO3    ba9e204 (clean)        3           whole sign-off    +0.052    0         +0.006      --        0      63,683      ``release_signoff.rst``
 S3     82276e9                3           synthesis         +0.004    --        --          --        --     51,279      ``second_review.rst``
 SO4    82276e9 (clean)        3           whole sign-off    +0.061    0         +0.011      --        0      63,509      ``second_review.rst``
+RB1    ad9d1a6 (rev B)        3           whole sign-off    +0.061    0         +0.011      --        0      63,509      ``revb.rst``
+SO5    ad9d1a6 (clean)        3           both revisions    +0.061    0         +0.011      --        0      63,509      ``release_b.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L runs) or from

@@ -1,0 +1,119 @@
+Revision B
+==========
+
+Rev B carries the two changes that wait on the customer's decision about 4:2:2
+video and error reporting. It is made with rev A's spare cells and metal only,
+as a script on rev A's routed database. Rev A's RTL, scripts and database stay
+as they are, and ``make`` rebuilds both revisions from the same checkout.
+
+Changes
+-------
+
+1. Split legality applies the narrow-chroma rules N1 to N3 (`Coding-tree
+   syntax`, "Split legality") for chroma_format_idc 2 as well as 1, so no
+   chroma-tree split leaves a chroma block two samples wide in 4:2:2.
+2. ``STATUS[2]``, reserved in rev A, becomes a sticky flag, multi-type depth
+   exceeded. It is set when a coding unit of either tree has MttDepth greater
+   than MaxMttDepth of its tree (MaxMttDepthY or MaxMttDepthC from
+   ``LUMA_TREE`` and ``CHROMA_TREE``). Any engine can set it at any time. A
+   core reset clears it, and so does a configuration when it is applied, as for
+   stream error.
+
+Every node deeper than MaxMttDepth ends in coding units at least as deep, so
+the flag watches the coding unit that waits in each engine's descriptor hold
+register. Such units occur only where implicit binary splits at the picture's
+right or bottom edge add to depthOffset.
+
+Rev A was prepared for both. The narrow-chroma enable is a register of its own
+in each engine's tree walker (``narrow_rules``), so change 1 only rewires its D
+input. The flag's whole read path is built in rev A, from a tie in core
+control through the status crossing's synchronizer to the ring's read data, so
+change 2 rewires the synchronizer's input to a spare flop on an ungated clock
+leaf beside the crossing. The synchronized core reset (``core_reset``) and the
+apply strobe (``u_core_control.apply``) keep their names in the netlist for the
+flag's logic.
+
+Sources
+-------
+
+``eco/revb.patch`` holds every source change of rev B: the RTL (tree walker,
+engine, core control and top), the reference model (a ``--revision b`` option
+of ``make_cases.py`` that applies N1 to N3 in 4:2:2 and writes each case's
+expected flag to ``flags.hex``) and the testbench (a ``+revision=b`` plusarg
+under which ``STATUS[2]`` is checked against the case at the end of every case,
+after the next configuration is applied, and after an extra commit). ``make
+revb-source`` copies ``rtl``, ``tb``, ``model`` and ``design.json`` into
+``build/revb/source``, applies the patch there, generates the rev B cases with
+their self-check, and writes ``build/revb/design.json``, which names the copy's
+files and adds the revision and the copy's cases to every bench run.
+
+Under revision b only the two 4:2:2 cases change (``chroma422`` and
+``chroma422_limits``, which held 106 and 713 chroma blocks two samples wide in
+rev A and hold none now), and ``odd_size`` and ``edges`` expect the flag set.
+The other cases expect it clear, ``tools_off`` and ``deep`` among them, whose
+coding units reach MaxMttDepth exactly.
+
+Metal change
+------------
+
+The ECO netlist is written out in ``eco/revb.tcl``. ASAP7's flops have QN only,
+so each register is read through QN.
+
+- Change 1, in each engine: ``narrow_rules`` takes XOR2 of the QN pins of the
+  two chroma-format bits of the applied configuration (f0 XOR f1 is 1 for
+  formats 1 and 2 alone).
+- Change 2, in each engine (14 gates): the hold register's tree bit, inverted
+  once beside the engine and once more beside the configuration registers,
+  selects the limit from the inverted MaxMttDepth bits with four AOI22 gates.
+  A chain of OR2 and AO22 gates forms the carry of the depth plus the inverted
+  limit, which is the depth's excess over the limit, and a NOR2 with
+  ``hold_valid`` gives ``exceed``.
+- Change 2, for the flag: four NOR2 gates and one AND2 gate combine the three
+  ``exceed`` signals, the flag's own value, ``apply`` and ``core_reset`` into
+  the D input of a spare flop on an ungated ``clk`` leaf, and an inverter
+  drives the reserved bit's synchronizer from the flop's QN. The inverter is
+  the only cell between the flop and the synchronizer's first stage. It has
+  one input, so it cannot glitch, and the sign-off configuration lists the
+  flop as the crossing's source.
+
+The gates that read the configuration sit within 25 um of its registers, on
+the spares nearest their engine, and take each configuration bit from the
+nearest point of its existing buffer tree. Built with every gate beside its
+engine instead, the configuration's QN nets reached 41 fF and 754 ps of slew,
+and setup fell to -12 ps at SS. The flag's gates and flop sit next to the
+configuration registers for the same reason, about 90 um from the status
+crossing, so the flag reaches the crossing over a wire of that length, inside
+the crossing's bound of one core period.
+
+The script reads rev A's final database, finds each register, net and spare
+by query, takes for each gate the nearest free spare of its type (a spare is
+free while its inputs sit on its cluster's tie and its output drives nothing),
+connects it, and reroutes the touched nets with the incremental global router
+and the detailed router. It checks that every cell keeps its master, place and
+orientation, and stops on a missing name, a spare out of reach, a slew or
+capacitance limit, or a routing violation. ``make revb-layout`` runs it and
+merges the GDS, and writes the spare assignment to
+``build/revb/flow/spares.rpt``. The change takes 52 of rev A's 1,305 spare
+gates and flops: 45 gates in the engines, and 6 gates and 1 flop for the flag.
+
+Sign-off
+--------
+
+``signoff/gulbene_ctd_revb.toml`` takes the same locked limits as rev A, the
+patched sources through ``build/revb/design.json``, the synthesis of the
+patched RTL for the equivalence check, and a ``[frozen]`` table against rev A's
+routed database that keeps the ports, pins, pin order, outline, clock tree,
+placement and base layers. ``eco/xor.py`` compares rev A's and rev B's GDS on
+every layer below M1 and fails on any difference. ``make signoff`` runs both
+revisions and the XOR.
+
+Results
+-------
+
+Run SO5 (``make signoff`` from a clean checkout, recorded in `Whole sign-off
+of both revisions from a clean checkout`) signed off both revisions. Rev B met setup by 0.061 ns
+at SS and hold by 0.011 ns at FF, as rev A did. ``frozen`` counted no cell
+added, removed, resized or moved and 119 nets rerouted, ``equiv`` and ``rtl``
+proved every register and output equal to the patched RTL, the rev B bench
+passed its twelve runs, and the XOR found no difference below M1. The new
+paths keep at least 233.9 ps of setup at SS and 59.9 ps of hold at FF.

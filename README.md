@@ -15,30 +15,32 @@ L-shaped outline, with spare cells for a metal-only rev B.
 
 ## Targets and results
 
-Figures from run SO3 (`runs/release_signoff.rst`): `make signoff` from a clean
-checkout of commit ba9e204, the same layout as commit 3d50b14's. Synthesis
-figures are from the same run, and the throughput from the testbench's workload.
+Figures from run SO5 (`runs/release_b.rst`): `make signoff` from a clean
+checkout of commit ad9d1a6, which signed off rev A and rev B. Rev A's layout in
+SO5 is byte for byte that of run SO4 (commit 82276e9, `runs/second_review.rst`),
+whose reports hold the clock and legality figures. Synthesis figures are from
+the same run, and the throughput from the testbench's workload.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C with OCV | 850 MHz (1.176 ns) | +0.052 ns slack |
-| hold at FF (and SS) | met | +0.006 ns (+0.026 ns) |
-| ring clock, and scan shift at 100 MHz | 10 ns | met (shift setup +0.925 ns) |
+| core clock, setup at SS, 0.63 V, 100 C with OCV | 850 MHz (1.176 ns) | +0.061 ns slack |
+| hold at FF (and SS) | met | +0.011 ns (+0.035 ns) |
+| ring clock, and scan shift at 100 MHz | 10 ns | met (shift setup +0.955 ns) |
 | engines | 3 to 5 (planned 4) | 3, chosen from the trial synthesis |
-| throughput per engine | 0.5 regular bins per cycle | 0.557 bins per decoding cycle (lowest engine) |
+| throughput per engine | 0.5 regular bins per cycle | 0.558 bins per decoding cycle (lowest engine) |
 | block throughput | 1.5 to 2.5 bins per cycle | 1.5 bins per cycle |
-| cells | about 50,000 placed (estimate) | 51,807 synthesized, 63,683 placed |
+| cells | about 50,000 placed (estimate) | 51,279 synthesized, 63,509 placed |
 | SRAMs | 18 to 22 | 18 (12 x 256x32, 6 x 64x28) |
-| starting utilization over the L, with spares | 53% | 53.0% |
+| starting utilization over the L, with spares | 53% | 52.8% |
 | frozen outline | from 53% | 197.64 x 184.14 um less a 98.82 x 92.07 um notch, 27,295 um2 |
-| SLVT share | at most 32% of cells | 3.0% |
+| SLVT share | at most 32% of cells | 0.3% |
 | signal layers | M1 to M7 | M2 to M7 used, M8 and M9 empty |
-| static IR drop per rail | 3% | 2.47% VDD, 1.87% VSS (estimate: SRAM power as stated) |
-| clock skew and insertion at SS | 60 ps, 350 ps | 50 ps, 280 ps (own report) |
-| split-legality slack after routing | 0.20 ns | 0.278 ns (worst engine) |
-| spare cells | about 2% of cell area | 2.0%, with spare flops on clock leaves and in chains |
+| static IR drop per rail | 3% | 2.46% VDD, 1.87% VSS (estimate: SRAM power as stated) |
+| clock skew and insertion at SS | 60 ps, 350 ps | 35 ps, 275 ps (own report) |
+| split-legality slack after routing | 0.20 ns | 0.250 ns (worst engine) |
+| spare cells | about 2% of cell area | 1.8% (186.5 of 10,359 um2), with spare flops on clock leaves and in chains |
 | coverage, lines and branches | 90% | 100.0%, 99.8% |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
 | DRC, LVS, routing | clean | clean |
 | sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS |
 
@@ -52,28 +54,56 @@ Closed:
   through all nine chains, four-state reset simulation on RTL, synthesized and
   placed netlists, SLVT share, spare cells, floorplan and pin sides, clock
   skew and insertion, split-legality slack);
-- RTL freeze at commit 16a0077, with the outline above (see `doc/plan.rst`).
+- the second review of the plan (`doc/design_review.rst`, R14 to R19): three
+  cases were faults and are fixed (SAO and ALF syntax handed to the residual
+  parser, substream inputs closed after a core reset until `RESTART`, resets
+  synchronized on both edges), and three were already handled; each has a
+  directed test;
+- the hand-off views: `make views` writes a timing view per corner, the LEF,
+  SPEF, SDC and netlist, and copies the GDS;
+- the outline, frozen at RTL freeze (commit 16a0077) and kept through the
+  review's RTL changes (see `doc/plan.rst`);
+- rev B: both changes as a metal-only change of rev A's routed database, proved
+  equivalent to the patched RTL, signed off with the same limits, and with an
+  empty XOR below M1 (see below and `doc/revb.rst`).
 
 Open:
 
-- rev B (the 4:2:2 split-legality rules and the sticky multi-type-depth flag as
-  a metal-only ECO on rev A's routed database, its equivalence proof, its own
-  sign-off configuration and the XOR of the base layers): not started, so the
-  hand-off of both revisions is not complete;
-- the hand-off views (LEF, Liberty, SPEF, SDC) are not yet built by the
-  Makefile;
-- the throughput of some rows lies below 0.5 bins per decoding cycle on cases
-  other than the workload (0.30 on one row of `wide8192`, 0.37 on `uneven`),
-  where small CTUs wait for the next CTU's above entries; the figure is taken
-  from the workload only (`doc/verification.rst`);
-- the margins are thin in two places: 6 ps of hold at FF on the residual
-  response input and 0.5 points of IR margin on VDD;
+- the throughput of some engines lies below 0.5 bins per decoding cycle on
+  cases other than the workload (0.30 on engine 1 of `wide8192`, 0.48 on
+  engine 1 of `picture_seam`), where small CTUs wait for the next CTU's above
+  entries; the figure is taken from the workload only (`doc/verification.rst`);
+- the margins are thin in two places: 11 ps of hold at FF in the crossbar's
+  queue and 0.5 points of IR margin on VDD;
+- two mutants survive: the status handshake's reset value, which no port
+  shows, and the reset of the wavefront registers, which has no effect within
+  the specified reset length;
 - the context initialization values and the syntax follow H.266 as typed into
   `doc/syntax.rst`; no copy of the standard and no conformance stream was
   available to check them, and `doc/syntax.rst` lists where the engine departs
-  from the standard (CCLM in the chroma tree, narrow chroma blocks in 4:2:2).
+  from the standard (CCLM in the chroma tree, and in rev A narrow chroma
+  blocks in 4:2:2).
 
-The pending list, `signoff/pending`, is empty.
+The pending list, `signoff/pending`, is empty for both revisions.
+
+## Rev B
+
+Rev B extends split legality's narrow-chroma rules to 4:2:2 and turns the
+reserved `STATUS[2]` into a sticky flag for coding trees deeper than
+MaxMttDepth (`doc/revb.rst`). Its source changes are the patch
+`eco/revb.patch`, which `make revb-source` applies to a copy in `build/revb`;
+its layout is the script `eco/revb.tcl` on rev A's routed database, which
+rewires 52 spare cells and reroutes their nets, with no cell added, moved or
+resized. `make signoff` signs off both revisions and runs the XOR.
+
+| item | target | rev B |
+|---|---|---|
+| setup at SS, hold at FF | met | +0.061 ns, +0.011 ns |
+| equivalence with the patched RTL | proved | PASS (`equiv` and `rtl`) |
+| cells added, moved, resized | none | none (`frozen`, 7 of 7) |
+| XOR of every layer below M1 against rev A | empty | empty (`eco/xor.py`) |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
+| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS (run SO5) |
 
 ## Building and testing
 
@@ -88,8 +118,11 @@ early sign-off on the placed design, and the floorplan and scan check. It ends
 with a line `check: N passed, N failed`.
 
 `make signoff` rebuilds every stage from the committed files to the GDS and
-runs the whole sign-off and the project's own checks. `make layout` stops at the
-GDS. Stages rerun when the content of their inputs changes.
+runs the whole sign-off and the project's own checks, writes the hand-off
+views (`make views`), and then builds and signs off rev B and runs its XOR
+(`make signoff-revb`). `make layout` stops at rev A's GDS, and `make
+revb-layout` at rev B's. Stages rerun when the content of their inputs
+changes.
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts as
 signed off), the synthesis, place-and-route, simulation and equivalence tools
@@ -107,7 +140,8 @@ OpenROAD-flow-scripts. `.ci/run` installs the packages that it needs.
 | `constraints/` | the SDC of each mode |
 | `flow/` | one script per stage, from floorplan to GDS and ECO |
 | `checks/` | the project's own checks (scan shift, four-state reset, SLVT share, spares) |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `eco/` | rev B: the source patch, the metal-change script, its make rules and the XOR check |
+| `signoff/` | the sign-off configurations of rev A and rev B, the specification's limits and the pending list |
 | `tools/` | everything that names the project's four tools |
-| `doc/` | the plan, interface, syntax, engine, shared units, floorplan, back end, verification, checks, model, design review and integration notes |
+| `doc/` | the plan, interface, syntax, engine, shared units, floorplan, back end, verification, checks, model, design review, rev B and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
