@@ -72,3 +72,7 @@ fakeram7_64x28 = 1.5
 [[goal]]
 figure = "bench_engine_bins_per_cycle"   # one regular bin every two cycles per engine
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"                  # outline frozen at RTL freeze: 197.64 x 184.14 um bounding rectangle
+max = 36393.5
