@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-The sign-off command judges most of the block. Five targets that it does not
+The sign-off command judges most of the block. Six targets that it does not
 measure are checked by our own scripts: the scan shift through every chain, a
-four-state run from power-up through the resets, the SLVT share and the spare
-cells in ``checks/``, and the XOR of rev B against rev A in ``eco/``. Each prints one line per figure and exits non-zero on a
+four-state run from power-up through the resets, the SLVT share, the spare
+cells and the hand-off abstract in ``checks/``, and the XOR of rev B against
+rev A in ``eco/``. Each prints one line per figure and exits non-zero on a
 miss, and also when an input is missing, a line cannot be read, the simulator
 fails or the run times out.
 
@@ -18,10 +19,13 @@ target             reads                           passes when
                                                    file says
 ``slvt-share``     the placed or routed DEF        SLVT cells are at most 32% of the cells
 ``spares``         that DEF, the chain file        the spare targets below hold
+``views``          the abstract, the Liberty       the abstract and the Liberty area describe the L
+                   views and the routed DEF        (below)
 ``revb-xor``       rev A's and rev B's GDS         no shape differs on any layer below M1
 =================  ==============================  ==================================================
 
-``make project-checks`` runs all of them, and each can run alone. The layout
+``make project-checks`` runs the first six, ``make views`` ends with the
+abstract check, and ``make signoff-revb`` runs the XOR. Each can run alone. The layout
 targets read the routed block, or the placed one with ``CHECK_LAYOUT=placed``.
 Logs and generated files go to ``build/checks``. A miss is listed in
 ``signoff/pending`` under ``reset_xprop``, ``scan_shift``, ``slvt_share`` or
@@ -127,6 +131,23 @@ Rev B used 52 of the spares. Its gates that read the configuration took spares
 near the configuration registers rather than those near split legality, for
 the slew of the long wires, as `Revision B` explains.
 
+Hand-off abstract
+-----------------
+
+``checks/abstract_view.py`` runs at the end of ``make views``. It reads the
+abstract's macro statement by statement, fails on any line it does not know
+(a polygon among them), and holds it to the routed DEF's die polygon:
+
+- ``SIZE`` is the die's bounding rectangle;
+- the ``OVERLAP`` obstruction covers the die polygon exactly, which the
+  script tests as rectangles inside the polygon, overlapping nowhere, with
+  the polygon's area between them;
+- M1 to M7 are obstructed in the same way, no obstruction on any layer leaves
+  the outline, and V7, M8, V8, M9, V9 and ``Pad`` carry none;
+- every pin of the DEF is in the abstract with a shape inside the outline,
+  and VDD and VSS are on M7 alone;
+- each Liberty view gives the footprint's area.
+
 XOR of rev B
 ------------
 
@@ -153,6 +174,13 @@ if a copy passes:
 - For the scan shift, two neighbouring flops are listed in the wrong order,
   and one flop is missing from a chain.
 - For the XOR, one filler cell of rev B is moved by 1 nm.
+- For the abstract, the bounding rectangle is obstructed on every layer, M8
+  is obstructed, the ``OVERLAP`` footprint is left out, a signal pin is left
+  out, and the Liberty views give the bounding rectangle's area.
+
+The abstract check also failed on the abstract that the views step wrote
+before it described the L (the bounding rectangle obstructed from the wells to
+``Pad``), on the missing footprint, on M1 to M7 and on M8.
 
 The simulations were seen to fail by hand, on copies under ``build/checks``:
 the four-state run on RTL whose descriptor FIFO leaves its head entry out of

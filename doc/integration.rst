@@ -23,6 +23,34 @@ Placement at the top
   block's router holds its spacing to the notch. The top's wires reach them
   across that gap.
 
+Abstract and timing views
+-------------------------
+
+``make views`` writes the views from the routed database. The abstract
+(``gulbene_ctd.lef``) has ``SIZE 197.64 BY 184.14``, the bounding rectangle,
+as LEF requires. The L itself is given as an obstruction on the ``OVERLAP``
+layer, two rectangles that the flow takes from the die polygon by query:
+
+- the lower part, 0 to 197.64 um by 0 to 92.07 um;
+- the left part of the upper half, 0 to 98.82 um by 92.07 to 184.14 um.
+
+The same two rectangles obstruct the implant and well layers, ``Gate``,
+``Active`` and M1 to M7. Nothing is obstructed in the notch, and nothing on
+V7, M8, M9 or ``Pad``, so the chip can place the DMA in the notch and run its
+grid and its wires over the block. The signal pins and the M7 supply pins are
+those of the layout.
+
+The kit's technology LEF has its ``OVERLAP`` layer commented out. Read with
+it, the footprint obstruction is skipped with a warning and the rest of the
+abstract is read, so a placer then sees the bounding rectangle. The chip's
+technology LEF must define the ``OVERLAP`` layer for the notch to be free for
+placement.
+
+The Liberty views (``gulbene_ctd_slow.lib``, ``_fast`` and ``_typical``) give
+the footprint's area, 27,295.07 um2, rather than the 14,938.7 um2 of cells and
+macros that the model writer computes, because the chip plans its floor with
+the area that the block takes.
+
 Clocks and resets
 -----------------
 

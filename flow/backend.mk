@@ -69,6 +69,8 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib
 .PHONY: views
 
 views: $(VIEW_FILES)
+	@$(PYTHON) checks/abstract_view.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FLOW_FINAL_DEF) \
+		--liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) --self-test
 
 $(VIEWS_DIR)/$(TOP)_%.lib: flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb $(BACKEND_CONSTRAINTS)
 	@mkdir -p $(VIEWS_DIR)
