@@ -1,10 +1,10 @@
 Gulbene-CTD interface
 =====================
 
-Gulbene-CTD is one flat block, ``gulbene_ctd``, with ``ENGINES`` engines (4 by
-default, 3 to 5 accepted). Every per-engine port is a packed vector in which
-engine ``e`` uses slice ``e`` (for example ``sub_tdata[32*e+31:32*e]``). The
-widths below are those of one engine.
+Gulbene-CTD is one flat block, ``gulbene_ctd``, with ``ENGINES`` engines (3 by
+default and as delivered, 3 to 5 accepted). Every per-engine port is a packed
+vector in which engine ``e`` uses slice ``e`` (for example
+``sub_tdata[32*e+31:32*e]``). The widths below are those of one engine.
 
 Every handshake is the usual valid/ready pair: a transfer happens on a rising
 edge of ``clk`` at which both are 1. A sender never drops valid or changes the

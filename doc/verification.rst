@@ -239,6 +239,49 @@ bins per decoding cycle. The goal is 0.5 or more. Every run also prints
 ``FIGURE cycles N``, the core cycles from the start of the DMA to the last
 descriptor, summed over its cases.
 
+The figure is the workload's, but every case prints each engine's ratio. The
+lowest engine of each run, from the twelve runs on the RTL of release 1.0
+(unchanged since the second review), is:
+
+==============  ====================  ======  ======  ======  ==============
+run             case                  engine  bins    cycles  bins per cycle
+==============  ====================  ======  ======  ======  ==============
+workload        ``workload``          1       22,389  40,111  0.558
+stalls +seed=1  ``uneven``            2       2,425   4,659   0.521
+stalls +seed=2  ``snapshot``          2       1,761   3,401   0.518
+stalls +seed=3  ``odd_size``          1       1,169   2,306   0.507
+limits          ``wide8192``          1       2,101   6,943   0.303
+snapshot        ``snapshot``          2       1,761   3,259   0.540
+residual        ``chroma422_limits``  2       4,605   8,525   0.540
+core_reset      ``snapshot``          2       1,761   3,259   0.540
+idle_reset      ``bare_rows``         2       997     1,830   0.545
+ring_reset      ``two_pictures``      0       2,640   4,624   0.571
+commit          ``snapshot``          2       1,761   3,205   0.550
+stream_error    ``snapshot``          2       1,761   3,259   0.540
+==============  ====================  ======  ======  ======  ==============
+
+Two engines fall below 0.5, both in ``limits``: engine 1 of ``wide8192`` at
+0.303, and engine 1 of ``picture_seam`` at 0.476 (826 bins in 1,736 cycles),
+which is not its run's lowest. Both decode sparse CTUs, and the limit is the
+neighbor store rather than the bin loop. By the engine note (Neighbor store,
+CTU sequencing), the next CTU's above entries are ready at the earliest about
+100 cycles after a CTU begins, since the free array's write-back takes 48
+cycles and the load 48 reads and 4 cycles of latency. Those waits count as
+decoding cycles, so a CTU of fewer than 50 bins counts 100 cycles and lowers
+the ratio below 0.5. Row 1 of ``wide8192`` is 64 CTUs of 33 bins on average,
+and took 108 cycles a CTU. The rows of ``picture_seam`` are four CTUs wide
+with 69 bins a CTU on average, so the fixed costs of a row, among them the
+51-cycle snapshot store after CTU 0, weigh more.
+
+This does not limit real-time decoding. An 8K60 picture (7,680 by 4,320) is
+60 by 34 CTUs of 128 by 128, 2,040 CTUs, so 8K60 needs 122,400 CTUs a second.
+With three engines each decodes 40,800 CTUs a second, which at 850 MHz leaves
+an engine 20,833 cycles a CTU on average. The 100-cycle wait is 0.5% of that.
+What decides real time is the bins of dense CTUs, where the wait is hidden
+behind decoding, and that is what the workload measures. The sparse cases
+stay listed as open because the figure is defined per engine, not because
+they miss a frame rate.
+
 Review findings
 ---------------
 
