@@ -23,6 +23,7 @@ S3     82276e9                3           synthesis         +0.004    --        
 SO4    82276e9 (clean)        3           whole sign-off    +0.061    0         +0.011      --        0      63,509      ``second_review.rst``
 RB1    ad9d1a6 (rev B)        3           whole sign-off    +0.061    0         +0.011      --        0      63,509      ``revb.rst``
 SO5    ad9d1a6 (clean)        3           both revisions    +0.061    0         +0.011      --        0      63,509      ``release_b.rst``
+SO6    58e123c (clean)        3           both revisions    +0.061    0         +0.011      --        0      63,509      ``release_1_0.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L runs) or from

@@ -13,13 +13,17 @@ L-shaped outline, with spare cells for a metal-only rev B.
 
 ![Routed layout of gulbene_ctd](doc/layout.png)
 
+This commit is release 1.0 of the block, rev A and rev B.
+
 ## Targets and results
 
-Figures from run SO5 (`runs/release_b.rst`): `make signoff` from a clean
-checkout of commit ad9d1a6, which signed off rev A and rev B. Rev A's layout in
-SO5 is byte for byte that of run SO4 (commit 82276e9, `runs/second_review.rst`),
-whose reports hold the clock and legality figures. Synthesis figures are from
-the same run, and the throughput from the testbench's workload.
+Figures from run SO6 (`runs/release_1_0.rst`): `make signoff` from a clean
+checkout of commit 58e123c, beside the specification's locked limits, which
+signed off rev A and rev B with `lock`, `goals` and `record` judged. This
+commit adds only the run's record and this file to 58e123c. Rev A's layout in
+SO6 is byte for byte that of runs SO4 and SO5. Synthesis, clock and legality
+figures are from the same run, and the throughput from the testbench's
+workload.
 
 | target | specification | measured |
 |---|---|---|
@@ -32,7 +36,7 @@ the same run, and the throughput from the testbench's workload.
 | cells | about 50,000 placed (estimate) | 51,279 synthesized, 63,509 placed |
 | SRAMs | 18 to 22 | 18 (12 x 256x32, 6 x 64x28) |
 | starting utilization over the L, with spares | 53% | 52.8% |
-| frozen outline | from 53% | 197.64 x 184.14 um less a 98.82 x 92.07 um notch, 27,295 um2 |
+| frozen outline | from 53%; bounding rectangle at most 36,393.5 um2 | 197.64 x 184.14 um (36,393 um2) less a 98.82 x 92.07 um notch, 27,295 um2 |
 | SLVT share | at most 32% of cells | 0.3% |
 | signal layers | M1 to M7 | M2 to M7 used, M8 and M9 empty |
 | static IR drop per rail | 3% | 2.46% VDD, 1.87% VSS (estimate: SRAM power as stated) |
@@ -42,7 +46,7 @@ the same run, and the throughput from the testbench's workload.
 | coverage, lines and branches | 90% | 100.0%, 99.8% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
 | DRC, LVS, routing | clean | clean |
-| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run SO6) |
 
 ## Status
 
@@ -60,7 +64,11 @@ Closed:
   synchronized on both edges), and three were already handled; each has a
   directed test;
 - the hand-off views: `make views` writes a timing view per corner, the LEF,
-  SPEF, SDC and netlist, and copies the GDS;
+  SPEF, SDC and netlist, and copies the GDS; the LEF gives the L as an
+  `OVERLAP` footprint and obstructs only the L on the base layers and M1 to
+  M7, so the notch and M8 and M9 stay free for the chip, and the Liberty area
+  is the footprint's (`doc/integration.rst`), which `checks/abstract_view.py`
+  holds to the routed outline;
 - the outline, frozen at RTL freeze (commit 16a0077) and kept through the
   review's RTL changes (see `doc/plan.rst`);
 - rev B: both changes as a metal-only change of rev A's routed database, proved
@@ -71,8 +79,11 @@ Open:
 
 - the throughput of some engines lies below 0.5 bins per decoding cycle on
   cases other than the workload (0.30 on engine 1 of `wide8192`, 0.48 on
-  engine 1 of `picture_seam`), where small CTUs wait for the next CTU's above
-  entries; the figure is taken from the workload only (`doc/verification.rst`);
+  engine 1 of `picture_seam`), where CTUs of fewer than 50 bins wait for the
+  next CTU's above entries, about 100 cycles after the CTU began; the figure
+  is taken from the workload only. An 8K60 stream leaves each of the three
+  engines 20,833 cycles a CTU on average, so these waits do not limit
+  real-time decoding (`doc/verification.rst`, Throughput);
 - the margins are thin in two places: 11 ps of hold at FF in the crossbar's
   queue and 0.5 points of IR margin on VDD;
 - two mutants survive: the status handshake's reset value, which no port
@@ -103,7 +114,7 @@ resized. `make signoff` signs off both revisions and runs the XOR.
 | cells added, moved, resized | none | none (`frozen`, 7 of 7) |
 | XOR of every layer below M1 against rev A | empty | empty (`eco/xor.py`) |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
-| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS (run SO5) |
+| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run SO6) |
 
 ## Building and testing
 
@@ -139,7 +150,7 @@ OpenROAD-flow-scripts. `.ci/run` installs the packages that it needs.
 | `model/`, `tests/cases/` | the reference model and the cases that it generates |
 | `constraints/` | the SDC of each mode |
 | `flow/` | one script per stage, from floorplan to GDS and ECO |
-| `checks/` | the project's own checks (scan shift, four-state reset, SLVT share, spares) |
+| `checks/` | the project's own checks (scan shift, four-state reset, SLVT share, spares, hand-off abstract) |
 | `eco/` | rev B: the source patch, the metal-change script, its make rules and the XOR check |
 | `signoff/` | the sign-off configurations of rev A and rev B, the specification's limits and the pending list |
 | `tools/` | everything that names the project's four tools |
