@@ -2,7 +2,6 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_MACRO_MODELS := tb/models/fakeram7_64x28.sv tb/models/fakeram7_256x32.sv
 CHECK_RTL_MODELS := $(CHECK_MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv
-SCAN_CHAIN_FILE ?= $(BUILD)/flow/scan_chains.txt
 FLOW_FINAL_NETLIST ?= $(basename $(FLOW_FINAL_DEF)).v
 
 # The layout checks read the routed block by default. CHECK_LAYOUT=placed
@@ -10,6 +9,10 @@ FLOW_FINAL_NETLIST ?= $(basename $(FLOW_FINAL_DEF)).v
 CHECK_LAYOUT ?= final
 CHECK_DEF = $(if $(filter placed,$(CHECK_LAYOUT)),$(FLOW_PLACED_DEF),$(FLOW_FINAL_DEF))
 CHECK_NETLIST = $(if $(filter placed,$(CHECK_LAYOUT)),$(FLOW_PLACED_NETLIST),$(FLOW_FINAL_NETLIST))
+
+# The chains are stitched on the placement and ordered again on the clock
+# tree, so each layout has its own chain file.
+SCAN_CHAIN_FILE = $(if $(filter placed,$(CHECK_LAYOUT)),$(BUILD)/flow/scan_chains.txt,$(BUILD)/flow/scan_order.txt)
 PROJECT_CHECKS := xprop-rtl xprop-synth xprop-layout scan-shift slvt-share spares
 
 .PHONY: project-checks $(PROJECT_CHECKS)

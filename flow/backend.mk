@@ -14,7 +14,8 @@ route: $(FLOW_DIR)/detail_route.odb
 layout: $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb $(BACKEND_CONSTRAINTS)
-$(FLOW_DIR)/repair_timing.odb: $(FLOW_DIR)/cts.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/scan_order.odb: $(FLOW_DIR)/cts.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/repair_timing.odb: $(FLOW_DIR)/scan_order.odb $(BACKEND_CONSTRAINTS)
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/repair_timing.odb $(BACKEND_CONSTRAINTS)
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb $(BACKEND_CONSTRAINTS)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb $(BACKEND_CONSTRAINTS)
@@ -24,6 +25,7 @@ $(FLOW_DIR)/final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/eco.odb $(BAC
 	@$(FLOW_ENV) $(PNR) $< > $(FLOW_DIR)/final.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final.log; exit 1; }
 
 $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) $(FLOW_DIR)/final_summary.rpt: $(FLOW_DIR)/final.odb ;
+$(FLOW_DIR)/scan_order.txt $(FLOW_DIR)/scan_order_hops.rpt: $(FLOW_DIR)/scan_order.odb ;
 
 # GDS MERGE
 $(FLOW_FINAL_GDS): $(FLOW_FINAL_DEF) flow/gds.py

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $thread_count
 
-read_corners cts
+read_corners scan_order
 
 set ::clock_tree_built 1
 read_func_constraints

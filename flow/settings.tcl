@@ -82,6 +82,14 @@ set scan_core_chains 8
 set scan_enable_buffer BUFx4f_ASAP7_75t_$added_flavor
 set scan_enable_fanout 20
 
+# Scan order on the clock tree. A flop with less setup slack than this at its
+# QN counts its scan hop five times in the path length, and a hop longer than
+# the isolation length out of it gets a buffer.
+set scan_critical_slack 150              ;# ps
+set critical_hop_weight 5.0
+set scan_hop_isolation 10.0              ;# um
+set scan_hop_buffer BUFx2_ASAP7_75t_$added_flavor
+
 # SPARES
 set spare_share 0.02
 set spare_cluster_gates {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AND2x2 OR2x2 NAND3x1 AO22x1 AOI22x1 OAI21x1 XOR2x1}
