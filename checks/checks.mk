@@ -13,7 +13,7 @@ CHECK_NETLIST = $(if $(filter placed,$(CHECK_LAYOUT)),$(FLOW_PLACED_NETLIST),$(F
 # The chains are stitched on the placement and ordered again on the clock
 # tree, so each layout has its own chain file.
 SCAN_CHAIN_FILE = $(if $(filter placed,$(CHECK_LAYOUT)),$(BUILD)/flow/scan_chains.txt,$(BUILD)/flow/scan_order.txt)
-PROJECT_CHECKS := xprop-rtl xprop-synth xprop-layout scan-shift slvt-share spares
+PROJECT_CHECKS := xprop-rtl xprop-synth xprop-layout scan-shift slvt-share spares hold-buffers
 
 .PHONY: project-checks $(PROJECT_CHECKS)
 
@@ -80,3 +80,7 @@ slvt-share: $(CHECK_DEF)
 
 spares: $(CHECK_DEF) $(SCAN_CHAIN_FILE)
 	@$(PYTHON) checks/spares.py $(CHECK_DEF) --chains $(SCAN_CHAIN_FILE) --self-test
+
+# Hold buffers on the scan hops, at most 500 since release 1.1
+hold-buffers: $(CHECK_DEF)
+	@$(PYTHON) checks/hold_buffers.py $(CHECK_DEF) --limit 500 --self-test
