@@ -46,7 +46,10 @@ proc net_signatures {} {
   return $signatures
 }
 
-set setup_margin 0
+# The routed block keeps the 61 ps of setup slack at SS that release 1.0
+# signed off with. This stage's extraction reads about 10 ps under sign-off,
+# so the round aims at 55 ps here.
+set setup_margin 55
 set hold_margin 5
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   set before [net_signatures]
@@ -59,8 +62,15 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -few_cells
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+  }
+
+  # Hold is repaired only where it misses, so that a setup round does not pad
+  # endpoints that meet hold already.
+  if {[sta::worst_slack -min] < $hold_margin} {
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  }
 
   # Unchanged cells are locked while the new and resized ones are legalized.
   set locked {}
