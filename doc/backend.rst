@@ -11,6 +11,7 @@ reruns the stage that it touches and those after it.
 stage          script                        checkpoint
 =============  ============================  ================================
 clock tree     ``flow/cts.tcl``              ``cts.odb``
+scan order     ``flow/scan_order.tcl``       ``scan_order.odb``
 repair         ``flow/repair_timing.tcl``    ``repair_timing.odb``
 global route   ``flow/global_route.tcl``     ``global_route.odb``
 detail route   ``flow/detail_route.tcl``     ``detail_route.odb``
@@ -65,6 +66,58 @@ Clock tree
 On the placed netlist the core tree has 12,421 sinks, 416 buffers and 20 SRAM
 leaf buffers, and the ring tree 182 sinks and 14 buffers.
 
+Scan order
+----------
+
+The chains are stitched on the first global placement, before the clock
+tree exists (see the floorplan note). Along that Hilbert curve 8,438 of the
+13,952 hops joined flops on different clock leaves. A scan hop has no logic
+between QN and the next SI, so at FF a hop into a later leaf misses hold.
+Release 1.0's repair buffered 3,033 scan inputs directly and strung 512 more
+buffers before them.
+
+``flow/scan_order.tcl`` starts from the tree's checkpoint and stitches the
+chains again, before any hold repair:
+
+- The trees of ``clk`` and ``ring_clk`` are walked depth first from the port,
+  through buffers, inverters and clock gates. All flops of a leaf follow one
+  another, and so do all leaves of a buffer or clock gate, so a crossing
+  mostly joins two sibling leaves. These share their clock path up to the
+  last buffer, where the OCV derates cancel.
+- At each node the walk visits the node's own flops and its subtrees, nearest
+  first from where the chain stands. Within a leaf it starts at the flop
+  nearest to the chain, goes on to the nearest flop, and then shortens the
+  path by reversing segments.
+- A synchronizer's second stage follows its first, as before.
+- The core walk is cut into eight chains of 1,697 or 1,698 flops. Where a
+  chain's last flop is not known after reset (see the floorplan note), the
+  nearest known flop, preferably one of the same leaf, moves to its end.
+  The ring walk makes chain 8 in the same way.
+- Each SI leaves its old hop and joins the QN net of the flop before it. The
+  buffers and inverter pairs that earlier repairs put on the old hops, and
+  that now drive nothing, are removed. The port buffer of each ``scan_out``
+  takes the new chain end directly.
+- The chains are traced again by query and must equal the order written to
+  ``build/flow/scan_order.txt``, which the scan-shift check reads.
+
+Leaves are not compact. One leaf of engine 2 spans 42 um, so some hops are
+long, and a long SI wire on a QN that also drives a critical path slows it.
+Three rules keep the new hops off such paths. A flop whose QN has less than
+150 ps of setup slack counts its hop five times in the path length, a leaf is
+left by a flop with more slack where it has one, and a hop of more than
+10 um out of such a flop gets a buffer (``scan_hop_buffer_*``) beside it.
+
+``build/flow/scan_order_hops.rpt`` gives, for the old and the new order, each
+chain's leaf crossings, crossings into a later leaf, scan wire within and
+across leaves, and the hops under the repair's 15 ps hold margin and under
+zero at FF. The scan enable tree and the spare flops are not touched.
+
+On the current netlist the walk crosses leaves 983 times where the placement's
+order crossed 8,438 times, and leaves 186 hops under the hold margin at FF
+where there were 2,731. The scan wire grows from 21.9 to 44.2 mm, because a
+leaf's flops stand among those of other leaves. The record of release 1.1
+(``runs/release_1_1.rst``) shows the attempts that led here.
+
 Timing repair
 -------------
 
@@ -72,10 +125,10 @@ The repair stage first writes the worst paths at both corners to
 ``repair_timing_paths.rpt``. It then frees the SLVT cells, which placement
 kept out, repairs setup with a margin of 20 ps and hold with a margin of 15 ps,
 and legalizes. The margins cover what routing adds. Hold repair sees both
-corners, and FF binds. Of the 4,951 hold buffers in the final block, 2,751
-drive a scan input, where a flop's QN reaches the next SI with no logic
-between, and 278 drive a flop's D. Most of the rest stand in strings before
-those.
+corners, and FF binds. ``checks/hold_buffers.py`` sorts the hold buffers of
+the final block by what they reach through buffers alone (see the checks
+note). With the chains ordered on the tree, 214 of 1,792 drive a scan input
+or stand before one, where release 1.0 had 3,545 of 5,032.
 
 Split legality must keep 200 ps of setup slack at SS after routing, for the
 gates that rev B adds to it. Every repair step (after the tree, in this stage,
@@ -108,14 +161,23 @@ ECO
 ---
 
 The ECO stage extracts the routed wires and runs a round only where something
-misses: setup below 0 (a split-legality path below its reserve counts), hold
-below 5 ps at either corner, or a slew, capacitance or fanout limit. A round repairs on the extracted wires, legalizes
-the new and resized cells with all others locked, removes the wires of every
-net whose pins changed, and routes them again from an incremental global
-route. On the run below nothing missed, so the stage only checked. On an
-earlier four-engine layout, a round forced with a 12 ps hold margin added 793
-hold buffers, rerouted 1,959 nets and raised hold at FF from 9.5 to 15.0 ps
-with no routing violation, in under 20 s.
+misses: setup below 55 ps (a split-legality path below its reserve counts),
+hold below 5 ps at either corner, or a slew, capacitance or fanout limit. A
+round repairs setup only when setup misses, and hold only when hold misses
+after that, since the router's hold repair also pads endpoints that meet hold
+narrowly (98 buffers in one trial). It legalizes the new and resized cells with
+all others locked, removes the wires of every net whose pins changed, and
+routes them again from an incremental global route.
+
+The 55 ps keep the setup slack that release 1.0 signed off with (61 ps at
+SS), since this stage's extraction reads about 10 ps under sign-off (41.0
+against 50.8 ps on one layout). With the scan order of release 1.1 the
+routed block came out at 46.0 ps here, and the round swapped the threshold
+voltage of six cells and upsized one, for 55.8 ps (60.9 ps in the final
+stage). On an earlier four-engine
+layout, a round forced with a 12 ps hold margin added 793 hold buffers,
+rerouted 1,959 nets and raised hold at FF from 9.5 to 15.0 ps with no routing
+violation, in under 20 s.
 
 Final database and GDS
 ----------------------
@@ -157,8 +219,8 @@ ring_clk    registers  135 to 140   5         60, 350
 Results
 -------
 
-The run below is the flow of this note on the three-engine netlist (51,807
-cells from synthesis), from the floorplan to the GDS in 4 minutes at 8
+The run below is the flow of this note on the three-engine netlist (51,279
+cells from synthesis), from the floorplan to the GDS in 7 minutes at 8
 threads. Setup slacks after the repair steps hold the split-legality bound.
 
 ==================  ===========  ===========  ==========  ==========================
@@ -166,31 +228,25 @@ stage               setup SS ps  hold FF ps   area um2    notes
 ==================  ===========  ===========  ==========  ==========================
 detail placement    -15.6                                 ideal clocks, 854 port
                                                           buffers
-clock tree          +34.5        -42.8                    before hold repair
-repair              +40.9        +15.0        15,123      3,767 hold buffers
-global route        +34.7        +11.2        15,231      overflow 1 (M5), 1,096 more
-                                                          hold buffers
-detail route        +42.8        +10.6                    extracted, 0 violations
-final               +42.8        +10.6        15,231      0 violations
-sign-off            +51.8        +6.0                     TT: +246 setup, +13.6 hold
+clock tree          +46.9        -45.6                    before hold repair
+scan order          +31.1        -22.1                    983 leaf crossings, 10 hop
+                                                          buffers
+repair              +42.0        +15.0        14,936      1,442 hold buffers, no
+                                                          setup repair
+global route        +36.6        +14.0        14,970      overflow 53, 322 more hold
+                                                          buffers
+detail route        +46.0        +12.8                    extracted, 0 violations
+ECO                 +55.8        +12.8                    6 cells to LVT or SLVT, 1
+                                                          upsized
+final               +60.9        +12.8        14,970      0 violations
 ==================  ===========  ===========  ==========  ==========================
 
-The area counts cells and macros. The final block has 63,501 cells (10,353
-um2, fill and taps aside), 1,934 (3.0%) of them SLVT. The first global route
-overflowed 6,194 tracks, and the extra rounds left one, at the notch's corner,
-which the router cleared. The worst path through split legality has 278 ps at
-SS (engine 2). The whole sign-off run passed every check but ``record``, which
-wants the run's row in ``runs/signoff.csv``: a clock latency of 250 ps, 45 ps
-of skew, 14 ps of port skew, 26 ps of clock slew, 99 mW, and an IR drop of
-2.47% on VDD and 1.87% on VSS. The scan shift, the four-state reset runs, the
-SLVT share and the spare cells passed on this layout too.
-
-The layout before this one differed in the power grid (M7 pairs every 10.8
-um, 0.12 um M5 straps over the 64x28 macros) and in the electrical repair,
-which kept ``test_mode`` and ``scan_en`` under case analysis. Its sign-off
-failed on IR drop (4.06% on VDD, 3.11% on VSS, at engine 2's snapshot macro)
-and on slew (345 ps against 320 on the inverted ``test_mode``), and passed the
-rest that this run passed.
+The area counts cells and macros. The final block has 60,075 cells (10,092
+um2, fill and taps aside), 209 (0.3%) of them SLVT. The first global route
+overflowed 9,162 tracks and the extra rounds left 53, which the router
+cleared. Release 1.0's layout, stitched on the placement, ended its global
+route with 18 and had 63,331 cells (10,352 um2) here. The sign-off figures of
+the release are in the README and in ``runs/``.
 
 What was not checked
 --------------------
@@ -201,5 +257,6 @@ What was not checked
   FF library lacks.
 - DRC ran on 76 of the die's 380 windows, as sign-off draws them. Its 45,079
   markers in the 15 rules that stock blocks also break were not judged.
-- The hold buffers (4,951, most on scan inputs) were not reduced. Ordering the
-  chains by clock leaf after the tree would remove many of them.
+- The scan order was judged by the flow's own hold estimate before repair and
+  by the hold buffers that the repair then added, not by a count of hold
+  fixes in sign-off, which has none.

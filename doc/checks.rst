@@ -1,11 +1,11 @@
 Project checks
 ==============
 
-The sign-off command judges most of the block. Six targets that it does not
-measure are checked by our own scripts: the scan shift through every chain, a
-four-state run from power-up through the resets, the SLVT share, the spare
-cells and the hand-off abstract in ``checks/``, and the XOR of rev B against
-rev A in ``eco/``. Each prints one line per figure and exits non-zero on a
+The sign-off command judges most of the block. Seven targets that it does
+not measure are checked by our own scripts: the scan shift through every
+chain, a four-state run from power-up through the resets, the SLVT share, the
+spare cells, the hold buffers on scan hops and the hand-off abstract in
+``checks/``, and the XOR of rev B against rev A in ``eco/``. Each prints one line per figure and exits non-zero on a
 miss, and also when an input is missing, a line cannot be read, the simulator
 fails or the run times out.
 
@@ -19,17 +19,19 @@ target             reads                           passes when
                                                    file says
 ``slvt-share``     the placed or routed DEF        SLVT cells are at most 32% of the cells
 ``spares``         that DEF, the chain file        the spare targets below hold
+``hold-buffers``   the routed DEF                  at most 500 hold buffers drive a scan input or
+                                                   stand before one
 ``views``          the abstract, the Liberty       the abstract and the Liberty area describe the L
                    views and the routed DEF        (below)
 ``revb-xor``       rev A's and rev B's GDS         no shape differs on any layer below M1
 =================  ==============================  ==================================================
 
-``make project-checks`` runs the first six, ``make views`` ends with the
+``make project-checks`` runs the first seven, ``make views`` ends with the
 abstract check, and ``make signoff-revb`` runs the XOR. Each can run alone. The layout
 targets read the routed block, or the placed one with ``CHECK_LAYOUT=placed``.
 Logs and generated files go to ``build/checks``. A miss is listed in
-``signoff/pending`` under ``reset_xprop``, ``scan_shift``, ``slvt_share`` or
-``spares``.
+``signoff/pending`` under ``reset_xprop``, ``scan_shift``, ``slvt_share``,
+``spares`` or ``hold_buffers``.
 
 Four-state reset run
 --------------------
@@ -65,8 +67,10 @@ own names. The SRAMs use the models in ``tb/models``.
 Scan shift
 ----------
 
-``checks/scan_shift.py prepare`` reads the chain file that the scan stitching
-writes (``build/flow/scan_chains.txt``). A chain starts with a line
+``checks/scan_shift.py prepare`` reads the chain file of the layout under
+test: ``build/flow/scan_order.txt``, which the scan order stage writes on the
+clock tree, for the routed block, and ``build/flow/scan_chains.txt`` for the
+placed one. A chain starts with a line
 ``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH`` and lists its flops from the scan
 input on, one a line. The script requires nine chains, 0 to 7 on ``clk`` and 8
 on ``ring_clk``, and writes a probe module that reads the QN pin of every chain
@@ -87,6 +91,18 @@ and ``scan_out`` shows the QN of the last flop. ``checks/scan_shift.py check``
 compares every output bit once the chain is full, and the state of every flop
 at eight points 17 cycles apart. A swapped pair of flops is missed by one such
 snapshot with probability one half, and by all eight with about 0.4%.
+
+Hold buffers on scan hops
+-------------------------
+
+``checks/hold_buffers.py`` reads the routed DEF with its nets and takes the
+buffers that hold repair added by their ``hold`` prefix. Each is sorted by
+what its output reaches through buffers alone: a scan input (SI) on its own
+net or behind a string of buffers, a flop's D in the same two ways, or logic,
+a macro or a port. The script prints the count of each kind and fails when
+more than 500 reach a scan input, the bound that release 1.1 set when the
+chains were ordered on the clock tree. It also fails when the layout holds no
+hold buffer at all, since the prefix would then have changed.
 
 SLVT share
 ----------
@@ -163,8 +179,8 @@ rev B by 1 nm in a copy and must see the check fail.
 Bad inputs
 ----------
 
-Each script must fail on a bad input. ``slvt-share``, ``spares`` and
-``scan-shift`` run their own bad copies every time (``--self-test``) and fail
+Each script must fail on a bad input. ``slvt-share``, ``spares``,
+``hold-buffers`` and ``scan-shift`` run their own bad copies every time (``--self-test``) and fail
 if a copy passes:
 
 - For the SLVT share, a third of the cells are turned SLVT, and one cell is
@@ -173,6 +189,8 @@ if a copy passes:
   the spare flops are left out of the chains.
 - For the scan shift, two neighbouring flops are listed in the wrong order,
   and one flop is missing from a chain.
+- For the hold buffers, a buffer named like a hold buffer is put on every
+  scan input.
 - For the XOR, one filler cell of rev B is moved by 1 nm.
 - For the abstract, the bounding rectangle is obstructed on every layer, M8
   is obstructed, the ``OVERLAP`` footprint is left out, a signal pin is left

@@ -278,9 +278,13 @@ four-state reset run of the netlist (``make xprop-layout``) has the last word.
 ``scan_en`` drives a tree of buffers, each with at most 20 loads from nearby
 flops.
 
-``build/flow/scan_chains.txt`` gives the order for the scan shift simulation:
-for each chain a line ``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH``, then its
-flops one a line, from the scan input to the scan output.
+``build/flow/scan_chains.txt`` gives this order: for each chain a line
+``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH``, then its flops one a line, from
+the scan input to the scan output. It serves the placed block only. Once the
+clock tree is built, the back end's scan order stage stitches the chains again
+along the tree, with the same rules for synchronizers and chain ends, and
+writes the final order to ``build/flow/scan_order.txt`` in the same format
+(see the back-end note).
 
 Spare cells
 -----------

@@ -249,8 +249,9 @@ hung on the register tree after it is built. Targets are 60 ps of skew and
 
 Scan has nine chains, ``scan_in[7:0]`` on ``clk`` and ``scan_in[8]`` on
 ``ring_clk``, so no chain mixes clocks. Flops are swapped to scan flops after the
-floorplan and stitched by location after the first global placement. No chain
-ends on a synchronizer's first stage.
+floorplan, stitched by location after the first global placement, and
+stitched again along the clock tree once it is built, so that neighbours in a
+chain share a clock leaf. No chain ends on a synchronizer's first stage.
 
 Port budgets
 ~~~~~~~~~~~~
