@@ -24,6 +24,11 @@ SO4    82276e9 (clean)        3           whole sign-off    +0.061    0         
 RB1    ad9d1a6 (rev B)        3           whole sign-off    +0.061    0         +0.011      --        0      63,509      ``revb.rst``
 SO5    ad9d1a6 (clean)        3           both revisions    +0.061    0         +0.011      --        0      63,509      ``release_b.rst``
 SO6    58e123c (clean)        3           both revisions    +0.061    0         +0.011      --        0      63,509      ``release_1_0.rst``
+L5     3ec6ce7 + scan order   3           final (routed)    +0.063    0         +0.012      n/r       0      60,070      ``release_1_1.rst``
+L6     3ec6ce7 + scan order   3           final (routed)    +0.041    0         +0.013      n/r       0      60,029      ``release_1_1.rst``
+L7     3ec6ce7 + scan order   3           final (routed)    +0.056    0         +0.011      n/r       0      60,139      ``release_1_1.rst``
+L8     3ec6ce7 + scan order   3           final (routed)    +0.061    0         +0.013      53        0      60,075      ``release_1_1.rst``
+SO7    08c5c80 (clean)        3           both revisions    +0.070    0         +0.012      --        0      60,253      ``release_1_1.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L runs) or from
