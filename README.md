@@ -13,45 +13,79 @@ L-shaped outline, with spare cells for a metal-only rev B.
 
 ![Routed layout of gulbene_ctd](doc/layout.png)
 
-This commit is release 1.0 of the block, rev A and rev B.
+This commit is release 1.1 of the block, rev A and rev B. Release 1.1 stitches
+the scan chains again along the clock tree, which removes most of the hold
+buffers on scan hops, and changes nothing else in the function, constraints
+or outline. Release 1.0 stays at commit 3ec6ce7, which builds from its own
+checkout: a clean build of it gave SO6's figures again before this release.
 
 ## Targets and results
 
-Figures from run SO6 (`runs/release_1_0.rst`): `make signoff` from a clean
-checkout of commit 58e123c, beside the specification's locked limits, which
-signed off rev A and rev B with `lock`, `goals` and `record` judged. This
-commit adds only the run's record and this file to 58e123c. Rev A's layout in
-SO6 is byte for byte that of runs SO4 and SO5. Synthesis, clock and legality
-figures are from the same run, and the throughput from the testbench's
-workload.
+Figures from run SO7 (`runs/release_1_1.rst`): `make signoff` from a clean
+checkout of commit 08c5c80, beside the specification's locked limits, which
+signed off rev A and rev B with `lock`, `goals` and `frozen` judged, and
+wrote its figures to `runs/signoff.csv` (`--record`) in place of comparing
+them. The commits after 08c5c80 add only the
+run's record, its figures file, the layout picture and documents. Synthesis, clock
+and legality figures are from the same run, and the throughput from the
+testbench's workload.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C with OCV | 850 MHz (1.176 ns) | +0.061 ns slack |
-| hold at FF (and SS) | met | +0.011 ns (+0.035 ns) |
-| ring clock, and scan shift at 100 MHz | 10 ns | met (shift setup +0.955 ns) |
+| core clock, setup at SS, 0.63 V, 100 C with OCV | 850 MHz (1.176 ns) | +0.070 ns slack |
+| hold at FF (and SS) | met | +0.012 ns (+0.035 ns) |
+| ring clock, and scan shift at 100 MHz | 10 ns | met (shift setup +0.953 ns) |
 | engines | 3 to 5 (planned 4) | 3, chosen from the trial synthesis |
 | throughput per engine | 0.5 regular bins per cycle | 0.558 bins per decoding cycle (lowest engine) |
 | block throughput | 1.5 to 2.5 bins per cycle | 1.5 bins per cycle |
-| cells | about 50,000 placed (estimate) | 51,279 synthesized, 63,509 placed |
+| cells | about 50,000 placed (estimate) | 51,279 synthesized, 60,253 placed |
 | SRAMs | 18 to 22 | 18 (12 x 256x32, 6 x 64x28) |
 | starting utilization over the L, with spares | 53% | 52.8% |
 | frozen outline | from 53%; bounding rectangle at most 36,393.5 um2 | 197.64 x 184.14 um (36,393 um2) less a 98.82 x 92.07 um notch, 27,295 um2 |
 | SLVT share | at most 32% of cells | 0.3% |
 | signal layers | M1 to M7 | M2 to M7 used, M8 and M9 empty |
 | static IR drop per rail | 3% | 2.46% VDD, 1.87% VSS (estimate: SRAM power as stated) |
-| clock skew and insertion at SS | 60 ps, 350 ps | 35 ps, 275 ps (own report) |
-| split-legality slack after routing | 0.20 ns | 0.250 ns (worst engine) |
-| spare cells | about 2% of cell area | 1.8% (186.5 of 10,359 um2), with spare flops on clock leaves and in chains |
+| clock skew and insertion at SS | 60 ps, 350 ps | 35 ps, 276 ps (own report) |
+| split-legality slack after routing | 0.20 ns | 0.256 ns (worst engine) |
+| spare cells | about 2% of cell area | 1.85% (186.5 of 10,100 um2), with spare flops on clock leaves and in chains |
 | coverage, lines and branches | 90% | 100.0%, 99.8% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
 | DRC, LVS, routing | clean | clean |
-| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run SO6) |
+| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run SO7) |
+
+## Release 1.1
+
+Release 1.0 stitched the scan chains along a Hilbert curve before the clock
+tree existed, and hold repair then spent 3,545 of its 5,032 buffers on scan
+hops that crossed clock leaves. Release 1.1 stitches them again along the
+tree, before hold repair (`doc/backend.rst`, Scan order), with the same chain
+count, lengths, synchronizer pairs, chain ends and spare flops. Its targets,
+set against release 1.0's run SO6:
+
+| target | release 1.0 (SO6) | release 1.1 (SO7) |
+|---|---|---|
+| hold buffers on or before a scan input, at most 500 | 3,545 | 199 (`checks/hold_buffers.py`) |
+| leaf crossings in the chains | 8,438 | 983 |
+| placed cells, lower by at least the 3,259 hold buffers removed | 63,509 | 60,253 (3,256 fewer, missed by 3) |
+| cell area, lower by at least their 258.6 um2 | 10,359.4 um2 | 10,100.0 um2 (259.4 less) |
+| power on the workload at TT, lower | 99.400 mW (logic 11.609) | 99.406 mW (logic 11.614), missed |
+| setup at SS, at least | +0.061 ns | +0.070 ns |
+| hold at FF, at least | +0.011 ns | +0.012 ns |
+| split-legality slack, each engine at least 200 ps | 296, 250, 294 ps | 299, 256, 296 ps |
+| IR drop on VDD, at most | 2.46% | 2.46% |
+| skew and insertion, within 60 and 350 ps | 35, 275 ps | 35, 276 ps |
+| scan shift through nine chains | passed | passed, and failed on a broken hop |
+| `make check` in CI | passed | passed in 17 minutes |
 
 ## Status
 
 Closed:
 
+- release 1.1: the chains are stitched along the clock tree by a scripted
+  stage between the tree and hold repair, the hold buffers on scan hops fell
+  from 3,545 to 199, and every margin of release 1.0 held or grew; rev B was
+  built unchanged on the new base and signed off (run SO7,
+  `runs/release_1_1.rst`);
 - rev A of the block: RTL, testbench, model and cases, constraints for both
   modes, the flow from synthesis to GDS, and a whole sign-off run from a clean
   checkout with SIGNOFF PASS and the project's own checks passing (scan shift
@@ -84,8 +118,15 @@ Open:
   is taken from the workload only. An 8K60 stream leaves each of the three
   engines 20,833 cycles a CTU on average, so these waits do not limit
   real-time decoding (`doc/verification.rst`, Throughput);
-- the margins are thin in two places: 11 ps of hold at FF in the crossbar's
-  queue and 0.5 points of IR margin on VDD;
+- two targets of release 1.1 are missed by a small figure. Power on the
+  workload is 99.406 mW against 1.0's 99.400: the removed hold buffers drew
+  only 7 uW, while the tree order doubles the scan wire (21.9 to 44.2 mm),
+  whose coupling costs the clock nets 10 uW. Placed cells fell by 3,256, 3
+  fewer than the hold buffers removed, because the new order adds 10 buffers
+  on long hops out of critical flops and 10 slew buffers on long scan wires.
+  Two layouts and one estimate were tried (`runs/release_1_1.rst`, Power);
+- the margins are thin in two places: 12 ps of hold at FF on a scan hop into
+  engine 0's descriptor and 0.5 points of IR margin on VDD;
 - two mutants survive: the status handshake's reset value, which no port
   shows, and the reset of the wavefront registers, which has no effect within
   the specified reset length;
@@ -109,12 +150,12 @@ resized. `make signoff` signs off both revisions and runs the XOR.
 
 | item | target | rev B |
 |---|---|---|
-| setup at SS, hold at FF | met | +0.061 ns, +0.011 ns |
+| setup at SS, hold at FF | met | +0.070 ns, +0.012 ns |
 | equivalence with the patched RTL | proved | PASS (`equiv` and `rtl`) |
 | cells added, moved, resized | none | none (`frozen`, 7 of 7) |
 | XOR of every layer below M1 against rev A | empty | empty (`eco/xor.py`) |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
-| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run SO6) |
+| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run SO7) |
 
 ## Building and testing
 
@@ -150,7 +191,7 @@ OpenROAD-flow-scripts. `.ci/run` installs the packages that it needs.
 | `model/`, `tests/cases/` | the reference model and the cases that it generates |
 | `constraints/` | the SDC of each mode |
 | `flow/` | one script per stage, from floorplan to GDS and ECO |
-| `checks/` | the project's own checks (scan shift, four-state reset, SLVT share, spares, hand-off abstract) |
+| `checks/` | the project's own checks (scan shift, four-state reset, SLVT share, spares, hold buffers on scan hops, hand-off abstract) |
 | `eco/` | rev B: the source patch, the metal-change script, its make rules and the XOR check |
 | `signoff/` | the sign-off configurations of rev A and rev B, the specification's limits and the pending list |
 | `tools/` | everything that names the project's four tools |
