@@ -127,8 +127,8 @@ kept out, repairs setup with a margin of 20 ps and hold with a margin of 15 ps,
 and legalizes. The margins cover what routing adds. Hold repair sees both
 corners, and FF binds. ``checks/hold_buffers.py`` sorts the hold buffers of
 the final block by what they reach through buffers alone (see the checks
-note). With the chains ordered on the tree, 214 of 1,792 drive a scan input
-or stand before one, where release 1.0 had 3,545 of 5,032.
+note). With the chains ordered on the tree, 199 of 1,773 drive a scan input
+or stand before one, where release 1.0 had 3,545 of 5,032 (runs SO8 and SO6).
 
 Split legality must keep 200 ps of setup slack at SS after routing, for the
 gates that rev B adds to it. Every repair step (after the tree, in this stage,

@@ -29,14 +29,16 @@ L6     3ec6ce7 + scan order   3           final (routed)    +0.041    0         
 L7     3ec6ce7 + scan order   3           final (routed)    +0.056    0         +0.011      n/r       0      60,139      ``release_1_1.rst``
 L8     3ec6ce7 + scan order   3           final (routed)    +0.061    0         +0.013      53        0      60,075      ``release_1_1.rst``
 SO7    08c5c80 (clean)        3           both revisions    +0.070    0         +0.012      --        0      60,253      ``release_1_1.rst``
+P1     3ec6ce7 (clean)        3           final, power      +0.050    0         +0.012      18        0      63,331      ``release_1_1.rst``
+SO8    11fba4a (clean)        3           both revisions    +0.070    0         +0.012      --        0      60,253      ``release_1_1.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L runs) or from
-the sign-off run (SO runs). Overflow is the global router's count after its
-last round (n/r: not recorded for that run), and DRC the detailed router's
-markers (sign-off's DRC deck found
-no violation in SO1 and SO2). Cells are placed cells with the spares, without
-fill, taps or decaps.
+the sign-off run (SO runs). P1 ran only sign-off's parasitics and power checks,
+so its slacks and cells are the flow's own. Overflow is the global router's
+count after its last round (n/r: not recorded for that run), and DRC the
+detailed router's markers (sign-off's DRC deck found no violation in SO1 and
+SO2). Cells are placed cells with the spares, without fill, taps or decaps.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of

@@ -194,21 +194,65 @@ Power
 -----
 
 The power target, below release 1.0's 99.4 mW on the workload at TT, is not
-met: 99.406 mW against 99.400. The logic's share rose from 11.609 to
-11.614 mW while the macros stayed at 87.792. The hold buffers of
-release 1.0 drew only 26 uW, since a scan input toggles only with the flop
-before it and most flops toggle rarely in the workload. Removing 3,259 of
-them saved 7 uW. The walk along the tree doubles the scan wire, from 21.9 to
-44.2 mm, because a leaf's flops stand among those of other leaves, and the
-extracted wire capacitance grows from 74.1 to 78.9 pF. The clock nets, which
-kept their length (42,969 against 42,992 um), couple to the new wire and drew
-10 uW more, and the flops 2 uW more.
+met: 99.406 mW against 99.400. The macros stayed at 87.792 mW and the logic's
+share rose from 11.609 to 11.614 mW.
 
-Two layouts (L6, L8) measured the power. A third idea was estimated on L8's
-placement and not run: ordering the flops of sibling leaves together, which
-share all of the clock path but the last buffer, would cut the scan wire by
-4.4 mm at most, against the 22 mm that the tree order adds. The target stays
-open with its figure and cause.
+SO7's record first put the rise down to coupling between the clock nets and
+the longer scan wire. Run P1 tested that. It rebuilt release 1.0's layout from
+a clean clone of 3ec6ce7 at 8 threads (``make layout``), and ran sign-off's
+``parasitics`` and ``power`` checks alone on it, each with its own ``--out``.
+Its power, 99.400 mW, equals SO6's. The power check writes every instance's
+power to ``power/instances.tsv``, and the TT parasitics hold the coupling
+capacitance of every net, so the two layouts were compared group by group
+(P1 against SO8, whose figures equal SO7's):
+
+=============================================  ==========  ==========  =======
+group (uW at TT, workload)                     1.0 (P1)    1.1 (SO8)   change
+=============================================  ==========  ==========  =======
+clock buffers and clock gates (1,796)          4,737.4     4,747.2     +9.8
+flops (13,961)                                 5,860.0     5,861.6     +1.6
+hold buffers (5,032 and 1,773)                 25.7        19.5        -6.2
+buffers on hops out of critical flops (10)     --          0.1         +0.1
+other cells                                    985.5       985.1       -0.4
+=============================================  ==========  ==========  =======
+
+- The 5,032 hold buffers of release 1.0 drew 25.7 uW together, about 5 nW
+  each, because the nets that they drive toggle rarely in the workload.
+  Removing 3,259 of them saved 6.2 uW, which bounds what the target could
+  gain from them.
+- The flops drew 1.6 uW more, all of it switching power of their QN nets,
+  which now carry 22 mm more scan wire.
+- The clock drew 9.8 uW more, 8.8 uW of it switching power. The clock nets'
+  extracted capacitance rose from 5,857 to 5,999 fF: 211 fF more on some
+  nets and 69 fF less on others. Their coupling to the nets that reach a scan
+  input stayed at 8.3 and 8.5 fF, so the rise is not coupling to the scan
+  wire. It is coupling between clock nets (1,275 to 1,389 fF, counted on both
+  nets of a pair) and to other signals (688 to 710 fF), where the router put
+  the clock wires on other tracks among the changed signal routes. The tree
+  is the same in both releases, and legalization after hold repair moved 5
+  of its 1,213 buffers, by 4.4 um at most.
+
+The scan order's own effect is therefore -4.6 uW, and the router's variation
+in the clock nets' capacitance, +9.8 uW, outweighs it. No order of the chains
+sets that variation. A fix would change the clock's routing, for example a
+spacing rule on the lower clock nets, which release 1.1 leaves as it was.
+Two layouts measured the power (L6, L8) and one idea on the wire was
+estimated (ordering sibling leaves together, at most 4.4 mm less); P1 then
+showed that the wire is not the cause. The target stays open with its figure
+and this cause.
+
+Placed cells
+------------
+
+Placed cells fell by 3,256 against 3,259 hold buffers removed, so that target
+is missed by 3, while cell area fell by 259.4 um2 against the removed buffers'
+258.6 um2. A count of the final DEFs of P1 and SO8 by instance name gives the
+rest: the scan order stage adds 10 buffers on hops out of critical flops, the
+repair adds 10 slew buffers (57 to 67, on long hops and on the new chain ends'
+wires to their ``scan_out`` port buffers), it uses 13 fewer rebuffering
+buffers (3,089 to 3,076), and 4 buffers and inverters of the old hops are
+gone. The isolation buffers are what keeps setup at release 1.0's level
+(L6 and L7 above).
 
 Checks on the new order
 -----------------------

@@ -21,14 +21,13 @@ checkout: a clean build of it gave SO6's figures again before this release.
 
 ## Targets and results
 
-Figures from run SO7 (`runs/release_1_1.rst`): `make signoff` from a clean
-checkout of commit 08c5c80, beside the specification's locked limits, which
-signed off rev A and rev B with `lock`, `goals` and `frozen` judged, and
-wrote its figures to `runs/signoff.csv` (`--record`) in place of comparing
-them. The commits after 08c5c80 add only the
-run's record, its figures file, the layout picture and documents. Synthesis, clock
-and legality figures are from the same run, and the throughput from the
-testbench's workload.
+Figures from run SO8 (`runs/release_1_1.rst`): `make signoff` from a clean
+checkout of commit 11fba4a, beside the specification's locked limits, which
+signed off rev A and rev B with `lock`, `goals`, `record` and `frozen` judged.
+Its figures equal those that run SO7, on commit 08c5c80 with the same flow,
+wrote to `runs/signoff.csv`. The commits after 11fba4a add only the run's
+record and documents. Synthesis, clock and legality figures are from the same
+run, and the throughput from the testbench's workload.
 
 | target | specification | measured |
 |---|---|---|
@@ -51,7 +50,7 @@ testbench's workload.
 | coverage, lines and branches | 90% | 100.0%, 99.8% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
 | DRC, LVS, routing | clean | clean |
-| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run SO7) |
+| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run SO8) |
 
 ## Release 1.1
 
@@ -62,7 +61,7 @@ tree, before hold repair (`doc/backend.rst`, Scan order), with the same chain
 count, lengths, synchronizer pairs, chain ends and spare flops. Its targets,
 set against release 1.0's run SO6:
 
-| target | release 1.0 (SO6) | release 1.1 (SO7) |
+| target | release 1.0 (SO6) | release 1.1 (SO8) |
 |---|---|---|
 | hold buffers on or before a scan input, at most 500 | 3,545 | 199 (`checks/hold_buffers.py`) |
 | leaf crossings in the chains | 8,438 | 983 |
@@ -84,7 +83,7 @@ Closed:
 - release 1.1: the chains are stitched along the clock tree by a scripted
   stage between the tree and hold repair, the hold buffers on scan hops fell
   from 3,545 to 199, and every margin of release 1.0 held or grew; rev B was
-  built unchanged on the new base and signed off (run SO7,
+  built unchanged on the new base and signed off (run SO8,
   `runs/release_1_1.rst`);
 - rev A of the block: RTL, testbench, model and cases, constraints for both
   modes, the flow from synthesis to GDS, and a whole sign-off run from a clean
@@ -118,13 +117,16 @@ Open:
   is taken from the workload only. An 8K60 stream leaves each of the three
   engines 20,833 cycles a CTU on average, so these waits do not limit
   real-time decoding (`doc/verification.rst`, Throughput);
-- two targets of release 1.1 are missed by a small figure. Power on the
-  workload is 99.406 mW against 1.0's 99.400: the removed hold buffers drew
-  only 7 uW, while the tree order doubles the scan wire (21.9 to 44.2 mm),
-  whose coupling costs the clock nets 10 uW. Placed cells fell by 3,256, 3
-  fewer than the hold buffers removed, because the new order adds 10 buffers
-  on long hops out of critical flops and 10 slew buffers on long scan wires.
-  Two layouts and one estimate were tried (`runs/release_1_1.rst`, Power);
+- two targets of release 1.1 are missed by a small figure, and stand in
+  `signoff/pending`. Power on the workload is 99.406 mW against 1.0's 99.400.
+  All of 1.0's hold buffers drew 25.7 uW, and removing 3,259 of them saved
+  6.2 uW, while the clock nets' routed capacitance varied by +142 fF between
+  the two layouts, mostly coupling between clock nets, which cost 9.8 uW.
+  Their coupling to the scan wire did not change. Placed cells fell by
+  3,256, 3 fewer than the hold buffers removed, because the new order adds
+  10 buffers on long hops out of critical flops and the repair 10 slew
+  buffers. Both are read against a rebuild of release 1.0 in
+  `runs/release_1_1.rst` (Power, Placed cells);
 - the margins are thin in two places: 12 ps of hold at FF on a scan hop into
   engine 0's descriptor and 0.5 points of IR margin on VDD;
 - two mutants survive: the status handshake's reset value, which no port
