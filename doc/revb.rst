@@ -110,8 +110,8 @@ revisions and the XOR.
 Results
 -------
 
-Run SO7 (``make signoff`` from a clean checkout, recorded in `Release 1.1:
-scan chains stitched along the clock tree`) signed off both revisions on the
+Runs SO7 and SO8 (``make signoff`` from clean checkouts, recorded in `Release
+1.1: scan chains stitched along the clock tree`) signed off both revisions on the
 base whose chains are stitched along the clock tree. The script ran unchanged
 and took the same 52 spares. Rev B met setup by 0.070 ns at SS and hold by
 0.012 ns at FF, as rev A did. ``frozen`` counted no cell added, removed,

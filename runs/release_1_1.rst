@@ -37,6 +37,31 @@ CI run on 4 more threads.
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     PASS  frozen       7 of 7 items passed, 525 s
 
+Run SO8 repeats the release run without ``--record``, on commit 11fba4a,
+in a fresh clone with an empty build folder beside the locked files. That
+commit adds only the pending list's rows for the two missed targets to SO7's
+files. ``record`` compared the run's figures with ``runs/signoff.csv`` and
+found every one equal in both revisions, so the figures below are both runs'.
+The run took 130 minutes, the last 17 of them beside a CI run.
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project-checks: 7 passed, 0 failed
+    14 passed, 0 failed
+    abstract_view: PASS
+    PASS  frozen       7 of 7 items passed, 520 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    xor: PASS
+
+The pending rows' wording was corrected after SO8 (see Power). Sign-off
+reads only rows keyed by a design's name, so the project's own rows do not
+enter its verdict.
+
 Before and after
 ----------------
 
@@ -47,7 +72,7 @@ The rest are sign-off figures unless marked. The slack of each engine's
 split legality and the clock figures are the project's own reports.
 
 ======================================  =================  =================
-figure                                  release 1.0 (SO6)  release 1.1 (SO7)
+figure                                  release 1.0 (SO6)  release 1.1 (SO8)
 ======================================  =================  =================
 hold buffers on a scan input            3,033              197
 hold buffers before a scan input        512                2
@@ -185,6 +210,7 @@ L6     port path, inverter pairs       +50.8      +13.0      60,029*   10,075.0*
 L7     port buffer takes the end       +56.3*     +11.0*     60,139*   10,082.6*  --      --
 L8     hops off critical QNs, ECO      +70.0      +11.6      60,075*   10,092.2*  199     99.406
 SO7    L8 from a clean clone           +70.0      +11.6      60,253    10,100.0   199     99.406
+SO8    SO7 with record judged          +70.0      +11.6      60,253    10,100.0   199     99.406
 =====  ==============================  =========  =========  ========  =========  ======  ========
 
 Figures marked * are the flow's own, the rest sign-off's. L7 was not signed

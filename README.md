@@ -26,7 +26,8 @@ checkout of commit 11fba4a, beside the specification's locked limits, which
 signed off rev A and rev B with `lock`, `goals`, `record` and `frozen` judged.
 Its figures equal those that run SO7, on commit 08c5c80 with the same flow,
 wrote to `runs/signoff.csv`. The commits after 11fba4a add only the run's
-record and documents. Synthesis, clock and legality figures are from the same
+record, documents and the wording of the project's own rows in the pending
+list, which sign-off passes over. Synthesis, clock and legality figures are from the same
 run, and the throughput from the testbench's workload.
 
 | target | specification | measured |
@@ -82,7 +83,9 @@ Closed:
 
 - release 1.1: the chains are stitched along the clock tree by a scripted
   stage between the tree and hold repair, the hold buffers on scan hops fell
-  from 3,545 to 199, and every margin of release 1.0 held or grew; rev B was
+  from 3,545 to 199, setup, hold, split-legality slack and IR drop held or
+  improved, and skew, insertion, SLVT share and spares stayed within their
+  bounds; rev B was
   built unchanged on the new base and signed off (run SO8,
   `runs/release_1_1.rst`);
 - rev A of the block: RTL, testbench, model and cases, constraints for both
@@ -138,7 +141,9 @@ Open:
   from the standard (CCLM in the chroma tree, and in rev A narrow chroma
   blocks in 4:2:2).
 
-The pending list, `signoff/pending`, is empty for both revisions.
+The pending list, `signoff/pending`, holds no row for a sign-off check in
+either revision. Its two rows of the project's own are the missed targets
+of release 1.1 above.
 
 ## Rev B
 
@@ -157,7 +162,7 @@ resized. `make signoff` signs off both revisions and runs the XOR.
 | cells added, moved, resized | none | none (`frozen`, 7 of 7) |
 | XOR of every layer below M1 against rev A | empty | empty (`eco/xor.py`) |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
-| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run SO7) |
+| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run SO8) |
 
 ## Building and testing
 
