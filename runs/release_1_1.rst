@@ -244,17 +244,18 @@ other cells                                    985.5       985.1       -0.4
 
 - The 5,032 hold buffers of release 1.0 drew 25.7 uW together, about 5 nW
   each, because the nets that they drive toggle rarely in the workload.
-  Removing 3,259 of them saved 6.2 uW, which bounds what the target could
-  gain from them.
+  Removing 3,259 of them saved 6.2 uW, and removing all of them could not
+  have saved more than 25.7 uW.
 - The flops drew 1.6 uW more, all of it switching power of their QN nets,
   which now carry 22 mm more scan wire.
-- The clock drew 9.8 uW more, 8.8 uW of it switching power. The clock nets'
-  extracted capacitance rose from 5,857 to 5,999 fF: 211 fF more on some
+- The clock drew 9.8 uW more, 8.8 uW of it switching power. Summed over each
+  run's TT parasitics for the 1,798 nets that the DEF marks as clock, the
+  clock nets' capacitance rose from 5,857 to 5,999 fF: 211 fF more on some
   nets and 69 fF less on others. Their coupling to the nets that reach a scan
   input stayed at 8.3 and 8.5 fF, so the rise is not coupling to the scan
   wire. It is coupling between clock nets (1,275 to 1,389 fF, counted on both
-  nets of a pair) and to other signals (688 to 710 fF), where the router put
-  the clock wires on other tracks among the changed signal routes. The tree
+  nets of a pair) and to other signals (688 to 710 fF), where the clock
+  wires run on other tracks among the changed signal routes. The tree
   is the same in both releases, and legalization after hold repair moved 5
   of its 1,213 buffers, by 4.4 um at most.
 
@@ -321,3 +322,7 @@ What was not checked
   the buffers that repair added. Sign-off has no count of hold fixes.
 - Power, IR drop and every SRAM timing figure rest on the macros' typical
   views and stated power, so they are estimates.
+- P1 ran only sign-off's parasitics and power checks, and its slacks and
+  cells are the flow's own. The group sums of the power comparison were made
+  from sign-off's files by a short script that the project does not keep,
+  and the power of single nets was not read.
