@@ -31,6 +31,7 @@ L8     3ec6ce7 + scan order   3           final (routed)    +0.061    0         
 SO7    08c5c80 (clean)        3           both revisions    +0.070    0         +0.012      --        0      60,253      ``release_1_1.rst``
 P1     3ec6ce7 (clean)        3           final, power      +0.050    0         +0.012      18        0      63,331      ``release_1_1.rst``
 SO8    11fba4a (clean)        3           both revisions    +0.070    0         +0.012      --        0      60,253      ``release_1_1.rst``
+E1     11fba4a + leaf exits   3           final (routed)    +0.057    0         +0.013      68        0      60,086      ``release_1_1.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L runs) or from

@@ -211,10 +211,11 @@ L7     port buffer takes the end       +56.3*     +11.0*     60,139*   10,082.6*
 L8     hops off critical QNs, ECO      +70.0      +11.6      60,075*   10,092.2*  199     99.406
 SO7    L8 from a clean clone           +70.0      +11.6      60,253    10,100.0   199     99.406
 SO8    SO7 with record judged          +70.0      +11.6      60,253    10,100.0   199     99.406
+E1     leaf paths face the next leaf   +57.1*     +13.0*     60,086*   10,095.0*  202     --
 =====  ==============================  =========  =========  ========  =========  ======  ========
 
-Figures marked * are the flow's own, the rest sign-off's. L7 was not signed
-off.
+Figures marked * are the flow's own, the rest sign-off's. L7 and E1 were not
+signed off.
 
 Power
 -----
@@ -280,6 +281,18 @@ wires to their ``scan_out`` port buffers), it uses 13 fewer rebuffering
 buffers (3,089 to 3,076), and 4 buffers and inverters of the old hops are
 gone. The isolation buffers are what keeps setup at release 1.0's level
 (L6 and L7 above).
+
+Run E1 tried to shorten the long hops that take these buffers. Each leaf's
+path also counted the hop to the next leaf or subtree of the walk, so that it
+ended on the side facing it. From SO8's tree checkpoint, at 8 threads, the
+wire across leaves fell from 8.5 to 7.4 mm and the buffers on hops out of
+critical flops from 10 to 6, but the wire within leaves grew from 35.7 to
+38.3 mm, and the repair put in 17 more hold buffers (1,790, 202 of them on
+scan hops). The flow counted 60,086 cells and 10,095.0 um2 against SO8's
+60,075 and 10,092.2, with setup at +57.1 ps against +60.9, so the change was
+dropped. Across L5 to E1, which differ only in the order, the flow's cell
+count ranged from 60,029 to 60,139, most of the spread in the repair's
+buffers, against a miss of 3.
 
 Checks on the new order
 -----------------------

@@ -128,7 +128,8 @@ Open:
   Their coupling to the scan wire did not change. Placed cells fell by
   3,256, 3 fewer than the hold buffers removed, because the new order adds
   10 buffers on long hops out of critical flops and the repair 10 slew
-  buffers. Both are read against a rebuild of release 1.0 in
+  buffers; an order whose leaves end toward the next leaf (run E1) gave 11
+  cells more. Both are read against a rebuild of release 1.0 in
   `runs/release_1_1.rst` (Power, Placed cells);
 - the margins are thin in two places: 12 ps of hold at FF on a scan hop into
   engine 0's descriptor and 0.5 points of IR margin on VDD;
