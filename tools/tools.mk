@@ -9,6 +9,9 @@ TCLSH ?= tclsh
 # Every layout stage is one script in a fresh session of the tool.
 PNR := $(LAYPNR) -no_init -exit
 
+# Repairs that take the tool's own options, sourced by the ECO stage
+PNR_HOOKS := tools/hooks/repair.tcl
+
 # Files of the equivalence job, for the stamps of the stages that use it
 EQ_TOOL_FILES := tools/eqcheck.yaml tools/hooks/drop_outputs.tcl
 
