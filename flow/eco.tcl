@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $::env(FLOW_HOOKS)
 set_thread_count $thread_count
 
 read_corners detail_route
@@ -46,11 +47,12 @@ proc net_signatures {} {
   return $signatures
 }
 
-# The routed block keeps the 61 ps of setup slack at SS that release 1.0
-# signed off with. This stage's extraction reads about 10 ps under sign-off,
-# so the round aims at 55 ps here.
+# The routed block keeps the 61 ps of setup slack at SS and the 11 ps of
+# hold slack at FF that release 1.0 signed off with. This stage's extraction
+# reads about 10 ps under sign-off for setup and about 1 ps over it for hold,
+# so the round aims at 55 ps and 13 ps here.
 set setup_margin 55
-set hold_margin 5
+set hold_margin 13
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   set before [net_signatures]
   set masters {}
@@ -63,13 +65,13 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   global_route -start_incremental
   repair_design
   if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -few_cells
+    repair_setup_few_cells $setup_margin
   }
 
   # Hold is repaired only where it misses, so that a setup round does not pad
   # endpoints that meet hold already.
   if {[sta::worst_slack -min] < $hold_margin} {
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_hold_misses $setup_margin $hold_margin
   }
 
   # Unchanged cells are locked while the new and resized ones are legalized.

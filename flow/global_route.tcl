@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $::env(FLOW_HOOKS)
 set_thread_count $thread_count
 
 read_corners repair_timing
@@ -31,7 +32,7 @@ set setup_margin 10
 set hold_margin 10
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_few_cells $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
