@@ -24,7 +24,7 @@ report_worst_slack -min
 # The figures after repair hold the split-legality reserve.
 reserve_split_legality_slack
 set_dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
-set setup_margin 20
+set setup_margin $repair_setup_margin
 set hold_margin 15
 repair_design
 repair_timing -setup -setup_margin $setup_margin

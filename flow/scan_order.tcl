@@ -400,13 +400,26 @@ foreach flop $flops {
 }
 set exits_moved 0
 
+# Place of the buffer that a scan port meets first
+proc scan_port_place {name} {
+  set bterm [$::block findBTerm $name]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[is_buffer [$iterm getInst]]} {
+      return [center_of [$iterm getInst]]
+    }
+  }
+  utl::error FLW 135 "$name has no port buffer"
+}
+
+# Each walk starts at the scan_in port of its clock's first chain.
 set subtree {}
 set walks {}
+set first_chains [dict create clk 0 ring_clk $scan_core_chains]
 foreach clock {clk ring_clk} {
   set root [[$block findBTerm $clock] getNet]
   measure_tree $root
   set sequence {}
-  set position [lrange [dict get $subtree $root] 1 2]
+  set position [scan_port_place scan_in\[[dict get $first_chains $clock]\]]
   walk_tree $root
   dict set walks $clock $sequence
   utl::report "$clock: [llength $sequence] scan flops in the walk of its tree"
@@ -442,10 +455,11 @@ utl::report "Found [dict size $known] flops that are known after reset and may e
 
 # CHAINS
 # The core walk is cut into eight chains of equal length, and the ring walk
-# makes the ninth. Where a chain's last flop is not known after reset, the
-# known flop nearest to it, preferably on its own leaf, moves to the end.
-# Flops of chains already cut are not taken.
-proc end_on_known {sequence start target} {
+# makes the ninth. Where a chain's last flop is not known after reset, a
+# known flop, preferably of its own leaf, moves to the end. Of those, the one
+# with the shortest way from the last flop to the scan_out port buffer
+# through it is taken. Flops of chains already cut are not taken.
+proc end_on_known {sequence start target port_place} {
   set last [lindex $sequence $target]
   if {[dict exists $::known $last]} {
     return $sequence
@@ -457,7 +471,7 @@ proc end_on_known {sequence start target} {
     if {![dict exists $::known $flop]} {
       continue
     }
-    set cost [distance [center_of $flop] $place]
+    set cost [expr {[distance [center_of $flop] $place] + [distance [center_of $flop] $port_place]}]
     if {[dict get $::leaf_of $flop] ne [dict get $::leaf_of $last]} {
       set cost [expr {$cost + 1e9}]
     }
@@ -483,12 +497,12 @@ set chains {}
 set start 0
 for {set index 0} {$index < $scan_core_chains} {incr index} {
   set target [expr {round($total * ($index + 1) / double($scan_core_chains)) - 1}]
-  set core [end_on_known $core $start $target]
+  set core [end_on_known $core $start $target [scan_port_place scan_out\[$index\]]]
   lappend chains [lrange $core $start $target]
   set start [expr {$target + 1}]
 }
 set ring [dict get $walks ring_clk]
-lappend chains [end_on_known $ring 0 [expr {[llength $ring] - 1}]]
+lappend chains [end_on_known $ring 0 [expr {[llength $ring] - 1}] [scan_port_place scan_out\[$scan_core_chains\]]]
 foreach chain $chains {
   if {[dict exists $follows [lindex $chain 0]]} {
     utl::error FLW 133 "a chain begins on the second stage of a synchronizer, [plain_name [lindex $chain 0]]"
@@ -550,29 +564,13 @@ foreach output $outputs {
   $output disconnect
 }
 
-# A long hop out of a flop with little setup slack gets a buffer beside the
-# flop, so that the hop's wire does not load the flop's logic.
-set hop_master [$db findMaster $scan_hop_buffer]
-set isolated 0
 set order [open $flow_dir/scan_order.txt w]
 set index 0
 set chain_length 0
 foreach chain $chains {
   set previous [lindex $inputs $index]
   set last_place ""
-  set last_flop ""
   foreach flop $chain {
-    if {$last_flop ne "" && [dict get $qn_slack $last_flop] < $scan_critical_slack \
-        && [to_um [distance [center_of $flop] $last_place]] > $scan_hop_isolation} {
-      set net [odb::dbNet_create $block scan_hop_$isolated]
-      set buffer [odb::dbInst_create $block $hop_master scan_hop_buffer_$isolated]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation {*}$last_place
-      $buffer setPlacementStatus PLACED
-      set previous $net
-      incr isolated
-    }
     [$flop findITerm SI] connect $previous
     set iterm [$flop findITerm QN]
     if {[$iterm getNet] eq "NULL"} {
@@ -584,7 +582,6 @@ foreach chain $chains {
       set chain_length [expr {$chain_length + [distance $place $last_place]}]
     }
     set last_place $place
-    set last_flop $flop
   }
   [lindex $outputs $index] connect $previous
   set clock [expr {$index < $scan_core_chains ? "clk" : "ring_clk"}]
@@ -597,7 +594,6 @@ foreach chain $chains {
 close $order
 utl::report [format "Stitched %d chains of %s flops, %.0f um from flop to flop" [llength $chains] \
   [join [lmap chain $chains {llength $chain}] {, }] [to_um $chain_length]]
-utl::report "Put a buffer on $isolated hops longer than $scan_hop_isolation um out of flops with less than $scan_critical_slack ps of setup slack"
 
 set removed 0
 set destroyed {}
@@ -627,6 +623,39 @@ while {[llength $queue] > 0} {
   }
 }
 utl::report "Removed $removed buffers and inverters that the old hops left driving nothing"
+
+# HOP ISOLATION
+# A long hop loads the QN net that also drives the flop's logic. Where the
+# stitched hop leaves its flop less setup slack than the repair stage's
+# margin, a buffer beside the flop takes the hop, so that the repair is not
+# left to recover what the order cost.
+estimate_parasitics -placement
+set hop_master [$db findMaster $scan_hop_buffer]
+set isolated 0
+foreach chain $chains {
+  foreach previous [lrange $chain 0 end-1] flop [lrange $chain 1 end] {
+    if {[to_um [distance [center_of $flop] [center_of $previous]]] <= $scan_hop_isolation} {
+      continue
+    }
+    set slack [get_property [get_pins [$previous getName]/QN] slack_max]
+    if {$slack >= $repair_setup_margin} {
+      continue
+    }
+    set net [odb::dbNet_create $block scan_hop_$isolated]
+    set buffer [odb::dbInst_create $block $hop_master scan_hop_buffer_$isolated]
+    set input [$flop findITerm SI]
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[center_of $previous]
+    $buffer setPlacementStatus PLACED
+    utl::report [format "Hop from %s to %s, %.1f um, leaves %.1f ps of setup slack and gets a buffer" \
+      [plain_name $previous] [plain_name $flop] [to_um [distance [center_of $flop] [center_of $previous]]] $slack]
+    incr isolated
+  }
+}
+utl::report "Put a buffer on $isolated hops longer than $scan_hop_isolation um that left less than $repair_setup_margin ps of setup slack"
 
 # HOPS ON THE NEW ORDER
 estimate_parasitics -placement

@@ -83,11 +83,13 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_$added_flavor
 set scan_enable_fanout 20
 
 # Scan order on the clock tree. A flop with less setup slack than this at its
-# QN counts its scan hop five times in the path length, and a hop longer than
-# the isolation length out of it gets a buffer.
+# QN counts its scan hop five times in the path length. Once the chains are
+# stitched, a hop longer than the isolation length gets a buffer where its
+# flop is left with less setup slack than the repair stage's margin.
 set scan_critical_slack 150              ;# ps
 set critical_hop_weight 5.0
 set scan_hop_isolation 10.0              ;# um
+set repair_setup_margin 20               ;# ps
 set scan_hop_buffer BUFx2_ASAP7_75t_$added_flavor
 
 # SPARES
