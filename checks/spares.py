@@ -111,10 +111,11 @@ class Layout:
                 return None, gated
         return None, gated
 
-    def through_buffers(self, net):
+    def through_buffers(self, net, inverters=False):
+        repeater = r"^(BUF|HB|INV)" if inverters else r"^(BUF|HB)"
         for depth in range(32):
             source = self.driver.get(net)
-            if source is None or source[0] == "PIN" or not re.match(r"^(BUF|HB)", self.base(source[0])):
+            if source is None or source[0] == "PIN" or not re.match(repeater, self.base(source[0])):
                 return source
             net = self.pin_net.get((source[0], "A"))
         return None
@@ -295,7 +296,10 @@ def judge(layout, chains, quiet=False):
             faults.append(("leaf", "spare flop %s is not on a leaf of an existing clock (root %s)" % (name, root)))
         if root == "clk" and not gated:
             counts["ungated"] += 1
-        scan_source = layout.through_buffers(layout.pin_net.get((name, "SI")))
+        # Setup repair may rebuffer a QN net with inverter pairs and leave the
+        # next SI behind them, so the scan source is traced through inverters
+        # too. The enable is not, since an inverted scan_en would be a fault.
+        scan_source = layout.through_buffers(layout.pin_net.get((name, "SI")), inverters=True)
         enable_source = layout.through_buffers(layout.pin_net.get((name, "SE")))
         stitched = scan_source is not None and (scan_source[0] == "PIN" or layout.is_flop(scan_source[0]))
         if name in in_chain and stitched and enable_source is not None and enable_source == ("PIN", "scan_en") \
