@@ -84,14 +84,18 @@ chains again, before any hold repair:
   another, and so do all leaves of a buffer or clock gate, so a crossing
   mostly joins two sibling leaves. These share their clock path up to the
   last buffer, where the OCV derates cancel.
+- Each walk starts at the port buffer of its clock's first ``scan_in``, so
+  that chains 0 and 8 begin beside their ports on the left edge.
 - At each node the walk visits the node's own flops and its subtrees, nearest
   first from where the chain stands. Within a leaf it starts at the flop
   nearest to the chain, goes on to the nearest flop, and then shortens the
   path by reversing segments.
 - A synchronizer's second stage follows its first, as before.
 - The core walk is cut into eight chains of 1,697 or 1,698 flops. Where a
-  chain's last flop is not known after reset (see the floorplan note), the
-  nearest known flop, preferably one of the same leaf, moves to its end.
+  chain's last flop is not known after reset (see the floorplan note), a
+  known flop moves to its end, preferably one of the same leaf. Of those, the
+  flop with the shortest way from the last flop to the chain's ``scan_out``
+  port buffer through it is taken, so the end's wire runs toward the port.
   The ring walk makes chain 8 in the same way.
 - Each SI leaves its old hop and joins the QN net of the flop before it. The
   buffers and inverter pairs that earlier repairs put on the old hops, and
@@ -103,9 +107,13 @@ chains again, before any hold repair:
 Leaves are not compact. One leaf of engine 2 spans 42 um, so some hops are
 long, and a long SI wire on a QN that also drives a critical path slows it.
 Three rules keep the new hops off such paths. A flop whose QN has less than
-150 ps of setup slack counts its hop five times in the path length, a leaf is
-left by a flop with more slack where it has one, and a hop of more than
-10 um out of such a flop gets a buffer (``scan_hop_buffer_*``) beside it.
+150 ps of setup slack counts its hop five times in the path length, and a
+leaf is left by a flop with more slack where it has one. Once the chains are
+stitched, the stage times the new hops, and a hop of more than 10 um that
+leaves its flop less setup slack than the repair stage's 20 ps margin gets a
+buffer (``scan_hop_buffer_*``) beside the flop. The repair then has nothing
+to recover that the order cost. A fixed rule, a buffer on every such hop out
+of a flop under 150 ps, put in 10 buffers where the timed rule puts in 2.
 
 ``build/flow/scan_order_hops.rpt`` gives, for the old and the new order, each
 chain's leaf crossings, crossings into a later leaf, scan wire within and
@@ -113,9 +121,11 @@ across leaves, and the hops under the repair's 15 ps hold margin and under
 zero at FF. The scan enable tree and the spare flops are not touched.
 
 On the current netlist the walk crosses leaves 983 times where the placement's
-order crossed 8,438 times, and leaves 186 hops under the hold margin at FF
-where there were 2,731. The scan wire grows from 21.9 to 44.2 mm, because a
-leaf's flops stand among those of other leaves. The record of release 1.1
+order crossed 8,438 times, and leaves 190 hops under the hold margin at FF
+where there were 2,731. Five of them miss hold before repair, three of them
+on the short paths from ``scan_in`` to a chain's first flop. The scan wire
+grows from 21.9 to 44.4 mm, because a leaf's flops stand among those of
+other leaves. The record of release 1.1
 (``runs/release_1_1.rst``) shows the attempts that led here.
 
 Timing repair
@@ -127,8 +137,9 @@ kept out, repairs setup with a margin of 20 ps and hold with a margin of 15 ps,
 and legalizes. The margins cover what routing adds. Hold repair sees both
 corners, and FF binds. ``checks/hold_buffers.py`` sorts the hold buffers of
 the final block by what they reach through buffers alone (see the checks
-note). With the chains ordered on the tree, 199 of 1,773 drive a scan input
-or stand before one, where release 1.0 had 3,545 of 5,032 (runs SO8 and SO6).
+note). With the chains ordered on the tree, 209 of 1,808 drive a scan input
+or stand before one, where release 1.0 had 3,545 of 5,032 (runs SO10 and
+SO6).
 
 Split legality must keep 200 ps of setup slack at SS after routing, for the
 gates that rev B adds to it. Every repair step (after the tree, in this stage,
@@ -147,9 +158,23 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7, so M8 and M9 stay empty for
 the chip's grid. Global routing reduces each layer's capacity by 25%, writes
 ``global_route_congestion.rpt``, and repairs setup and hold once more on the
-global routes (10 ps margins) in an incremental session. The kit's technology
-LEF states no antenna rules, so ``check_antennas`` finds nothing. The check
-stays in the script, with a repair by metal bridges, for a kit that has rules.
+global routes (10 ps margins) in an incremental session. Its setup repair
+changes only the paths that fail. Left to size every cell together, it did
+so whenever a hold endpoint missed, and on one layout swapped the threshold
+voltage of 3,621 cells that met timing, which cost 23 uW at TT. The kit's
+technology LEF states no antenna rules, so ``check_antennas`` finds nothing.
+The check stays in the script, with a repair by metal bridges, for a kit
+that has rules.
+
+The tree gives double spacing to its 15 upper nets only. The lower nets
+carry most of the clock's 43 mm of wire and run beside each other and beside
+signals on tracks that change with every layout. Between two layouts of the
+same tree their capacitance differed by 142 fF, and clock power by 9.8 uW at
+TT. Double spacing on every clock net took 13 to 19 uW off, but the router
+then led one gated clock net 167 um round where it had needed 103, and its
+sinks saw 75 ps of slew at TT against sign-off's limit of 60 ps, which the
+flow does not check. The rule is therefore not set (see the record of
+release 1.1).
 
 The router takes the notch of the L for an obstruction. Pins that touched the
 notch's inner edges each showed six markers against it on M4 or M5
@@ -162,19 +187,23 @@ ECO
 
 The ECO stage extracts the routed wires and runs a round only where something
 misses: setup below 55 ps (a split-legality path below its reserve counts),
-hold below 5 ps at either corner, or a slew, capacitance or fanout limit. A
+hold below 13 ps at either corner, or a slew, capacitance or fanout limit. A
 round repairs setup only when setup misses, and hold only when hold misses
-after that, since the router's hold repair also pads endpoints that meet hold
-narrowly (98 buffers in one trial). It legalizes the new and resized cells with
-all others locked, removes the wires of every net whose pins changed, and
-routes them again from an incremental global route.
+after that. Hold repair then buffers only the endpoints under the margin,
+since the router's hold repair otherwise also pads endpoints that meet it
+(605 buffers for two endpoints under 13 ps in one trial). It legalizes the
+new and resized cells with all others locked, removes the wires of every
+net whose pins changed, and routes them again from an incremental global
+route.
 
 The 55 ps keep the setup slack that release 1.0 signed off with (61 ps at
 SS), since this stage's extraction reads about 10 ps under sign-off (41.0
-against 50.8 ps on one layout). With the scan order of release 1.1 the
-routed block came out at 46.0 ps here, and the round swapped the threshold
-voltage of six cells and upsized one, for 55.8 ps (60.9 ps in the final
-stage). On an earlier four-engine
+against 50.8 ps on one layout). The 13 ps keep its 11 ps of hold at FF, which
+this stage reads about 1 ps above sign-off (12.2 against 11.4 ps, and 12.8
+against 11.6 ps). On the current layout the routed block came out at
+46.4 ps of setup and 12.1 ps of hold at FF here. The round swapped the
+threshold voltage of 11 cells and upsized one, for 55.9 ps, and put hold
+buffers on the 2 endpoints under 13 ps, for 13.2 ps. On an earlier four-engine
 layout, a round forced with a 12 ps hold margin added 793 hold buffers,
 rerouted 1,959 nets and raised hold at FF from 9.5 to 15.0 ps with no routing
 violation, in under 20 s.
@@ -229,21 +258,23 @@ stage               setup SS ps  hold FF ps   area um2    notes
 detail placement    -15.6                                 ideal clocks, 854 port
                                                           buffers
 clock tree          +46.9        -45.6                    before hold repair
-scan order          +31.1        -22.1                    983 leaf crossings, 10 hop
+scan order          +40.9        -41.5                    983 leaf crossings, 2 hop
                                                           buffers
-repair              +42.0        +15.0        14,936      1,442 hold buffers, no
-                                                          setup repair
-global route        +36.6        +14.0        14,970      overflow 53, 322 more hold
+repair              +46.6        +15.0        14,921      1,450 hold buffers, setup
+                                                          repair took out 326
+                                                          buffers and put in 302
+global route        +37.9        +13.5        14,959      overflow 85, 347 more hold
                                                           buffers
-detail route        +46.0        +12.8                    extracted, 0 violations
-ECO                 +55.8        +12.8                    6 cells to LVT or SLVT, 1
-                                                          upsized
-final               +60.9        +12.8        14,970      0 violations
+detail route        +46.4        +12.1                    extracted, 0 violations
+ECO                 +55.9        +13.2                    11 cells to another
+                                                          threshold voltage, 1
+                                                          upsized, 2 hold buffers
+final               +55.9        +13.2        14,959      0 violations
 ==================  ===========  ===========  ==========  ==========================
 
-The area counts cells and macros. The final block has 60,075 cells (10,092
-um2, fill and taps aside), 209 (0.3%) of them SLVT. The first global route
-overflowed 9,162 tracks and the extra rounds left 53, which the router
+The area counts cells and macros. The final block has 60,073 cells (10,081
+um2, fill and taps aside), 627 (1.0%) of them SLVT. The global route's
+extra rounds left an overflow of 85 tracks, which the detailed router
 cleared. Release 1.0's layout, stitched on the placement, ended its global
 route with 18 and had 63,331 cells (10,352 um2) here. The sign-off figures of
 the release are in the README and in ``runs/``.
@@ -255,8 +286,9 @@ What was not checked
   the timing into and out of them, the power and the IR drop are estimates.
 - Hold at FF through the A to Y arcs of the RVT XOR and XNOR cells, which the
   FF library lacks.
-- DRC ran on 76 of the die's 380 windows, as sign-off draws them. Its 45,079
-  markers in the 15 rules that stock blocks also break were not judged.
+- DRC ran on 76 of the die's 380 windows, as sign-off draws them. Its 46,393
+  markers in the 13 rules that stock blocks also break were not judged
+  (run SO10).
 - The scan order was judged by the flow's own hold estimate before repair and
   by the hold buffers that the repair then added, not by a count of hold
   fixes in sign-off, which has none.

@@ -32,11 +32,24 @@ SO7    08c5c80 (clean)        3           both revisions    +0.070    0         
 P1     3ec6ce7 (clean)        3           final, power      +0.050    0         +0.012      18        0      63,331      ``release_1_1.rst``
 SO8    11fba4a (clean)        3           both revisions    +0.070    0         +0.012      --        0      60,253      ``release_1_1.rst``
 E1     11fba4a + leaf exits   3           final (routed)    +0.057    0         +0.013      68        0      60,086      ``release_1_1.rst``
+P2     3c09a68 + clock NDR    3           final, power      +0.063    0         +0.014      176       0      60,130      ``release_1_1.rst``
+C2     3c09a68 + chain ends   3           final, power      +0.056    0         +0.012      85        0      60,071      ``release_1_1.rst``
+H1     C2 + ECO hold 13 ps    3           final (routed)    +0.056    0         +0.016      85        0      60,676      ``release_1_1.rst``
+H2     C2 + hold misses only  3           final, power      +0.056    0         +0.013      85        0      60,073      ``release_1_1.rst``
+N1     H2 + clock NDR         3           final, power      +0.065    0         +0.013      186       0      60,095      ``release_1_1.rst``
+N2     N1 + few-cell repair   3           final, power      +0.068    0         +0.013      186       0      60,089      ``release_1_1.rst``
+SO9    2db390a (clean)        3           rev A sign-off    +0.068    0         +0.013      --        0      60,267      ``release_1_1.rst``
+SO10   40c2af3, a1535c7       3           both revisions    +0.069    0         +0.013      --        0      60,251      ``release_1_1.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
-Layout slacks are from the flow's own timing after extraction (L runs) or from
-the sign-off run (SO runs). P1 ran only sign-off's parasitics and power checks,
-so its slacks and cells are the flow's own. Overflow is the global router's
+Layout slacks are from the flow's own timing after extraction (L, E, P, C,
+H and N runs) or from the sign-off run (SO runs). P1 ran only sign-off's
+parasitics and power checks, and P2, C2, H2 and N1 only its power check, so
+their slacks and cells are the flow's own. N2's slacks are from sign-off's
+``slack`` check, which it ran with ``power`` and ``electrical``. SO9 failed
+sign-off's clock slew limit on rev A and stopped there. SO10 signed off rev A
+from a clean clone of 40c2af3, and ran the project checks and rev B on the
+same build folder at a1535c7 (SO10b), after a correction of the spare check. Overflow is the global router's
 count after its last round (n/r: not recorded for that run), and DRC the
 detailed router's markers (sign-off's DRC deck found no violation in SO1 and
 SO2). Cells are placed cells with the spares, without fill, taps or decaps.

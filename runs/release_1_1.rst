@@ -9,14 +9,18 @@ buffers straight on scan inputs and 512 more in strings before them, 3,545 of
 its 5,032 hold buffers. Release 1.1 stitches the chains again once the tree is
 built, in a new stage between the tree and hold repair (``flow/scan_order.tcl``,
 described in the back-end note), and changes nothing else in the function,
-constraints or outline.
+constraints or outline. Two later fixes for the release's targets change the
+repairs on routed wires (see `Closing the two misses`_).
+
+Release runs
+------------
 
 Run SO7 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone
 of commit 08c5c80 with an empty build folder, beside the specification's
 locked files, so that ``lock``, ``goals`` and ``frozen`` were judged. With
-``--record``, ``record`` wrote the run's figures to ``runs/signoff.csv``,
-which this commit holds, in place of comparing them. The run took 114 minutes, the first 17 of them beside a
-CI run on 4 more threads.
+``--record``, ``record`` wrote the run's figures to ``runs/signoff.csv``
+(commit 449bdd9) in place of comparing them. The run took 114 minutes, the
+first 17 of them beside a CI run on 4 more threads.
 
 ::
 
@@ -58,9 +62,64 @@ The run took 130 minutes, the last 17 of them beside a CI run.
     SIGNOFF PASS gulbene_ctd_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
     xor: PASS
 
-The pending rows' wording was corrected after SO8 (see Power). Sign-off
-reads only rows keyed by a design's name, so the project's own rows do not
-enter its verdict.
+SO7 and SO8 missed two of the release's targets by a small figure, power
+and placed cells, which stood in the pending list. The runs in `Closing the
+two misses`_ looked for their causes, and four flow commits followed
+(a8bd189 to 2db390a). Run SO9 is ``make signoff THREADS=8`` in a fresh clone
+of 2db390a beside the locked files. It met both targets, 99.386 mW and 25
+cells under the bound, but failed sign-off's clock check:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 1834 s
+            fail slew/func/TT: 75.241 ps (at most 60), gen_engine[1].u_engine.u_neighbor_store.gen_above[0].gen_column[8].luma_entry[16]$_DFF_P_/CLK; 8 of 13961 pins over
+    SIGNOFF FAIL gulbene_ctd (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The eight pins sit on ``clknet_0__014640_``, which a BUFx16f drives from
+an engine's clock gate to 17 flops. Under the double spacing that 2db390a
+gives every clock net, the router took it over M2 to M7 in 167 um of wire,
+where SO8 had 103 um. The worst clock slew at TT was 31.1 ps in SO8. The
+flow checks no slew limit on clock nets, so commit 40c2af3 takes the rule
+off again.
+
+Run SO10 is ``make signoff THREADS=8`` in a fresh clone of 40c2af3 with an
+empty build folder, beside the locked files, without ``--record``. Its
+``record`` check compared the run's figures with SO7's in
+``runs/signoff.csv`` and found each within 2%. Run SO10r then wrote SO10's
+figures to that file: ``signoff run --only
+placement,routing,power,slack,exceptions,constrained --record`` for each
+revision, on SO10's build folder from a second clone, each with its own
+``--out``. After rev A's verdict the project's spare check failed, and
+``make signoff`` stopped before the reports, views and rev B (see `Checks
+on the new order`_). The check was corrected in a1535c7, both clones were
+moved on to it, and SO10b ran the rest of ``make signoff`` (``make
+project-checks floorplan clock-report legality-slack views signoff-revb``)
+on the same build folder. SO10 took 63 minutes to rev A's verdict and SO10b
+60 minutes more, with SO10r beside them on 4 more threads.
+
+::
+
+    SO10, rev A on 40c2af3
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    spares: FAIL
+    project-checks: 6 passed, 1 failed
+
+    SO10b, the rest on a1535c7
+    project-checks: 7 passed, 0 failed
+    14 passed, 0 failed
+    abstract_view: PASS
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 604 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    xor: PASS
+
+Sign-off reads only rows keyed by a design's name, so the project's own rows
+never entered its verdict. The row for placed cells is gone, since that
+target is met, and the row for power stays with SO10's figure.
 
 Before and after
 ----------------
@@ -72,33 +131,37 @@ The rest are sign-off figures unless marked. The slack of each engine's
 split legality and the clock figures are the project's own reports.
 
 ======================================  =================  =================
-figure                                  release 1.0 (SO6)  release 1.1 (SO8)
+figure                                  release 1.0 (SO6)  release 1.1 (SO10)
 ======================================  =================  =================
-hold buffers on a scan input            3,033              197
-hold buffers before a scan input        512                2
-hold buffers on a flop's D              284                287
-hold buffers before a flop's D          222                222
-hold buffers before logic or a macro    981                1,065
-hold buffers, all                       5,032              1,773
-placed cells                            63,509             60,253
-cell area (um2)                         10,359.4           10,100.0
-power on the workload at TT (mW)        99.400             99.406
-  of it macros (mW)                     87.792             87.792
-  of it logic: clock, flops, other      11.609: 4.737,     11.614: 4.747,
-  (mW)                                  5.860, 1.011       5.862, 1.005
-setup at SS (ns)                        +0.061045          +0.069962
-hold at FF (ns)                         +0.011357          +0.011626
-split-legality slack, engines 0 to 2    296.5, 250.4,      298.5, 255.8,
-(ps, own report)                        293.9              296.2
+hold buffers on a scan input            3,033              201
+hold buffers before a scan input        512                8
+hold buffers on a flop's D              284                294
+hold buffers before a flop's D          222                231
+hold buffers before logic or a macro    981                1,074
+hold buffers, all                       5,032              1,808
+buffers on hops out of critical flops   --                 2
+placed cells                            63,509             60,251
+cell area (um2)                         10,359.4           10,088.6
+power on the workload at TT (mW)        99.400             99.401
+  of it macros (mW)                     87.792             87.793
+  of it logic: clock, flops, other      11.609: 4.737,     11.609: 4.745,
+  (mW)                                  5.860, 1.011       5.861, 1.003
+setup at SS (ns)                        +0.061045          +0.068911
+hold at FF (ns)                         +0.011357          +0.012810
+split-legality slack, engines 0 to 2    296.5, 250.4,      305.5, 257.2,
+(ps, own report)                        293.9              265.8
 IR drop, VDD and VSS (%)                2.46, 1.87         2.46, 1.87
-clock skew and insertion at SS (ps,     34.7, 274.6        34.8, 275.7
+clock skew and insertion at SS (ps,     34.7, 274.6        34.6, 276.0
 own report)
-SLVT share (own report)                 0.32%              0.35%
+SLVT share (own report)                 0.32%              1.04%
 spare cells, share of cell area         1.80%              1.85%
 longest chain, shift cycles             1,698              1,698
-scan wire, flop to flop (mm, flow)      21.9               44.2
-wire length, routed (mm)                484.2              507.5
+scan wire, flop to flop (mm, flow)      21.9               44.4
+wire length, routed (mm)                484.2              505.5
 ======================================  =================  =================
+
+SO8's figures, the first release run of 1.1, are in `Closing the two
+misses`_ and in ``runs/README.rst``.
 
 Leaf crossings and scan hops
 ----------------------------
@@ -129,20 +192,26 @@ repair's 15 ps hold margin and under 0 at FF, and the worst hop.
    Ordered on the tree
 
    chain    flops crossings  rises   leaf um  across um  < 15 ps    < 0   min ps
-   0         1697       124     64      3803        687       23      0     10.7
-   1         1698       107     49      3403       1018       23      0      8.7
-   2         1697        46     23      2667        636       44      0      2.7
-   3         1697       112     59      4629        994       12      0      4.9
-   4         1697       181     94      5757       1772       25      0      8.6
-   5         1698       158     76      6784       1662       15      0      7.1
-   6         1697       161     83      4437        646        9      0      6.3
-   7         1697        72     36      3662        701       33      0      9.8
-   8          383        22     11       553        394        2      0     13.6
-   all      13961       983    495     35696       8509      186      0      2.7
+   0         1697       147     73      6006       1641       20      3    -26.5
+   1         1698       168     86      7402       1917       22      1     -8.4
+   2         1697       158     82      4316        644       11      0      6.0
+   3         1697        81     41      3088        882       26      0      9.8
+   4         1697       125     61      4180        783       26      0      8.7
+   5         1698        73     32      2560        859       33      0      7.0
+   6         1697        56     28      3492        764       32      0      2.7
+   7         1697       154     83      4047       1004       17      0      8.6
+   8          383        21     10       565        280        3      1     -7.7
+   all      13961       983    496     35656       8773      190      5    -26.5
 
-The remaining hops under the margin are mostly within a leaf, where the
-launching flop's clock-to-QN at FF is short. Hold repair buffered 197 scan
-inputs directly and put 2 buffers before them.
+SO8's order had the same crossings (983) and no hop under 0. Five hops of
+the new order miss hold at FF before repair: the paths from ``scan_in`` to
+the first flops of chains 0, 1 and 8 (-26.5, -8.4 and -7.7 ps), which now
+stand near their ports (chains 0 and 8 by the walk's start, chain 1 by
+where chain 0 ends) and keep too little wire after the port's minimum input
+delay of 0 ps, a chain end moved from another leaf (-4.4 ps) and one hop
+within a leaf (-0.1 ps). The other hops under the margin are mostly within
+a leaf, where the launching flop's clock-to-QN at FF is short. Hold repair
+buffered 201 scan inputs directly and put 8 buffers before them.
 
 Runs that led here
 ------------------
@@ -199,6 +268,67 @@ of setup (about 65 in sign-off) and repairs hold only where it misses. On L8
 it swapped six cells to LVT or SLVT and upsized one, for +60.9 ps in the flow
 and +70.0 ps in sign-off.
 
+Closing the two misses
+----------------------
+
+SO7 and SO8 met every target but two, each by a small figure: 3 placed
+cells too many for the hold buffers removed, and 6 uW over release 1.0's
+power. The cells other than hold buffers had to fall below release 1.0's,
+and P1 had shown the power to turn on the clock nets' capacitance, which
+varied between layouts by more than the removed buffers had saved. Each run
+below started from the same netlist at 8 threads and was judged by the
+flow's counts and by sign-off's ``power`` check, each with its own
+``--out``.
+
+P2 gave every clock net double spacing (see `Power`_). On SO8's base its
+power fell to 99.393 mW, but the global route's repair then put in 20 slew
+buffers on nets that the rule had pushed aside, so its cells missed by
+more.
+
+C2 changed three rules of the order, each from what SO8's layout showed.
+Of its 67 slew buffers, 19 sat on scan wires against 9 in release 1.0: 5
+on the wires from ``scan_in`` to a chain's first flop, 9 on the wires from
+a chain's last flop to its ``scan_out`` buffer, and 5 on long hops. The
+walk now starts at its first ``scan_in`` port buffer, and a chain end that
+must move is chosen by its way to the ``scan_out`` buffer, where the ring
+chain's end had moved 135.6 um. The 10 hop buffers had been put on every
+hop over 10 um out of a flop under 150 ps of setup slack, before the hops
+were timed. Timed once stitched, only 2 of those hops left their flop
+under the repair stage's 20 ps margin (11.9 and 7.3 ps), and only they
+got a buffer. C2 had 53 slew buffers, 2 hop buffers and 37 fewer cells
+other than hold buffers than SO8. Its setup after the ECO was 56.4 ps in
+the flow and its hold at FF 11.8 ps, which sign-off reads about 1 ps lower,
+under release 1.0's 11.4 ps. Power was 99.403 mW.
+
+H1 raised the ECO's hold margin to 13 ps to keep release 1.0's hold at FF.
+The router's hold repair then put in 605 buffers for two endpoints under
+13 ps, since it also pads endpoints that meet the margin. H2 repaired only
+the endpoints under it, with 2 buffers, for 13.2 ps in the flow. Power
+stayed at 99.403 mW, 2.6 uW over release 1.0.
+
+N1 added the clock spacing to H2. Its power rose to 99.412 mW, although the
+switching power fell by 14.1 uW. On the global routes 15 hold endpoints
+missed, the worst by 5.8 ps, and the setup repair, which on routes sizes
+every cell together when an endpoint fails, changed 4,533 cells whose
+paths met, 3,621 of them to another threshold voltage. SLVT cells went from
+625 in H2 to 1,729, and internal and leakage power rose by 22.6 uW. N2
+limited that repair to the paths that fail, as the ECO's already was, and
+reached 99.386 mW, with 16 cells more than H2 (9 slew buffers and 7 hold
+buffers of the global route's repair) and 635 SLVT cells. Sign-off's
+``slack`` check read +0.068 ns of setup and +0.013 ns of hold on it.
+
+A recovery of threshold voltages on the routed database was also tried on
+H2's layout (V1). Limited to swaps that keep every cell's footprint, the
+router's power recovery changed no cell. Left free, it swapped 687 and
+resized 1,748, which would need new routing, so it was dropped.
+
+N2 became the release candidate, and SO9 built it from a clean clone. It
+failed sign-off's clock slew limit on one gated clock net that the spacing
+rule had sent round (see `Release runs`_). With the rule off again, SO10
+builds H2's layout with the repair on routes kept to failing paths. On
+that layout the change is small: the same cells, 46.4 against 46.1 ps of
+setup before the ECO, and 99.401 against 99.403 mW.
+
 =====  ==============================  =========  =========  ========  =========  ======  ========
 run    change                          setup SS   hold FF    cells     area um2   scan    power mW
                                        (ps)       (ps)                            hold
@@ -212,99 +342,139 @@ L8     hops off critical QNs, ECO      +70.0      +11.6      60,075*   10,092.2*
 SO7    L8 from a clean clone           +70.0      +11.6      60,253    10,100.0   199     99.406
 SO8    SO7 with record judged          +70.0      +11.6      60,253    10,100.0   199     99.406
 E1     leaf paths face the next leaf   +57.1*     +13.0*     60,086*   10,095.0*  202     --
+P2     SO8 with clock spacing          +62.6*     +14.2*     60,130*   10,097.4*  212     99.393
+C2     port ends, timed hop buffers    +56.4*     +11.8*     60,071*   10,080.7*  208     99.403
+H1     C2, ECO hold margin 13 ps       +56.4*     +15.7*     60,676*   10,126.3*  --      --
+H2     H1, hold misses only            +56.4*     +13.2*     60,073*   10,080.8*  209     99.403
+N1     H2 with clock spacing           +65.3*     +13.1*     60,095*   10,084.7*  222     99.412
+N2     N1, few-cell repair on routes   +68.2      +13.0      60,089*   10,081.1*  222     99.386
+SO9    N2 from a clean clone           +68.2      +13.0      60,267    10,088.9   222     99.386
+SO10   SO9 without clock spacing       +68.9      +12.8      60,251    10,088.6   209     99.401
 =====  ==============================  =========  =========  ========  =========  ======  ========
 
-Figures marked * are the flow's own, the rest sign-off's. L7 and E1 were not
-signed off.
+Figures marked * are the flow's own, the rest sign-off's. L7, E1, H1 and N1
+were not signed off, and P2 to N2 ran only the checks named above. SO9
+failed sign-off's clock slew limit.
 
 Power
 -----
 
-The power target, below release 1.0's 99.4 mW on the workload at TT, is not
-met: 99.406 mW against 99.400. The macros stayed at 87.792 mW and the logic's
-share rose from 11.609 to 11.614 mW.
+The power target, below release 1.0's 99.400 mW on the workload at TT, is
+not met: SO10 reads 99.401 mW (99.4014 against 99.4004), and SO7 and SO8
+read 99.406. The logic draws 11.6086 mW, as in release 1.0, and the 1 uW
+lies in the macros' internal power, which follows the slew at their pins.
+Three different fixes were tried, each on its own cause, and the target
+stays in the pending list with SO10's figure.
 
-SO7's record first put the rise down to coupling between the clock nets and
-the longer scan wire. Run P1 tested that. It rebuilt release 1.0's layout from
-a clean clone of 3ec6ce7 at 8 threads (``make layout``), and ran sign-off's
-``parasitics`` and ``power`` checks alone on it, each with its own ``--out``.
-Its power, 99.400 mW, equals SO6's. The power check writes every instance's
-power to ``power/instances.tsv``, and the TT parasitics hold the coupling
-capacitance of every net, so the two layouts were compared group by group
-(P1 against SO8, whose figures equal SO7's):
+P1 rebuilt release 1.0's layout from a clean clone of 3ec6ce7 at 8 threads
+(``make layout``) and ran sign-off's ``parasitics`` and ``power`` checks
+alone on it, each with its own ``--out``. Its power equals SO6's. The power
+check writes every instance's power to ``power/instances.tsv``, and the TT
+parasitics hold the capacitance of every net, so the layouts were compared
+group by group. The sums were made by a short script that the project does
+not keep.
 
-=============================================  ==========  ==========  =======
-group (uW at TT, workload)                     1.0 (P1)    1.1 (SO8)   change
-=============================================  ==========  ==========  =======
-clock buffers and clock gates (1,796)          4,737.4     4,747.2     +9.8
-flops (13,961)                                 5,860.0     5,861.6     +1.6
-hold buffers (5,032 and 1,773)                 25.7        19.5        -6.2
-buffers on hops out of critical flops (10)     --          0.1         +0.1
-other cells                                    985.5       985.1       -0.4
-=============================================  ==========  ==========  =======
+=============================================  ==========  ==========  ==========  ==========
+group (uW at TT, workload)                     1.0 (P1)    SO8         SO9         SO10
+=============================================  ==========  ==========  ==========  ==========
+clock buffers and clock gates (1,796)          4,737.4     4,747.2     4,728.3     4,744.5
+flops (13,961)                                 5,860.0     5,861.6     5,861.5     5,861.3
+hold buffers                                   25.7        19.5        18.0        18.9
+buffers on hops out of critical flops          --          0.1         0.04        0.04
+other cells                                    985.5       985.1       985.2       983.9
+=============================================  ==========  ==========  ==========  ==========
 
 - The 5,032 hold buffers of release 1.0 drew 25.7 uW together, about 5 nW
   each, because the nets that they drive toggle rarely in the workload.
-  Removing 3,259 of them saved 6.2 uW, and removing all of them could not
-  have saved more than 25.7 uW.
-- The flops drew 1.6 uW more, all of it switching power of their QN nets,
-  which now carry 22 mm more scan wire.
-- The clock drew 9.8 uW more, 8.8 uW of it switching power. Summed over each
-  run's TT parasitics for the 1,798 nets that the DEF marks as clock, the
-  clock nets' capacitance rose from 5,857 to 5,999 fF: 211 fF more on some
-  nets and 69 fF less on others. Their coupling to the nets that reach a scan
-  input stayed at 8.3 and 8.5 fF, so the rise is not coupling to the scan
-  wire. It is coupling between clock nets (1,275 to 1,389 fF, counted on both
-  nets of a pair) and to other signals (688 to 710 fF), where the clock
-  wires run on other tracks among the changed signal routes. The tree
-  is the same in both releases, and legalization after hold repair moved 5
-  of its 1,213 buffers, by 4.4 um at most.
+  Removing all of them could not have saved more than that, and removing
+  3,224 saves 6.8 uW in SO10.
+- The flops draw 1.5 to 1.6 uW more, the switching power of their QN nets,
+  which carry about 22 mm more scan wire.
+- The clock draws 7 to 10 uW more than in release 1.0 with the same tree.
+  Summed over the TT parasitics of the 1,798 nets that the DEF marks as
+  clock, their capacitance was 5,857 fF in release 1.0, 5,999 fF in SO8 and
+  5,982 fF in SO10. The rise is coupling between clock nets (1,275, 1,389
+  and 1,417 fF, counted on both nets of a pair), while their coupling to
+  other signals stayed near 700 fF (688, 710 and 668 fF) and their coupling
+  to the nets that reach a scan input at 8.3 and 8.5 fF (release 1.0 and
+  SO8).
+  The tree gives double spacing only to its 15 upper nets, so the lower
+  nets run beside each other and beside signals on whatever tracks the
+  router chooses, and each change of the signal routes moves them.
 
-The scan order's own effect is therefore -4.6 uW, and the router's variation
-in the clock nets' capacitance, +9.8 uW, outweighs it. No order of the chains
-sets that variation. A fix would change the clock's routing, for example a
-spacing rule on the lower clock nets, which release 1.1 leaves as it was.
-Two layouts measured the power (L6, L8) and one idea on the wire was
-estimated (ordering sibling leaves together, at most 4.4 mm less); P1 then
-showed that the wire is not the cause. The target stays open with its figure
-and this cause.
+The three fixes:
+
+1. The scan order's own cells (C2, H2 and SO10): 8 fewer hop buffers and
+   14 fewer slew buffers on scan wires. Power went from 99.406 to 99.403 mW
+   in H2 and 99.401 mW in SO10, whose ECO swapped a few other cells.
+2. Double spacing on every clock net, set before global routing (P2, N1,
+   N2 and SO9). The clock nets then held 5,821 fF in SO9, with 1,003 fF of
+   coupling between them and 521 fF to other signals, and the clock group
+   drew 4,728.3 uW, 9.1 uW under release 1.0. SO9 read 99.386 mW. But the
+   rule sent one gated clock net 167 um round, its sinks saw 75 ps of slew
+   at TT against the limit of 60, and SO9 failed sign-off. N1 had also shown
+   that the repair on global routes could spend the gain (22.6 uW), which
+   the few-cell repair on routes now prevents.
+3. A recovery of threshold voltages on the routed database (V1), which
+   found no swap that keeps the footprints.
+
+A fix that keeps the spacing rule needs a check of the clock slew limit in
+the flow, with a repair of the nets that break it (a shorter detour, a
+stronger or second driver) before routing is signed off. Release 1.1 ships
+without it.
 
 Placed cells
 ------------
 
-Placed cells fell by 3,256 against 3,259 hold buffers removed, so that target
-is missed by 3, while cell area fell by 259.4 um2 against the removed buffers'
-258.6 um2. A count of the final DEFs of P1 and SO8 by instance name gives the
-rest: the scan order stage adds 10 buffers on hops out of critical flops, the
-repair adds 10 slew buffers (57 to 67, on long hops and on the new chain ends'
-wires to their ``scan_out`` port buffers), it uses 13 fewer rebuffering
-buffers (3,089 to 3,076), and 4 buffers and inverters of the old hops are
-gone. The isolation buffers are what keeps setup at release 1.0's level
-(L6 and L7 above).
+Placed cells are 60,251 in SO10 (60,253 in SO8), with 1,808 hold buffers, so
+3,224 hold buffers are gone against release 1.0's 5,032. The cells other
+than hold buffers number 58,443 against release 1.0's 58,477, so the target,
+cells lower by at least the hold buffers removed, is met by 34. Cell area is
+10,088.6 um2, 270.8 um2 under release 1.0, and the removed buffers' area is
+255.4 um2, so the area target is met by 15.4 um2. In SO8 the other cells were
+3 over release 1.0's. The counts are the sign-off figures, split by instance
+name on the final DEF.
 
-Run E1 tried to shorten the long hops that take these buffers. Each leaf's
+By instance name, SO10 against SO8: the hop buffers fell from 10 to 2, the
+slew buffers from 67 to 53, and the setup repair before routing took out
+326 buffers and put in 302, a rebuffering that it tried and took back on
+SO8's netlist. Of the 37 fewer cells other than hold buffers, 8 are hop
+buffers, 14 slew buffers and 15 the net of that rebuffering.
+
+Run E1 tried earlier to shorten the long hops that need buffers. Each leaf's
 path also counted the hop to the next leaf or subtree of the walk, so that it
-ended on the side facing it. From SO8's tree checkpoint, at 8 threads, the
-wire across leaves fell from 8.5 to 7.4 mm and the buffers on hops out of
-critical flops from 10 to 6, but the wire within leaves grew from 35.7 to
-38.3 mm, and the repair put in 17 more hold buffers (1,790, 202 of them on
-scan hops). The flow counted 60,086 cells and 10,095.0 um2 against SO8's
-60,075 and 10,092.2, with setup at +57.1 ps against +60.9, so the change was
-dropped. Across L5 to E1, which differ only in the order, the flow's cell
-count ranged from 60,029 to 60,139, most of the spread in the repair's
-buffers, against a miss of 3.
+ended on the side facing it. From SO8's tree checkpoint the wire across
+leaves fell from 8.5 to 7.4 mm and the hop buffers from 10 to 6, but the
+wire within leaves grew from 35.7 to 38.3 mm, setup fell from +60.9 to
++57.1 ps in the flow, and the change was dropped.
 
 Checks on the new order
 -----------------------
 
-- ``make project-checks`` passed 7 of 7: the scan shift through all nine
-  chains, the four-state reset runs, the SLVT share, the spare cells (1.85%
-  of cell area, 174 of 174 spare flops on clock leaves and in chains) and the
-  hold-buffer count.
+- ``make project-checks`` passed 7 of 7 in SO10b: the scan shift through
+  all nine chains, the four-state reset runs, the SLVT share, the spare
+  cells (1.85% of cell area, 174 of 174 spare flops on clock leaves and in
+  chains) and the hold-buffer count. In SO10 the spare check had failed on
+  the same layout:
+
+  ::
+
+     spare_flops_in_chains 172 of 174
+         spare flop spare_52_flop_0 is not in a scan chain
+         spare flop spare_71_flop_1 is not in a scan chain
+     spares: FAIL
+
+  The check traced each spare flop's SI through buffers alone. The setup
+  repair had rebuffered the QN nets of ``next_node[57]`` of engine 2 and
+  ``head_data[31]`` of engine 2 with inverter pairs and left the next SI
+  behind them, and the scan-shift run shifted both spare flops as the chain
+  file says. Commit a1535c7 traces the scan input through inverters too,
+  and the scan enable still through buffers alone. Its three bad copies
+  were caught before and after.
 - The scan shift's own bad copies failed on the new order file (two flops of
   chain 3 swapped, one flop missing from chain 0). A netlist with the SI of
-  the 700th flop of chain 2 tied low also failed, on a copy under
-  ``build/checks``:
+  the 700th flop of chain 2 tied low also failed, on a copy of N2's netlist,
+  whose chain file equals SO10's:
 
   ::
 
@@ -314,19 +484,22 @@ Checks on the new order
 
 - The hold-buffer check failed on its bad copy (a buffer on each of the
   13,961 scan inputs) and on release 1.0's layout (3,545 over 500).
-- ``make check``, as CI runs it, passed in 1,029 s on a clean clone of
-  08c5c80 with an empty ``HOME``.
+- ``make check``, as CI runs it, passed in 845 s on a clean clone of
+  2db390a with an empty ``HOME``. The later commits change no file that it
+  reads but ``flow/global_route.tcl`` (back to ed4f546's) and
+  ``checks/spares.py``, which it does not run.
 
 Rev B
 -----
 
-``eco/revb.tcl`` ran unchanged on the new rev A. It finds its spares by query,
-and took the same 52 spares as on release 1.0's base. Rev B met setup by
-0.069960 ns and hold by 0.011629 ns, ``frozen`` found no cell added, removed,
-resized or moved, 116 nets were rerouted (119 before), and the XOR below M1
-was empty. Its new paths keep 209.1 ps of setup at SS and 57.4 ps of hold at
-FF, where release 1.0's base left 233.9 and 59.9 ps. It caught 29 of 30 mutants
-(all) and 20 of 20 (control), as before.
+``eco/revb.tcl`` ran unchanged on the new rev A in SO10b. It finds its
+spares by query, and took the same 52 spares as on release 1.0's base and in
+SO8. Rev B met setup by 0.068948 ns and hold by 0.013761 ns, ``frozen`` found no
+cell added, removed, resized or moved, 116 nets were rerouted (119 on
+release 1.0's base), and the XOR below M1 was empty. Its new paths keep
+220.7 ps of setup at SS and 57.6 ps of hold at FF, where release 1.0's base
+left 233.9 and 59.9 ps. It caught 29 of 30 mutants (all) and 20 of 20
+(control), as before.
 
 What was not checked
 --------------------
@@ -335,7 +508,15 @@ What was not checked
   the buffers that repair added. Sign-off has no count of hold fixes.
 - Power, IR drop and every SRAM timing figure rest on the macros' typical
   views and stated power, so they are estimates.
-- P1 ran only sign-off's parasitics and power checks, and its slacks and
-  cells are the flow's own. The group sums of the power comparison were made
-  from sign-off's files by a short script that the project does not keep,
-  and the power of single nets was not read.
+- P1, P2, C2, H2, N1 and N2 ran only the sign-off checks named above, and
+  their slacks and cells are the flow's own unless marked. The group sums
+  of the power comparison and the clock nets' capacitance were made from
+  sign-off's files by short scripts that the project does not keep, and
+  the power of single nets was not read.
+- Sign-off's routing check holds nets with a non-default rule to the LEF's
+  spacing, not to the rule's, so the double spacing of SO9's clock nets was
+  never checked as such. The flow has no check of sign-off's 60 ps clock
+  slew limit, so SO9's miss was found only in sign-off.
+- SO10 is not one ``make signoff`` from end to end: rev A's sign-off ran on
+  40c2af3, and the project checks, reports, views, rev B and the XOR on the
+  same build folder at a1535c7, which changes only the spare check.
