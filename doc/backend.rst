@@ -15,6 +15,7 @@ scan order     ``flow/scan_order.tcl``       ``scan_order.odb``
 repair         ``flow/repair_timing.tcl``    ``repair_timing.odb``
 global route   ``flow/global_route.tcl``     ``global_route.odb``
 detail route   ``flow/detail_route.tcl``     ``detail_route.odb``
+clock slew     ``flow/clock_slew.tcl``       ``clock_slew.odb``
 ECO            ``flow/eco.tcl``              ``eco.odb``
 final          ``flow/finish.tcl``           ``final.odb``, ``.def``, ``.v``
 GDS            ``flow/gds.py``               ``final.gds``
@@ -30,9 +31,11 @@ Corners
 -------
 
 Every stage from the tree on loads the SS and FF libraries in one session, so
-that hold is repaired at both corners. The SRAMs have a typical view only, and
-it serves both corners with the SDC's 10% derate. Every figure on a path into
-or out of an SRAM is therefore an estimate.
+that hold is repaired at both corners. The clock slew stage alone loads the
+TT libraries, since sign-off holds clock pins to their slew limit at TT. The
+SRAMs have a typical view only, and it serves every corner with the SDC's 10%
+derate. Every figure on a path into or out of an SRAM is therefore an
+estimate.
 
 The FF library of the RVT simple cells lacks the arc from A to Y of the XOR
 and XNOR cells (STA-1122). Hold through those arcs is not timed at FF, here or
@@ -170,11 +173,21 @@ The tree gives double spacing to its 15 upper nets only. The lower nets
 carry most of the clock's 43 mm of wire and run beside each other and beside
 signals on tracks that change with every layout. Between two layouts of the
 same tree their capacitance differed by 142 fF, and clock power by 9.8 uW at
-TT. Double spacing on every clock net took 13 to 19 uW off, but the router
-then led one gated clock net 167 um round where it had needed 103, and its
-sinks saw 75 ps of slew at TT against sign-off's limit of 60 ps, which the
-flow does not check. The rule is therefore not set (see the record of
-release 1.1).
+TT. Every clock net therefore gets double spacing before global routing,
+which takes 13 to 19 uW off at TT.
+
+Under the rule the router once led a gated clock net of 17 flops 167 um round
+where it had needed 103, and its sinks saw 75 ps of slew at TT against
+sign-off's limit of 60 ps. The clock slew stage now times the routed clock
+nets at TT alone and aims at 55 ps, since its extraction read that net at
+73.4 ps where sign-off read 75.2. Each clock net over the aim loses the rule,
+its wire is removed, and the incremental global route and the router take it
+up again. The stage stops the flow if a net is still over the aim or has no
+wire. On the current layout it rerouted two nets of engine 1's neighbor
+store, from 73.4 and 56.2 ps to under 55 ps. Routed again with the rule kept,
+the same two nets also met the aim. The stage takes the rule off all the
+same, so that a second route under it cannot go round again. Given an aim of
+30 ps, which 36 nets could not meet, the stage stopped the flow.
 
 The router takes the notch of the L for an obstruction. Pins that touched the
 notch's inner edges each showed six markers against it on M4 or M5

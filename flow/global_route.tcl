@@ -14,6 +14,14 @@ set_dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
+# CLOCK SPACING
+# The tree gives double spacing only to its upper levels. The lower nets,
+# which carry most of the clock's wire, otherwise run on neighbouring tracks
+# of each other and of signals, and that coupling changes with every layout.
+# Every clock net gets double spacing.
+create_ndr -name clock_spacing -spacing *2
+assign_ndr -ndr clock_spacing -all_clocks
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $flow_dir/global_route_congestion.rpt -congestion_iterations 100 -verbose
 

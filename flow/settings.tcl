@@ -114,3 +114,8 @@ set place_pad 1
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+
+# ROUTING
+# Sign-off holds clock pins to 60 ps at TT. The flow's extraction read
+# 73.4 ps where sign-off read 75.2 on one net, so the flow aims 5 ps lower.
+set clock_slew_limit 55                  ;# ps at TT
