@@ -15,7 +15,7 @@ scan order     ``flow/scan_order.tcl``       ``scan_order.odb``
 repair         ``flow/repair_timing.tcl``    ``repair_timing.odb``
 global route   ``flow/global_route.tcl``     ``global_route.odb``
 detail route   ``flow/detail_route.tcl``     ``detail_route.odb``
-clock slew     ``flow/clock_slew.tcl``       ``clock_slew.odb``
+clock nets     ``flow/clock_nets.tcl``       ``clock_nets.odb``
 ECO            ``flow/eco.tcl``              ``eco.odb``
 final          ``flow/finish.tcl``           ``final.odb``, ``.def``, ``.v``
 GDS            ``flow/gds.py``               ``final.gds``
@@ -31,7 +31,7 @@ Corners
 -------
 
 Every stage from the tree on loads the SS and FF libraries in one session, so
-that hold is repaired at both corners. The clock slew stage alone loads the
+that hold is repaired at both corners. The clock nets stage alone loads the
 TT libraries, since sign-off holds clock pins to their slew limit at TT. The
 SRAMs have a typical view only, and it serves every corner with the SDC's 10%
 derate. Every figure on a path into or out of an SRAM is therefore an
@@ -176,18 +176,30 @@ same tree their capacitance differed by 142 fF, and clock power by 9.8 uW at
 TT. Every clock net therefore gets double spacing before global routing,
 which takes 13 to 19 uW off at TT.
 
-Under the rule the router once led a gated clock net of 17 flops 167 um round
-where it had needed 103, and its sinks saw 75 ps of slew at TT against
-sign-off's limit of 60 ps. The clock slew stage now times the routed clock
-nets at TT alone and aims at 55 ps, since its extraction read that net at
-73.4 ps where sign-off read 75.2. Each clock net over the aim loses the rule,
-its wire is removed, and the incremental global route and the router take it
-up again. The stage stops the flow if a net is still over the aim or has no
-wire. On the current layout it rerouted two nets of engine 1's neighbor
-store, from 73.4 and 56.2 ps to under 55 ps. Routed again with the rule kept,
-the same two nets also met the aim. The stage takes the rule off all the
-same, so that a second route under it cannot go round again. Given an aim of
-30 ps, which 36 nets could not meet, the stage stopped the flow.
+Under the rule the router led some clock nets round. In run SO9 one gated
+clock net of 17 flops took 167 um where it had needed 103, and its sinks saw
+75 ps of slew at TT against sign-off's limit of 60 ps. On the next layout
+ten short nets of engine 1's neighbor store went round too, among them a net
+from a clock gate's buffer to its two leaf buffers at 122.5 um where its
+pins span 52.3 um, and the latest flop's clock came 19 ps later. The skew
+at SS grew from 34.6 to 54.9 ps.
+
+The clock nets stage, after detailed routing, finds both kinds of net:
+
+- It times the routed clock nets at TT alone and aims at 55 ps of slew,
+  since its extraction read SO9's net at 73.4 ps where sign-off read 75.2.
+- It takes the spanning tree of each clock net's pins, which is no shorter
+  than the net's shortest rectilinear tree, and marks a net whose routed
+  wire is longer than 1.25 times that tree and 10 um. Without the rule no
+  clock net of release 1.1's layout came near that bound.
+
+Each marked net loses the rule, its wire is removed, and the incremental
+global route and the router take it up again. The stage stops the flow if
+a net is still over the slew aim or still goes round. On SO9's routed
+database it marked 12 nets, two of them for slew, and after the reroute
+all met both bounds. Run on the same database with a slew aim of 30 ps, the
+stage stopped the flow on the 36 nets that could not meet it, and with a
+ratio of 0.8 on 299 nets.
 
 The router takes the notch of the L for an obstruction. Pins that touched the
 notch's inner edges each showed six markers against it on M4 or M5

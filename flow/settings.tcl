@@ -118,4 +118,8 @@ set min_clock_routing_layer M4
 # ROUTING
 # Sign-off holds clock pins to 60 ps at TT. The flow's extraction read
 # 73.4 ps where sign-off read 75.2 on one net, so the flow aims 5 ps lower.
+# Without the clock spacing rule no clock net was routed longer than 1.25
+# times its pins' spanning tree and 10 um.
 set clock_slew_limit 55                  ;# ps at TT
+set clock_detour_ratio 1.25
+set clock_detour_allowance 10.0          ;# um
