@@ -191,7 +191,8 @@ The clock nets stage, after detailed routing, finds both kinds of net:
 - It takes the spanning tree of each clock net's pins, which is no shorter
   than the net's shortest rectilinear tree, and marks a net whose routed
   wire is longer than 1.25 times that tree and 10 um. Without the rule no
-  clock net of release 1.1's layout came near that bound.
+  clock net of the release's layout reached that bound (the longest was
+  1.2 times its tree, or 13 um over it).
 
 Each marked net loses the rule, its wire is removed, and the incremental
 global route and the router take it up again. The stage stops the flow if
@@ -200,6 +201,14 @@ database it marked 12 nets, two of them for slew, and after the reroute
 all met both bounds. Run on the same database with a slew aim of 30 ps, the
 stage stopped the flow on the 36 nets that could not meet it, and with a
 ratio of 0.8 on 299 nets.
+
+The skew at SS is 41.6 ps with the rule and the stage, against 34.6 ps
+without the rule. The rest lies on longer nets high in engine 1's tree
+(``clknet_leaf_1_clk`` is 156 um where it was 120), which the spaced nets
+around them push aside without sending them round by the stage's bound.
+Marked at 15 um over their spanning tree and routed again without the rule,
+eight of them still came out 16 to 29 um over it, so the bound stays where
+no net of a layout without the rule reaches it.
 
 The router takes the notch of the L for an obstruction. Pins that touched the
 notch's inner edges each showed six markers against it on M4 or M5
