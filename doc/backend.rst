@@ -140,8 +140,8 @@ kept out, repairs setup with a margin of 20 ps and hold with a margin of 15 ps,
 and legalizes. The margins cover what routing adds. Hold repair sees both
 corners, and FF binds. ``checks/hold_buffers.py`` sorts the hold buffers of
 the final block by what they reach through buffers alone (see the checks
-note). With the chains ordered on the tree, 209 of 1,808 drive a scan input
-or stand before one, where release 1.0 had 3,545 of 5,032 (runs SO10 and
+note). With the chains ordered on the tree, 222 of 1,815 drive a scan input
+or stand before one, where release 1.0 had 3,545 of 5,032 (runs SO11 and
 SO6).
 
 Split legality must keep 200 ps of setup slack at SS after routing, for the
@@ -234,10 +234,10 @@ The 55 ps keep the setup slack that release 1.0 signed off with (61 ps at
 SS), since this stage's extraction reads about 10 ps under sign-off (41.0
 against 50.8 ps on one layout). The 13 ps keep its 11 ps of hold at FF, which
 this stage reads about 1 ps above sign-off (12.2 against 11.4 ps, and 12.8
-against 11.6 ps). On the current layout the routed block came out at
-46.4 ps of setup and 12.1 ps of hold at FF here. The round swapped the
-threshold voltage of 11 cells and upsized one, for 55.9 ps, and put hold
-buffers on the 2 endpoints under 13 ps, for 13.2 ps. On an earlier four-engine
+against 11.6 ps). On the current layout the block came out of the clock
+nets stage at 40.5 ps of setup and 13.2 ps of hold at FF here. The round
+swapped the threshold voltage of 15 cells and upsized one, for 55.4 ps, and
+left hold alone. On an earlier four-engine
 layout, a round forced with a 12 ps hold margin added 793 hold buffers,
 rerouted 1,959 nets and raised hold at FF from 9.5 to 15.0 ps with no routing
 violation, in under 20 s.
@@ -282,8 +282,8 @@ ring_clk    registers  135 to 140   5         60, 350
 Results
 -------
 
-The run below is the flow of this note on the three-engine netlist (51,279
-cells from synthesis), from the floorplan to the GDS in 7 minutes at 8
+The run below (K5) is the flow of this note on the three-engine netlist
+(51,279 cells from synthesis), from synthesis to the GDS in 9 minutes at 8
 threads. Setup slacks after the repair steps hold the split-legality bound.
 
 ==================  ===========  ===========  ==========  ==========================
@@ -297,21 +297,24 @@ scan order          +40.9        -41.5                    983 leaf crossings, 2 
 repair              +46.6        +15.0        14,921      1,450 hold buffers, setup
                                                           repair took out 326
                                                           buffers and put in 302
-global route        +37.9        +13.5        14,959      overflow 85, 347 more hold
+global route        +39.3        +12.1        14,959      overflow 186, 356 more hold
                                                           buffers
-detail route        +46.4        +12.1                    extracted, 0 violations
-ECO                 +55.9        +13.2                    11 cells to another
+detail route        +47.8        +13.2                    extracted, 0 violations
+clock nets                                                12 clock nets rerouted
+                                                          without the spacing rule
+ECO                 +55.4        +13.2                    15 cells to another
                                                           threshold voltage, 1
-                                                          upsized, 2 hold buffers
-final               +55.9        +13.2        14,959      0 violations
+                                                          upsized
+final               +55.4        +13.2        14,959      0 violations
 ==================  ===========  ===========  ==========  ==========================
 
-The area counts cells and macros. The final block has 60,073 cells (10,081
-um2, fill and taps aside), 627 (1.0%) of them SLVT. The global route's
-extra rounds left an overflow of 85 tracks, which the detailed router
-cleared. Release 1.0's layout, stitched on the placement, ended its global
-route with 18 and had 63,331 cells (10,352 um2) here. The sign-off figures of
-the release are in the README and in ``runs/``.
+The area counts cells and macros. The final block has 60,089 cells (10,081
+um2, fill and taps aside), 635 (1.1%) of them SLVT. The global route's
+extra rounds left an overflow of 186 tracks, which the detailed router
+cleared. Without the clock spacing rule the overflow was 85. Release 1.0's
+layout, stitched on the placement, ended its global route with 18 and had
+63,331 cells (10,352 um2) here. The sign-off figures of the release are in
+the README and in ``runs/``.
 
 What was not checked
 --------------------
@@ -320,9 +323,9 @@ What was not checked
   the timing into and out of them, the power and the IR drop are estimates.
 - Hold at FF through the A to Y arcs of the RVT XOR and XNOR cells, which the
   FF library lacks.
-- DRC ran on 76 of the die's 380 windows, as sign-off draws them. Its 46,393
+- DRC ran on 76 of the die's 380 windows, as sign-off draws them. Its 47,742
   markers in the 13 rules that stock blocks also break were not judged
-  (run SO10).
+  (run SO11).
 - The scan order was judged by the flow's own hold estimate before repair and
   by the hold buffers that the repair then added, not by a count of hold
   fixes in sign-off, which has none.

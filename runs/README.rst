@@ -40,6 +40,12 @@ N1     H2 + clock NDR         3           final, power      +0.065    0         
 N2     N1 + few-cell repair   3           final, power      +0.068    0         +0.013      186       0      60,089      ``release_1_1.rst``
 SO9    2db390a (clean)        3           rev A sign-off    +0.068    0         +0.013      --        0      60,267      ``release_1_1.rst``
 SO10   40c2af3, a1535c7       3           both revisions    +0.069    0         +0.013      --        0      60,251      ``release_1_1.rst``
+K1     cb13441                3           final, checks     +0.068    0         +0.013      186       0      60,267      ``release_1_1.rst``
+K2     cc3bdab                3           final (routed)    +0.055    0         +0.013      186       0      60,089      ``release_1_1.rst``
+K3     K2 + tree's own rule   3           final (routed)    +0.055    0         +0.013      186       0      60,089      ``release_1_1.rst``
+K4     K2 + 15 um bound       3           clock nets        --        --        --          186       --     --          ``release_1_1.rst``
+K5     cc3bdab                3           final, checks     +0.068    0         +0.013      186       0      60,267      ``release_1_1.rst``
+SO11   156ad95 (clean)        3           both revisions    +0.068    0         +0.013      --        0      60,267      ``release_1_1.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -49,8 +55,13 @@ their slacks and cells are the flow's own. N2's slacks are from sign-off's
 ``slack`` check, which it ran with ``power`` and ``electrical``. SO9 failed
 sign-off's clock slew limit on rev A and stopped there. SO10 signed off rev A
 from a clean clone of 40c2af3, and ran the project checks and rev B on the
-same build folder at a1535c7 (SO10b), after a correction of the spare check. Overflow is the global router's
-count after its last round (n/r: not recorded for that run), and DRC the
+same build folder at a1535c7 (SO10b), after a correction of the spare check.
+K1 ran sign-off's placement, power, slack, clocks and electrical checks,
+and K5 those and its routing, exceptions and constrained checks, writing
+its figures with ``--record`` (K5r). K2's and K3's slacks and cells are
+the flow's own, and K4 stopped in the clock nets stage. SO11 is one ``make
+signoff`` of both revisions from a clean clone. Overflow is the global
+router's count after its last round (n/r: not recorded for that run), and DRC the
 detailed router's markers (sign-off's DRC deck found no violation in SO1 and
 SO2). Cells are placed cells with the spares, without fill, taps or decaps.
 

@@ -10,7 +10,9 @@ its 5,032 hold buffers. Release 1.1 stitches the chains again once the tree is
 built, in a new stage between the tree and hold repair (``flow/scan_order.tcl``,
 described in the back-end note), and changes nothing else in the function,
 constraints or outline. Two later fixes for the release's targets change the
-repairs on routed wires (see `Closing the two misses`_).
+repairs on routed wires (see `Closing the two misses`_), and a third gives
+every clock net double spacing, with a stage that routes again the clock
+nets that break the slew limit or go round (see `Closing the power miss`_).
 
 Release runs
 ------------
@@ -118,8 +120,42 @@ on the same build folder. SO10 took 63 minutes to rev A's verdict and SO10b
     xor: PASS
 
 Sign-off reads only rows keyed by a design's name, so the project's own rows
-never entered its verdict. The row for placed cells is gone, since that
-target is met, and the row for power stays with SO10's figure.
+never entered its verdict. The row for placed cells went once that target
+was met.
+
+Run SO11 is the release run: ``make signoff THREADS=8`` in a fresh clone
+of commit 156ad95 with an empty build folder, beside the locked files,
+without ``--record``, in one run from synthesis to rev B's XOR. That commit
+holds the clock nets stage of `Closing the power miss`_, and
+``runs/signoff.csv`` with K5r's figures, so ``record`` compared SO11's
+figures with those of the same commit built in the working folder. It took
+128 minutes, the first 16 of them beside a CI run on 4 more threads. Its
+final DEF equals K5's byte for byte, and ``doc/layout.png`` was drawn from
+it by ``make final-picture``.
+
+::
+
+    SO11, rev A
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  clocks       16 of 16 items passed, 1857 s
+    PASS  power        4 of 4 items passed, 2349 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project-checks: 7 passed, 0 failed
+    14 passed, 0 failed
+    abstract_view: PASS
+
+    SO11, rev B
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 479 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    xor: PASS
+
+The power row left the pending list, since that target is met. Its one row
+of the project's own is now the clock skew, which three fixes left 7 ps
+above release 1.0's (see `Closing the power miss`_).
 
 Before and after
 ----------------
@@ -130,35 +166,37 @@ Hold buffers are counted by ``checks/hold_buffers.py`` on each final DEF (the
 The rest are sign-off figures unless marked. The slack of each engine's
 split legality and the clock figures are the project's own reports.
 
-======================================  =================  =================
-figure                                  release 1.0 (SO6)  release 1.1 (SO10)
-======================================  =================  =================
-hold buffers on a scan input            3,033              201
-hold buffers before a scan input        512                8
-hold buffers on a flop's D              284                294
-hold buffers before a flop's D          222                231
-hold buffers before logic or a macro    981                1,074
-hold buffers, all                       5,032              1,808
-buffers on hops out of critical flops   --                 2
-placed cells                            63,509             60,251
-cell area (um2)                         10,359.4           10,088.6
-power on the workload at TT (mW)        99.400             99.401
-  of it macros (mW)                     87.792             87.793
-  of it logic: clock, flops, other      11.609: 4.737,     11.609: 4.745,
-  (mW)                                  5.860, 1.011       5.861, 1.003
-setup at SS (ns)                        +0.061045          +0.068911
-hold at FF (ns)                         +0.011357          +0.012810
-split-legality slack, engines 0 to 2    296.5, 250.4,      305.5, 257.2,
-(ps, own report)                        293.9              265.8
-IR drop, VDD and VSS (%)                2.46, 1.87         2.46, 1.87
-clock skew and insertion at SS (ps,     34.7, 274.6        34.6, 276.0
+======================================  =================  =============  ==================
+figure                                  release 1.0 (SO6)  SO10           release 1.1 (SO11)
+======================================  =================  =============  ==================
+hold buffers on a scan input            3,033              201            210
+hold buffers before a scan input        512                8              12
+hold buffers on a flop's D              284                294            317
+hold buffers before a flop's D          222                231            213
+hold buffers before logic or a macro    981                1,074          1,063
+hold buffers, all                       5,032              1,808          1,815
+buffers on hops out of critical flops   --                 2              2
+placed cells                            63,509             60,251         60,267
+cell area (um2)                         10,359.4           10,088.6       10,088.9
+power on the workload at TT (mW)        99.400             99.401         99.386
+  of it macros (mW)                     87.792             87.793         87.793
+  of it logic (mW)                      11.609             11.609         11.593
+    clock, flops, other (mW)            4.737, 5.860,      4.745, 5.861,  4.728, 5.861,
+                                        1.011              1.003          1.003
+setup at SS (ns)                        +0.061045          +0.068911      +0.068153
+hold at FF (ns)                         +0.011357          +0.012810      +0.013042
+split-legality slack, engines 0 to 2    296.5, 250.4,      305.5, 257.2,  297.4, 257.7,
+(ps, own report)                        293.9              265.8          267.1
+IR drop, VDD and VSS (%)                2.46, 1.87         2.46, 1.87     2.46, 1.87
+clock skew and insertion at SS (ps,     34.7, 274.6        34.6, 276.0    41.6, 281.3
 own report)
-SLVT share (own report)                 0.32%              1.04%
-spare cells, share of cell area         1.80%              1.85%
-longest chain, shift cycles             1,698              1,698
-scan wire, flop to flop (mm, flow)      21.9               44.4
-wire length, routed (mm)                484.2              505.5
-======================================  =================  =================
+worst clock slew at TT (ps)             --                 31.2           37.9
+SLVT share (own report)                 0.32%              1.04%          1.05%
+spare cells, share of cell area         1.80%              1.85%          1.85%
+longest chain, shift cycles             1,698              1,698          1,698
+scan wire, flop to flop (mm, flow)      21.9               44.4           44.4
+wire length, routed (mm)                484.2              505.5          515.8
+======================================  =================  =============  ==================
 
 SO8's figures, the first release run of 1.1, are in `Closing the two
 misses`_ and in ``runs/README.rst``.
@@ -350,21 +388,89 @@ N1     H2 with clock spacing           +65.3*     +13.1*     60,095*   10,084.7*
 N2     N1, few-cell repair on routes   +68.2      +13.0      60,089*   10,081.1*  222     99.386
 SO9    N2 from a clean clone           +68.2      +13.0      60,267    10,088.9   222     99.386
 SO10   SO9 without clock spacing       +68.9      +12.8      60,251    10,088.6   209     99.401
+K1     SO9 with the clock slew stage   +68.2      +13.0      60,267    10,088.9   222     99.386
+K2     K1, detoured nets rerouted      +55.4*     +13.2*     60,089*   10,081.1*  222     --
+K5     K2 built again                  +68.2      +13.0      60,267    10,088.9   222     99.386
+SO11   K5 from a clean clone           +68.2      +13.0      60,267    10,088.9   222     99.386
 =====  ==============================  =========  =========  ========  =========  ======  ========
 
-Figures marked * are the flow's own, the rest sign-off's. L7, E1, H1 and N1
-were not signed off, and P2 to N2 ran only the checks named above. SO9
-failed sign-off's clock slew limit.
+Figures marked * are the flow's own, the rest sign-off's. L7, E1, H1, N1
+and K2 were not signed off, and P2 to N2, K1 and K5 ran only the checks
+named above and in `Closing the power miss`_. SO9 failed sign-off's clock
+slew limit.
+
+Closing the power miss
+----------------------
+
+SO10 missed the power target by 1 uW, and the one fix that had reached it,
+double spacing on every clock net (N2 and SO9), had failed sign-off's clock
+slew limit on a net that the router sent round. The flow now holds clock
+nets to that limit itself, and the rule is back. Each run below is ``make
+layout THREADS=8`` in the working build folder, judged by the flow's clock
+report and by sign-off checks run on it, each with its own ``--out``.
+
+K1 (commit cb13441) set the rule again and added a stage after detailed
+routing that times the clock nets with the TT libraries alone and routes
+again without the rule every net over 55 ps. Sign-off had read SO9's net at
+75.2 ps where the flow read 73.4, so the stage aims 5 ps under the limit. It
+rerouted SO9's net (73.4 ps) and its neighbour (56.2 ps), and sign-off read
+99.386 mW, +0.068153 ns of setup, +0.013042 ns of hold, and 49.8 ps of clock
+slew at worst (``clocks`` passed). The flow's clock report, however, read
+54.9 ps of skew at SS against SO10's 34.6. The latest flops sat in engine
+1's neighbor store, 19 ps later than in SO10. Their clock path at SS, SO10
+above K1:
+
+::
+
+     fanout  cap fF  slew ps  delay ps  time ps
+     2   10.54   16.47   25.15 1381.11 ^ clkbuf_0__014632_/Y (BUFx16f_ASAP7_75t_L)
+     8    9.04   22.80   32.10 1413.21 ^ clkbuf_leaf_1__014632_/Y (BUFx8_ASAP7_75t_L)
+
+     2   17.68   22.44   24.94 1391.07 ^ clkbuf_0__014632_/Y (BUFx16f_ASAP7_75t_L)
+     8    8.26   23.01   51.65 1442.71 ^ clkbuf_leaf_1__014632_/Y (BUFx8_ASAP7_75t_L)
+
+The net from the clock gate's buffer to its two leaf buffers was 122.5 um
+long under the rule, where SO10 routed it in 52.5 um and a spanning tree of
+its pins takes 52.3 um. Nine more short nets of the same region were two to
+three times their span. In SO10 no clock net was longer than 1.2 times its
+pins' spanning tree, nor more than 13 um over it.
+
+K2 (commit cc3bdab) also marks, in the same stage, every clock net longer
+than 1.25 times its pins' spanning tree and 10 um, and routes it again
+without the rule. It marked 12 nets (the ten and SO9's two), each met both
+bounds after the reroute, and the skew fell to 41.6 ps, with setup and hold
+in the flow as in K1. The latest flops are still in engine 1's neighbor
+store, 5.3 ps later than in SO10, behind ``clknet_leaf_1_clk``, which
+feeds five buffers of the region. It is routed in 156 um where SO10 needed
+120, and its pins' spanning tree takes 123 um, so the stage does not mark
+it. Its delay into ``clkbuf_leaf_4_clk`` grew from 37.1 to 44.7 ps.
+
+K3 left the tree's own rule on its 15 upper nets, ``clknet_leaf_1_clk``
+among them, and gave the new rule to the others alone. Every route came out
+as in K2, since the tree's rule is the same double spacing. K4 marked nets
+more than 15 um over their spanning tree (SO10's longest was 13 um over),
+which took 22 nets. Routed again without the rule, eight of them, with
+``clknet_leaf_1_clk``, were still 16 to 29 um over, and the stage stopped
+the flow. The spaced nets around them take the tracks that they had in
+SO10. The bound therefore stays at K2's, and so does the skew, 41.6 ps:
+within the plan's 60 ps, but 7 ps above release 1.0's 34.7 ps. After these
+three attempts it stands in ``signoff/pending`` with its figure and cause.
+
+K5 built K2's commit again, and run K5r wrote its sign-off figures to
+``runs/signoff.csv``: ``signoff run --only
+placement,routing,power,slack,exceptions,constrained --record`` for each
+revision, each with its own ``--out``. The release run SO11 then judged
+``record`` against them.
 
 Power
 -----
 
 The power target, below release 1.0's 99.400 mW on the workload at TT, is
-not met: SO10 reads 99.401 mW (99.4014 against 99.4004), and SO7 and SO8
-read 99.406. The logic draws 11.6086 mW, as in release 1.0, and the 1 uW
-lies in the macros' internal power, which follows the slew at their pins.
-Three different fixes were tried, each on its own cause, and the target
-stays in the pending list with SO10's figure.
+met in SO11 with 99.386 mW, since every clock net has double spacing again
+(see `Closing the power miss`_). SO10 had read 99.401 mW (99.4014 against
+99.4004), and SO7 and SO8 99.406. In SO10 the logic drew 11.6086 mW, as in
+release 1.0, and the 1 uW lay in the macros' internal power, which follows
+the slew at their pins. This section is the analysis that led to the fix.
 
 P1 rebuilt release 1.0's layout from a clean clone of 3ec6ce7 at 8 threads
 (``make layout``) and ran sign-off's ``parasitics`` and ``power`` checks
@@ -402,7 +508,7 @@ other cells                                    985.5       985.1       985.2    
   nets run beside each other and beside signals on whatever tracks the
   router chooses, and each change of the signal routes moves them.
 
-The three fixes:
+The three fixes tried before SO11:
 
 1. The scan order's own cells (C2, H2 and SO10): 8 fewer hop buffers and
    14 fewer slew buffers on scan wires. Power went from 99.406 to 99.403 mW
@@ -418,22 +524,24 @@ The three fixes:
 3. A recovery of threshold voltages on the routed database (V1), which
    found no swap that keeps the footprints.
 
-A fix that keeps the spacing rule needs a check of the clock slew limit in
-the flow, with a repair of the nets that break it (a shorter detour, a
-stronger or second driver) before routing is signed off. Release 1.1 ships
-without it.
+A fix that kept the spacing rule needed a check of the clock slew limit in
+the flow, with a repair of the nets that break it. The clock nets stage of
+K1 and K2 is that check and repair.
 
 Placed cells
 ------------
 
-Placed cells are 60,251 in SO10 (60,253 in SO8), with 1,808 hold buffers, so
-3,224 hold buffers are gone against release 1.0's 5,032. The cells other
-than hold buffers number 58,443 against release 1.0's 58,477, so the target,
-cells lower by at least the hold buffers removed, is met by 34. Cell area is
-10,088.6 um2, 270.8 um2 under release 1.0, and the removed buffers' area is
-255.4 um2, so the area target is met by 15.4 um2. In SO8 the other cells were
-3 over release 1.0's. The counts are the sign-off figures, split by instance
-name on the final DEF.
+Placed cells are 60,267 in SO11 (60,251 in SO10 and 60,253 in SO8), with
+1,815 hold buffers, so 3,217 hold buffers are gone against release 1.0's
+5,032. The cells other than hold buffers number 58,452 against release
+1.0's 58,477, so the target, cells lower by at least the hold buffers
+removed, is met by 25 (by 34 in SO10). Cell area is 10,088.9 um2, 270.5 um2
+under release 1.0, and the removed buffers' area is 255.5 um2, so the area
+target is met by 15.0 um2. In SO8 the other cells were 3 over release
+1.0's. The counts are the sign-off figures, split by instance name on the
+final DEF. SO11 has 16 cells more than SO10: the global route's repair put
+in 9 slew buffers and 7 hold buffers more on the spaced clock nets' layout,
+as in N2.
 
 By instance name, SO10 against SO8: the hop buffers fell from 10 to 2, the
 slew buffers from 67 to 53, and the setup repair before routing took out
@@ -451,11 +559,11 @@ wire within leaves grew from 35.7 to 38.3 mm, setup fell from +60.9 to
 Checks on the new order
 -----------------------
 
-- ``make project-checks`` passed 7 of 7 in SO10b: the scan shift through
-  all nine chains, the four-state reset runs, the SLVT share, the spare
-  cells (1.85% of cell area, 174 of 174 spare flops on clock leaves and in
-  chains) and the hold-buffer count. In SO10 the spare check had failed on
-  the same layout:
+- ``make project-checks`` passed 7 of 7 in SO11, as in SO10b: the scan
+  shift through all nine chains, the four-state reset runs, the SLVT share,
+  the spare cells (1.85% of cell area, 174 of 174 spare flops on clock
+  leaves and in chains) and the hold-buffer count. In SO10 the spare check
+  had failed on SO10's layout:
 
   ::
 
@@ -484,21 +592,21 @@ Checks on the new order
 
 - The hold-buffer check failed on its bad copy (a buffer on each of the
   13,961 scan inputs) and on release 1.0's layout (3,545 over 500).
-- ``make check``, as CI runs it, passed in 845 s on a clean clone of
-  2db390a with an empty ``HOME``. The later commits change no file that it
-  reads but ``flow/global_route.tcl`` (back to ed4f546's) and
-  ``checks/spares.py``, which it does not run.
+- ``make check``, as CI runs it, passed in 931 s on a clean clone of
+  156ad95 with an empty ``HOME``, beside SO11. The later commits change
+  only documents.
 
 Rev B
 -----
 
-``eco/revb.tcl`` ran unchanged on the new rev A in SO10b. It finds its
-spares by query, and took the same 52 spares as on release 1.0's base and in
-SO8. Rev B met setup by 0.068948 ns and hold by 0.013761 ns, ``frozen`` found no
-cell added, removed, resized or moved, 116 nets were rerouted (119 on
-release 1.0's base), and the XOR below M1 was empty. Its new paths keep
-220.7 ps of setup at SS and 57.6 ps of hold at FF, where release 1.0's base
-left 233.9 and 59.9 ps. It caught 29 of 30 mutants (all) and 20 of 20
+``eco/revb.tcl`` ran unchanged on the new rev A in SO11, as in SO10b. It
+finds its spares by query, and took the same 52 spares as on release 1.0's
+base and in SO8. Rev B met setup by 0.068147 ns and hold by 0.013042 ns,
+read 99.380 mW, ``frozen`` found no cell added, removed, resized or moved,
+116 nets were rerouted (119 on release 1.0's base), and the XOR below M1 was
+empty. Its new paths keep 215.2 ps of setup at SS and 56.7 ps of hold at FF
+in the flow's timing, where SO10's base left 220.7 and 57.6 ps and release
+1.0's 233.9 and 59.9 ps. It caught 29 of 30 mutants (all) and 20 of 20
 (control), as before.
 
 What was not checked
@@ -508,15 +616,19 @@ What was not checked
   the buffers that repair added. Sign-off has no count of hold fixes.
 - Power, IR drop and every SRAM timing figure rest on the macros' typical
   views and stated power, so they are estimates.
-- P1, P2, C2, H2, N1 and N2 ran only the sign-off checks named above, and
-  their slacks and cells are the flow's own unless marked. The group sums
-  of the power comparison and the clock nets' capacitance were made from
-  sign-off's files by short scripts that the project does not keep, and
-  the power of single nets was not read.
+- P1, P2, C2, H2, N1, N2, K1 and K5 ran only the sign-off checks named
+  above, and their slacks and cells are the flow's own unless marked. K2,
+  K3 and K4 were judged by the flow alone. The group sums of the power
+  comparison, the clock nets' capacitance, and the clock nets' lengths
+  against their pins' spanning trees in SO10 and K1 were made by short
+  scripts that the project does not keep, and the power of single nets was
+  not read.
 - Sign-off's routing check holds nets with a non-default rule to the LEF's
-  spacing, not to the rule's, so the double spacing of SO9's clock nets was
-  never checked as such. The flow has no check of sign-off's 60 ps clock
-  slew limit, so SO9's miss was found only in sign-off.
-- SO10 is not one ``make signoff`` from end to end: rev A's sign-off ran on
+  spacing, not to the rule's (its note says so), so the double spacing of
+  the clock nets was never checked as such.
+- The clock nets stage checks slew and detours before the ECO. The ECO
+  then reroutes the nets whose pins it changed (58 in K5), and the flow does
+  not check the clock nets again; sign-off's ``clocks`` check does.
+- SO10 was not one ``make signoff`` from end to end: rev A's sign-off ran on
   40c2af3, and the project checks, reports, views, rev B and the XOR on the
-  same build folder at a1535c7, which changes only the spare check.
+  same build folder at a1535c7. SO11 is one.
