@@ -19,9 +19,11 @@ $(FLOW_DIR)/repair_timing.odb: $(FLOW_DIR)/scan_order.odb $(BACKEND_CONSTRAINTS)
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/repair_timing.odb $(BACKEND_CONSTRAINTS) $(PNR_HOOKS)
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb $(BACKEND_CONSTRAINTS)
 $(FLOW_DIR)/clock_nets.odb: $(FLOW_DIR)/detail_route.odb $(BACKEND_CONSTRAINTS)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/clock_nets.odb $(BACKEND_CONSTRAINTS) $(PNR_HOOKS)
+$(FLOW_DIR)/clock_vt.odb: $(FLOW_DIR)/clock_nets.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/clock_vt.odb $(BACKEND_CONSTRAINTS) $(PNR_HOOKS)
+$(FLOW_DIR)/vt_swap.odb: $(FLOW_DIR)/eco.odb $(BACKEND_CONSTRAINTS)
 
-$(FLOW_DIR)/final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/eco.odb $(BACKEND_CONSTRAINTS)
+$(FLOW_DIR)/final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/vt_swap.odb $(BACKEND_CONSTRAINTS)
 	@echo "flow: final, log in $(FLOW_DIR)/final.log"
 	@$(FLOW_ENV) $(PNR) $< > $(FLOW_DIR)/final.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final.log; exit 1; }
 

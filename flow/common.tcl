@@ -644,3 +644,36 @@ proc hilbert_index {x y} {
   }
   return $index
 }
+
+# VT SWAPS
+# Each flavor's twin has the same footprint and pins, so a swap on a routed
+# database changes no wire.
+proc twin_of {master flavor} {
+  set twin [[ord::get_db] findMaster [regsub {_(L|R|SL)$} [$master getName] _$flavor]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    utl::error FLW 190 "[$master getName] has no $flavor twin of the same footprint"
+  }
+  return $twin
+}
+
+# The split legality keeps the slack that it has, since rev B spends it.
+# Each engine's legality paths are bound in the session so that their worst
+# one sits at the given slack, where a floor on the block's worst slack then
+# holds them. The engines' slacks are returned.
+proc bind_split_legality_at {slack_at} {
+  set period [get_property [get_clocks clk] period]
+  set slacks {}
+  for {set engine 0} {$engine < [engine_count]} {incr engine} {
+    set pins [split_legality_pins $engine]
+    set path [lindex [find_timing_paths -path_delay max -through $pins -sort_by_slack -group_path_count 1] 0]
+    set slack [get_property $path slack]
+    lappend slacks $slack
+    set_max_delay [expr {$period - $slack + $slack_at}] -through $pins
+  }
+  utl::report "Split-legality slack by engine: [join [lmap slack $slacks {format %.1f $slack}] {, }] ps"
+  return $slacks
+}
+
+proc floors_hold {} {
+  return [expr {[sta::worst_slack -max] >= $::setup_floor && [sta::worst_slack -min] >= $::hold_floor}]
+}

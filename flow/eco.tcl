@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $::env(FLOW_HOOKS)
 set_thread_count $thread_count
 
-read_corners clock_nets
+read_corners clock_vt
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $thread_count
 
-read_corners eco
+read_corners vt_swap
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
