@@ -16,7 +16,9 @@ repair         ``flow/repair_timing.tcl``    ``repair_timing.odb``
 global route   ``flow/global_route.tcl``     ``global_route.odb``
 detail route   ``flow/detail_route.tcl``     ``detail_route.odb``
 clock nets     ``flow/clock_nets.tcl``       ``clock_nets.odb``
+clock Vt       ``flow/clock_vt.tcl``         ``clock_vt.odb``
 ECO            ``flow/eco.tcl``              ``eco.odb``
+Vt swap        ``flow/vt_swap.tcl``          ``vt_swap.odb``
 final          ``flow/finish.tcl``           ``final.odb``, ``.def``, ``.v``
 GDS            ``flow/gds.py``               ``final.gds``
 =============  ============================  ================================
@@ -202,13 +204,14 @@ all met both bounds. Run on the same database with a slew aim of 30 ps, the
 stage stopped the flow on the 36 nets that could not meet it, and with a
 ratio of 0.8 on 299 nets.
 
-The skew at SS is 41.6 ps with the rule and the stage, against 34.6 ps
+The skew at SS is 41.6 ps after the rule and the stage, against 34.6 ps
 without the rule. The rest lies on longer nets high in engine 1's tree
 (``clknet_leaf_1_clk`` is 156 um where it was 120), which the spaced nets
 around them push aside without sending them round by the stage's bound.
 Marked at 15 um over their spanning tree and routed again without the rule,
 eight of them still came out 16 to 29 um over it, so the bound stays where
-no net of a layout without the rule reaches it.
+no net of a layout without the rule reaches it. The clock Vt stage then
+takes the delay of those nets back (see Threshold-voltage swaps).
 
 The router takes the notch of the L for an obstruction. Pins that touched the
 notch's inner edges each showed six markers against it on M4 or M5
@@ -235,12 +238,57 @@ SS), since this stage's extraction reads about 10 ps under sign-off (41.0
 against 50.8 ps on one layout). The 13 ps keep its 11 ps of hold at FF, which
 this stage reads about 1 ps above sign-off (12.2 against 11.4 ps, and 12.8
 against 11.6 ps). On the current layout the block came out of the clock
-nets stage at 40.5 ps of setup and 13.2 ps of hold at FF here. The round
-swapped the threshold voltage of 15 cells and upsized one, for 55.4 ps, and
-left hold alone. On an earlier four-engine
-layout, a round forced with a 12 ps hold margin added 793 hold buffers,
-rerouted 1,959 nets and raised hold at FF from 9.5 to 15.0 ps with no routing
-violation, in under 20 s.
+Vt stage at 40.5 ps of setup and 12.3 ps of hold at FF here. The round
+swapped the threshold voltage of 15 cells and downsized one, for 55.4 ps,
+and repaired three hold endpoints with one buffer and two resized cells,
+for 13.1 ps. On an earlier four-engine layout, a round forced with a 12 ps
+hold margin added 793 hold buffers, rerouted 1,959 nets and raised hold at
+FF from 9.5 to 15.0 ps with no routing violation, in under 20 s.
+
+Threshold-voltage swaps
+-----------------------
+
+The LVT, RVT and SLVT twins of a cell share its footprint and pins, so a
+swap on the routed database changes no wire. Two stages use that, and
+both keep the block's worst setup and hold slack where they found it. Each
+binds every engine's split-legality paths in its own session so that their
+worst one sits at the block's worst setup slack, which keeps their slack
+for rev B too.
+
+The clock Vt stage, after the clock nets stage, gives SLVT twins to tree
+cells above the latest registers. It reads the late clock arrival at SS of
+every register and SRAM. A candidate leads to registers within 2 ps of the
+latest and to none within 2 ps of the earliest. Each round tries the eight
+candidates that lead to most of the latest registers, and takes the first
+whose swap brings the latest arrival 0.5 ps earlier, or else takes a whole
+branch out of the 2 ps window without making it later. The rounds end when
+no swap does either, or after eight swaps. On the current layout the first
+swap, the driver of ``clknet_leaf_1_clk``, takes 7.2 ps off the latest
+arrival, and the eight swaps take the skew at SS from 41.6 to 32.4 ps and
+the insertion from 281.3 to 272.1 ps (release 1.0: 34.7 and 274.6 ps). The
+port delays count from the registers' mean arrival, which the swaps move,
+so this stage runs before the ECO, which reads the constraints again. On
+the current layout the ECO then put one hold buffer on ``cu_ready[1]``'s
+path, whose hold at FF had fallen from 13.2 to 12.3 ps.
+
+The Vt swap stage, after the ECO, gives SLVT cells that timing does not need
+their LVT twin. The repairs take SLVT cells wherever they gain a little,
+also on paths that meet with room, and left 636 of them, 1.05% of the cells
+against release 1.0's 0.32%. The stage tries them from the most setup slack
+down. A swap stands if the block's worst slacks hold, and the paths through
+the cell and the outputs that drive it keep 8 ps over the worst setup slack
+and their hold. Without that margin the stage's own worst slack stayed at
+55.4 ps, but one path fell from 92 to 56 ps here and to 62 ps in
+sign-off, which read the block's setup at 61.8 ps against 68.2 before. On
+the current layout 463 cells go back to LVT, and SLVT is 181 cells, 0.30%.
+The router's own power recovery, tried on an earlier layout with the
+footprints held, had changed no cell.
+
+Both stages stop the flow with FLW-191 if the block's worst slack ends below
+where it began (seen on a first version of the Vt swap stage, which checked
+only the paths through each cell and lost 0.2 ps on a split-legality path
+through a neighbor), and with FLW-190 if a cell has no twin of the same
+footprint (seen with a wrong flavor name).
 
 Final database and GDS
 ----------------------
@@ -270,21 +318,23 @@ all sinks, SRAMs included, and insertion is the latest sink. The script fails
 above 60 ps of skew or 350 ps of insertion, and on a database without a tree,
 which reads 27 ns on ``detail_place.odb``.
 
+On the final layout of run K6:
+
 ==========  =========  ===========  ========  =========
 clock       sinks      latency ps   skew ps   target ps
 ==========  =========  ===========  ========  =========
-clk         registers  234 to 280   46
-clk         SRAMs      230 to 280   50
-clk         all        up to 280    50        60, 350
-ring_clk    registers  135 to 140   5         60, 350
+clk         registers  240 to 272   32.4
+clk         SRAMs      247 to 267   19.8
+clk         all        up to 272    32.4      60, 350
+ring_clk    registers  146 to 150   3.7       60, 350
 ==========  =========  ===========  ========  =========
 
 Results
 -------
 
-The run below (K5) is the flow of this note on the three-engine netlist
-(51,279 cells from synthesis), from synthesis to the GDS in 9 minutes at 8
-threads. Setup slacks after the repair steps hold the split-legality bound.
+The run below (K6) is the flow of this note on the three-engine netlist
+(51,279 cells from synthesis), from synthesis to the GDS in about 10 minutes
+at 8 threads. Setup slacks after the repair steps hold the split-legality bound.
 
 ==================  ===========  ===========  ==========  ==========================
 stage               setup SS ps  hold FF ps   area um2    notes
@@ -302,14 +352,20 @@ global route        +39.3        +12.1        14,959      overflow 186, 356 more
 detail route        +47.8        +13.2                    extracted, 0 violations
 clock nets                                                12 clock nets rerouted
                                                           without the spacing rule
-ECO                 +55.4        +13.2                    15 cells to another
+clock Vt            +47.8        +13.2                    8 tree cells to SLVT
+ECO                 +55.4        +13.1                    15 cells to another
                                                           threshold voltage, 1
-                                                          upsized
-final               +55.4        +13.2        14,959      0 violations
+                                                          downsized; 1 hold
+                                                          buffer, 2 resized
+Vt swap             +55.4        +13.1                    463 SLVT cells to LVT
+final               +55.4        +13.1        14,959      0 violations
 ==================  ===========  ===========  ==========  ==========================
 
-The area counts cells and macros. The final block has 60,089 cells (10,081
-um2, fill and taps aside), 635 (1.1%) of them SLVT. The global route's
+The area counts cells and macros. The final block has 60,090 cells (10,081
+um2, fill and taps aside), 181 (0.3%) of them SLVT. The clock Vt stage
+reads its setup slack against the split legality bound at the engines'
+own slack (240.5 ps in engine 0 before the ECO), where the other stages
+read it against the 200 ps reserve. The global route's
 extra rounds left an overflow of 186 tracks, which the detailed router
 cleared. Without the clock spacing rule the overflow was 85. Release 1.0's
 layout, stitched on the placement, ended its global route with 18 and had
