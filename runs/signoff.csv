@@ -1,7 +1,7 @@
 name,figure,value
 gulbene_ctd,bench_cycles,81779
 gulbene_ctd,bench_engine_bins_per_cycle,0.5582
-gulbene_ctd,cell_area_um2,10088.9
+gulbene_ctd,cell_area_um2,10089
 gulbene_ctd,core_area_um2,35573.5
 gulbene_ctd,die_area_um2,36393.4
 gulbene_ctd,excepted_endpoints,812
@@ -9,14 +9,14 @@ gulbene_ctd,exceptions,11
 gulbene_ctd,hold_slack_ns,0.013042
 gulbene_ctd,max_delays_ns,1.176
 gulbene_ctd,period_ns,1.176
-gulbene_ctd,power_mw,99.3863
-gulbene_ctd,setup_slack_ns,0.068153
+gulbene_ctd,power_mw,99.3859
+gulbene_ctd,setup_slack_ns,0.068131
 gulbene_ctd,synth_cells,51279
 gulbene_ctd,timed_endpoints,59105
 gulbene_ctd,wire_length_um,515822
 gulbene_ctd_revb,bench_cycles,81779
 gulbene_ctd_revb,bench_engine_bins_per_cycle,0.5582
-gulbene_ctd_revb,cell_area_um2,10088.9
+gulbene_ctd_revb,cell_area_um2,10089
 gulbene_ctd_revb,core_area_um2,35573.5
 gulbene_ctd_revb,die_area_um2,36393.4
 gulbene_ctd_revb,excepted_endpoints,816
@@ -24,8 +24,8 @@ gulbene_ctd_revb,exceptions,11
 gulbene_ctd_revb,hold_slack_ns,0.013042
 gulbene_ctd_revb,max_delays_ns,1.176
 gulbene_ctd_revb,period_ns,1.176
-gulbene_ctd_revb,power_mw,99.3803
-gulbene_ctd_revb,setup_slack_ns,0.068147
+gulbene_ctd_revb,power_mw,99.38
+gulbene_ctd_revb,setup_slack_ns,0.068127
 gulbene_ctd_revb,synth_cells,51431
 gulbene_ctd_revb,timed_endpoints,59109
 gulbene_ctd_revb,wire_length_um,519130
