@@ -46,6 +46,13 @@ K3     K2 + tree's own rule   3           final (routed)    +0.055    0         
 K4     K2 + 15 um bound       3           clock nets        --        --        --          186       --     --          ``release_1_1.rst``
 K5     cc3bdab                3           final, checks     +0.068    0         +0.013      186       0      60,267      ``release_1_1.rst``
 SO11   156ad95 (clean)        3           both revisions    +0.068    0         +0.013      --        0      60,267      ``release_1_1.rst``
+T1     K5 + reserve in order  3           clock nets        --        --        --          n/r       --     --          ``release_1_1.rst``
+T2     T1 + hop floor         3           repair            +0.055    0         +0.015      --        --     --          ``release_1_1.rst``
+F1     K5 + few-cell repair   3           clock nets        --        --        --          n/r       --     --          ``release_1_1.rst``
+F2     F1 + register pins     3           final, checks     +0.062    0         +0.014      n/r       0      60,361      ``release_1_1.rst``
+L3     K5 + legality held     3           final, checks     +0.059    0         +0.013      n/r       0      60,296      ``release_1_1.rst``
+V2     K5 + Vt recovery       3           final, power      +0.062    0         +0.013      186       0      60,267      ``release_1_1.rst``
+K6     80bb1c0                3           final, checks     +0.068    0         +0.013      186       0      60,268      ``release_1_1.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -60,7 +67,12 @@ K1 ran sign-off's placement, power, slack, clocks and electrical checks,
 and K5 those and its routing, exceptions and constrained checks, writing
 its figures with ``--record`` (K5r). K2's and K3's slacks and cells are
 the flow's own, and K4 stopped in the clock nets stage. SO11 is one ``make
-signoff`` of both revisions from a clean clone. Overflow is the global
+signoff`` of both revisions from a clean clone. T1 and F1 stopped in the
+clock nets stage, and T2 was taken only to the repair stage, whose estimate
+it shows. F2's and L3's slacks are the flow's own and their cells the
+flow's count with the tie cells. V2 ran sign-off's ``slack``, ``power`` and
+``electrical`` checks, and K6 the checks of K5, writing its figures with
+``--record`` (K6r). Overflow is the global
 router's count after its last round (n/r: not recorded for that run), and DRC the
 detailed router's markers (sign-off's DRC deck found no violation in SO1 and
 SO2). Cells are placed cells with the spares, without fill, taps or decaps.

@@ -251,6 +251,15 @@ within a leaf (-0.1 ps). The other hops under the margin are mostly within
 a leaf, where the launching flop's clock-to-QN at FF is short. Hold repair
 buffered 201 scan inputs directly and put 8 buffers before them.
 
+The scan wire from flop to flop doubled, from 21.9 to 44.4 mm, almost all of
+it within leaves (7.9 to 35.7 mm). The leaves' minimum spanning trees add up
+to 32.6 mm, so no order that keeps each leaf together can be much shorter,
+and the walk within each leaf is 9% over that bound. The wire comes from the
+leaves' spread: the bounding boxes of the 965 leaves add up to 155,800 um2,
+4.4 times the core, since the placer puts each flop by its logic and not by
+its clock gate. Both sums were made on SO11's scan order checkpoint by a
+short script that the project does not keep.
+
 Runs that led here
 ------------------
 
@@ -555,6 +564,107 @@ ended on the side facing it. From SO8's tree checkpoint the wire across
 leaves fell from 8.5 to 7.4 mm and the hop buffers from 10 to 6, but the
 wire within leaves grew from 35.7 to 38.3 mm, setup fell from +60.9 to
 +57.1 ps in the flow, and the change was dropped.
+
+Closing the figures below release 1.0
+-------------------------------------
+
+Four figures of SO11 met their bounds but came out below release 1.0's:
+the clock skew (41.6 against 34.7 ps) and insertion (281.3 against 274.6
+ps) at SS, engine 2's split-legality slack (267.1 against 293.9 ps) and the
+SLVT share (1.05% against 0.32% of the cells). Each was read on its worst
+path. Runs T1 to K6 below started from K5's database at the stage that they
+changed, and their figures are the flow's own unless marked.
+
+**SLVT share and engine 2's legality.** Both come from the setup repair
+before routing. In release 1.0 it found no path under its margin and
+changed nothing. On the new order one hop loads the QN of ``next_node[57]``
+of engine 1, whose setup slack fell from 100.4 to 48.1 ps when it was
+stitched, and its path to ``next_split_qt_increment[1]``, a split-legality
+path held to the 200 ps reserve, fell under the repair's estimate, which
+takes wires a little worse. The repair then sized the whole block for
+area: it took out 326 buffers and put in 302, and the SLVT cells went from
+203 to 619. On engine 2's worst legality path it made ``rebuffer527`` a
+BUFx2 (SLVT) where it had been a BUFx6f, ``rebuffer2532`` an INVx1 where it
+had been an INVx2, and added ``rebuffer6236``, an INVx1 that drives 11.7 fF
+with 181 ps of slew. Engine 2's legality read 253.7 ps at detail route
+and 267.1 ps at the end.
+
+- T1: the scan order stage saw the legality reserve, so that such flops
+  weigh their hops as critical ones. The order and the repair barely
+  changed, the routes did, and the clock nets stage stopped the flow:
+  ``clknet_leaf_4_clk``, which drives 17 clock gates of engine 1's neighbor
+  store, still reached them at 56.98 ps at TT after its reroute.
+- T2: T1, and a buffer on every hop that left its flop less setup slack
+  than the worst flop had before the stitch (4 hops). The repair still ran,
+  resized 2,376 cells (1,964 of them to another threshold voltage) and
+  rebuilt 384 cones of logic, and 1,039 cells were SLVT after it. Dropped.
+- F1: the repair before routing changes only the cells of failing paths, as
+  the repairs on routes and in the ECO already did. SLVT stayed at 204
+  cells, and the legality read 295.7, 251.5 and 292.3 ps at detail route.
+  The clock nets stage stopped: ``clknet_leaf_4_clk`` at 55.59 ps at clock
+  gate pins, and ``clknet_0__014836_`` still 91.8 um long against a 64.0 um
+  spanning tree. F2 let that stage stop only for register and SRAM clock
+  pins, which sign-off holds, and ended with 295.7, 255.4 and 292.3 ps of
+  legality, 0.4% SLVT and +62.2 ps of setup, but with 94 cells more than
+  K5: the 24 buffers that the rebuffering had taken out, 11 others, and 59
+  hold buffers more on the new routes. The cells other than hold buffers
+  came to 58,487 against release 1.0's 58,477, 10 over the cell target, and
+  the area to 10,108.7 um2 on its bound. Dropped.
+- L3: the whole repair again, with the 1,030 cells of the legality paths
+  held. The legality read 291.8, 275.9 and 290.7 ps, and SLVT 472 cells,
+  but the block came out one cell over the cell target (60,296 against
+  60,295), engine 0 fell below release 1.0's 296.5 ps, and it too needed
+  F2's clock nets stage. Dropped.
+- SLVT twins on engine 2's worst legality path, on V2's layout: no single
+  swap gained 0.5 ps, since several paths lie within a picosecond of the
+  worst. Engine 1 gained 0.8 ps from one swap and then nothing.
+
+Engine 2's legality therefore stays at 267.1 ps, with its cause above.
+The spec's figure is the worst engine's, and that rose from 250.4 ps in
+release 1.0 to 257.7 ps. The SLVT share was closed after routing instead:
+the Vt swap stage gives the SLVT cells that timing does not need their LVT
+twin, which has the same footprint, so no wire changes (see the back-end
+note). V2, its first version, swapped 509 cells with no margin over the
+worst slack. Its own worst stayed at 55.4 ps, but sign-off read the setup
+at +0.06184 ns against +0.068153, on an engine 0 bitstream path that the
+swaps took from 92.1 to 55.7 ps in the flow. Power fell to 99.378 mW. The
+stage now keeps 8 ps over the worst slack on the paths through each swapped
+cell, and in K6 it swapped 463 of 636, for 181 SLVT cells, 0.30%.
+
+**Skew and insertion.** The latest registers sit behind
+``clknet_leaf_1_clk``, which the spaced nets around it push from 120 to 156
+um, and which none of the earliest registers share. Three fixes of the
+routes had left 41.6 ps (see `Closing the power miss`_). The clock Vt
+stage, after the clock nets stage, gives SLVT twins to tree cells that lead
+to the latest registers and to none of the earliest, while the latest
+arrival moves earlier (see the back-end note). In K6 it swapped eight
+cells, the driver of ``clknet_leaf_1_clk`` first (7.2 ps off the latest
+late arrival), and the skew came to 32.4 ps and the insertion to 272.1 ps.
+The pending list's skew row went.
+
+K6r ran sign-off's placement, routing, power, slack, exceptions and
+constrained checks on K6 with ``--record``, for both revisions, each with its
+own ``--out``. It read +0.068131 ns of setup, +0.013042 ns of hold and
+99.3859 mW against K5's 99.3863 mW. The Vt swap stage saved 7.4 uW in the
+logic (3.4 uW of it leakage), and the eight SLVT tree cells cost 7.0 uW of
+clock power (4.7351 against 4.7282 mW), so the power stayed where it was.
+
+============  ==============  ==============  ==============  ==============  ==============
+figure        1.0 (SO6)       K5              F2              L3              K6
+============  ==============  ==============  ==============  ==============  ==============
+legality ps   296.5, 250.4,   297.4, 257.7,   295.7, 255.4,   291.8, 275.9,   297.4, 257.7,
+              293.9           267.1           292.3           290.7           267.1
+SLVT cells    203             635             217             472             181
+skew ps       34.7            41.6            41.6            --              32.4
+insertion ps  274.6           281.3           282.5           --              272.1
+cells         63,509          60,267          60,361          60,296          60,268
+hold buffers  5,032           1,815           1,874           1,818           1,816
+power mW      99.400          99.386          --              --              99.386
+============  ==============  ==============  ==============  ==============  ==============
+
+F2's and L3's cells are the flow's count with the 178 tie cells, which
+sign-off also counts. V2 ran on K5's ECO checkpoint, and the SLVT twins on
+the legality path in a session of their own on V2's database.
 
 Checks on the new order
 -----------------------
