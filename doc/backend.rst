@@ -261,7 +261,8 @@ every register and SRAM. A candidate leads to registers within 2 ps of the
 latest and to none within 2 ps of the earliest. Each round tries the eight
 candidates that lead to most of the latest registers, and takes the first
 whose swap brings the latest arrival 0.5 ps earlier, or else takes a whole
-branch out of the 2 ps window without making it later. The rounds end when
+branch out of the 2 ps window without making it later, in both cases
+without moving the earliest arrival. The rounds end when
 no swap does either, or after eight swaps. On the current layout the first
 swap, the driver of ``clknet_leaf_1_clk``, takes 7.2 ps off the latest
 arrival, and the eight swaps take the skew at SS from 41.6 to 32.4 ps and

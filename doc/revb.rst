@@ -110,14 +110,15 @@ revisions and the XOR.
 Results
 -------
 
-Run SO11 (``make signoff`` from a clean checkout, recorded in
+Run SO12 (``make signoff`` from a clean checkout, recorded in
 `Release 1.1: scan chains stitched along the clock tree`) signed off both
-revisions on the base whose chains are stitched along the clock tree and
-whose clock nets have double spacing. The script ran unchanged and took the
-same 52 spares. Rev B met setup by 0.068 ns at SS and hold by 0.013 ns at
-FF. ``frozen`` counted no cell added, removed, resized or moved and 116
-nets rerouted, ``equiv`` and ``rtl`` proved every register and output equal
-to the patched RTL, the rev B bench passed its 16 items, and the XOR found
-no difference below M1. The new paths keep at least 215.2 ps of setup at
-SS and 56.7 ps of hold at FF. On release 1.0's base (run SO5) they kept
-233.9 and 59.9 ps, with 119 nets rerouted.
+revisions on the base whose chains are stitched along the clock tree, whose
+clock nets have double spacing and whose cells took their threshold
+voltages after routing. The script ran unchanged and took the same 52
+spares. Rev B met setup by 0.068 ns at SS and hold by 0.013 ns at FF.
+``frozen`` counted no cell added, removed, resized or moved and 116 nets
+rerouted, ``equiv`` and ``rtl`` proved every register and output equal to
+the patched RTL, the rev B bench passed its 16 items, and the XOR found no
+difference below M1. The new paths keep at least 218.5 ps of setup at SS
+and 57.4 ps of hold at FF. On release 1.0's base (run SO5) they kept 233.9
+and 59.9 ps, with 119 nets rerouted.

@@ -13,6 +13,9 @@ constraints or outline. Two later fixes for the release's targets change the
 repairs on routed wires (see `Closing the two misses`_), and a third gives
 every clock net double spacing, with a stage that routes again the clock
 nets that break the slew limit or go round (see `Closing the power miss`_).
+Two last stages swap threshold voltages on the routed database, which
+brings the clock skew, insertion and SLVT share back beyond release 1.0's
+(see `Closing the figures below release 1.0`_).
 
 Release runs
 ------------
@@ -154,8 +157,43 @@ it by ``make final-picture``.
     xor: PASS
 
 The power row left the pending list, since that target is met. Its one row
-of the project's own is now the clock skew, which three fixes left 7 ps
-above release 1.0's (see `Closing the power miss`_).
+of the project's own was then the clock skew, which three fixes had left
+7 ps above release 1.0's (see `Closing the power miss`_).
+
+SO11 met every target, but four of its figures lay below release 1.0's. The
+runs of `Closing the figures below release 1.0`_ read them on their paths
+and closed three with two new flow stages (80bb1c0). Run SO12 is the
+release run: ``make signoff THREADS=8`` in a fresh clone of commit b0833e6
+with an empty build folder, beside the locked files, without ``--record``,
+in one run from synthesis to rev B's XOR. That commit holds the two
+stages, the pending list without the skew row, and ``runs/signoff.csv``
+with K6r's figures. It took 116 minutes, the first 14 of them beside a CI
+run on 4 more threads. Its final DEF equals K6's byte for byte, and
+``doc/layout.png`` was drawn from it by ``make final-picture``.
+
+::
+
+    SO12, rev A
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 767 s
+    PASS  clocks       16 of 16 items passed, 1909 s
+    PASS  power        4 of 4 items passed, 2258 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project-checks: 7 passed, 0 failed
+    14 passed, 0 failed
+    abstract_view: PASS
+
+    SO12, rev B
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 461 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    xor: PASS
+
+The pending list is empty in SO12. Sign-off's own skew figure, over the
+port registers' tree, read 29.8 ps, and its clock slew at TT 37.9 ps.
 
 Before and after
 ----------------
@@ -167,35 +205,35 @@ The rest are sign-off figures unless marked. The slack of each engine's
 split legality and the clock figures are the project's own reports.
 
 ======================================  =================  =============  ==================
-figure                                  release 1.0 (SO6)  SO10           release 1.1 (SO11)
+figure                                  release 1.0 (SO6)  SO11           release 1.1 (SO12)
 ======================================  =================  =============  ==================
-hold buffers on a scan input            3,033              201            210
-hold buffers before a scan input        512                8              12
-hold buffers on a flop's D              284                294            317
-hold buffers before a flop's D          222                231            213
-hold buffers before logic or a macro    981                1,074          1,063
-hold buffers, all                       5,032              1,808          1,815
+hold buffers on a scan input            3,033              210            210
+hold buffers before a scan input        512                12             12
+hold buffers on a flop's D              284                317            318
+hold buffers before a flop's D          222                213            213
+hold buffers before logic or a macro    981                1,063          1,063
+hold buffers, all                       5,032              1,815          1,816
 buffers on hops out of critical flops   --                 2              2
-placed cells                            63,509             60,251         60,267
-cell area (um2)                         10,359.4           10,088.6       10,088.9
-power on the workload at TT (mW)        99.400             99.401         99.386
+placed cells                            63,509             60,267         60,268
+cell area (um2)                         10,359.4           10,088.9       10,089.0
+power on the workload at TT (mW)        99.400             99.386         99.386
   of it macros (mW)                     87.792             87.793         87.793
-  of it logic (mW)                      11.609             11.609         11.593
-    clock, flops, other (mW)            4.737, 5.860,      4.745, 5.861,  4.728, 5.861,
-                                        1.011              1.003          1.003
-setup at SS (ns)                        +0.061045          +0.068911      +0.068153
-hold at FF (ns)                         +0.011357          +0.012810      +0.013042
-split-legality slack, engines 0 to 2    296.5, 250.4,      305.5, 257.2,  297.4, 257.7,
-(ps, own report)                        293.9              265.8          267.1
+  of it logic (mW)                      11.609             11.593         11.593
+    clock, flops, other (mW)            4.737, 5.860,      4.728, 5.861,  4.735, 5.860,
+                                        1.011              1.003          0.998
+setup at SS (ns)                        +0.061045          +0.068153      +0.068131
+hold at FF (ns)                         +0.011357          +0.013042      +0.013042
+split-legality slack, engines 0 to 2    296.5, 250.4,      297.4, 257.7,  297.4, 257.7,
+(ps, own report)                        293.9              267.1          267.1
 IR drop, VDD and VSS (%)                2.46, 1.87         2.46, 1.87     2.46, 1.87
-clock skew and insertion at SS (ps,     34.7, 274.6        34.6, 276.0    41.6, 281.3
+clock skew and insertion at SS (ps,     34.7, 274.6        41.6, 281.3    32.4, 272.1
 own report)
-worst clock slew at TT (ps)             --                 31.2           37.9
-SLVT share (own report)                 0.32%              1.04%          1.05%
+worst clock slew at TT (ps)             --                 37.9           37.9
+SLVT share (own report)                 0.32%              1.05%          0.30%
 spare cells, share of cell area         1.80%              1.85%          1.85%
 longest chain, shift cycles             1,698              1,698          1,698
 scan wire, flop to flop (mm, flow)      21.9               44.4           44.4
-wire length, routed (mm)                484.2              505.5          515.8
+wire length, routed (mm)                484.2              515.8          515.8
 ======================================  =================  =============  ==================
 
 SO8's figures, the first release run of 1.1, are in `Closing the two
@@ -669,7 +707,7 @@ the legality path in a session of their own on V2's database.
 Checks on the new order
 -----------------------
 
-- ``make project-checks`` passed 7 of 7 in SO11, as in SO10b: the scan
+- ``make project-checks`` passed 7 of 7 in SO12, as in SO11 and SO10b: the scan
   shift through all nine chains, the four-state reset runs, the SLVT share,
   the spare cells (1.85% of cell area, 174 of 174 spare flops on clock
   leaves and in chains) and the hold-buffer count. In SO10 the spare check
@@ -702,20 +740,21 @@ Checks on the new order
 
 - The hold-buffer check failed on its bad copy (a buffer on each of the
   13,961 scan inputs) and on release 1.0's layout (3,545 over 500).
-- ``make check``, as CI runs it, passed in 931 s on a clean clone of
-  156ad95 with an empty ``HOME``, beside SO11. The later commits change
-  only documents.
+- ``make check``, as CI runs it, passed in 819 s on a clean clone of
+  b0833e6 with an empty ``HOME``, beside SO12 (931 s for 156ad95 beside
+  SO11). The later commits change only documents.
 
 Rev B
 -----
 
-``eco/revb.tcl`` ran unchanged on the new rev A in SO11, as in SO10b. It
-finds its spares by query, and took the same 52 spares as on release 1.0's
-base and in SO8. Rev B met setup by 0.068147 ns and hold by 0.013042 ns,
-read 99.380 mW, ``frozen`` found no cell added, removed, resized or moved,
-116 nets were rerouted (119 on release 1.0's base), and the XOR below M1 was
-empty. Its new paths keep 215.2 ps of setup at SS and 56.7 ps of hold at FF
-in the flow's timing, where SO10's base left 220.7 and 57.6 ps and release
+``eco/revb.tcl`` ran unchanged on the new rev A in SO12, as in SO11 and
+SO10b. It finds its spares by query, and took the same 52 spares as on
+release 1.0's base and in SO8. Rev B met setup by 0.068127 ns and hold by
+0.013042 ns, read 99.380 mW, ``frozen`` found no cell added, removed,
+resized or moved, 116 nets were rerouted (119 on release 1.0's base), and
+the XOR below M1 was empty, so the Vt swaps of rev A stay in rev B as they
+are. Its new paths keep 218.5 ps of setup at SS and 57.4 ps of hold at FF
+in the flow's timing, where SO11's base left 215.2 and 56.7 ps and release
 1.0's 233.9 and 59.9 ps. It caught 29 of 30 mutants (all) and 20 of 20
 (control), as before.
 
@@ -739,6 +778,19 @@ What was not checked
 - The clock nets stage checks slew and detours before the ECO. The ECO
   then reroutes the nets whose pins it changed (58 in K5), and the flow does
   not check the clock nets again; sign-off's ``clocks`` check does.
+- The clock Vt stage holds the block's worst hold slack with the port
+  delays that its session read, but the swaps move the registers' mean
+  arrival that those delays count from. The ECO reads the constraints again
+  and repaired the one port path that this cost (``cu_ready[1]``, 12.3 ps
+  at FF), so the stage's hold floor alone does not prove hold.
+- The Vt swap stage's margin of 8 ps rests on one path, which sign-off read
+  6 ps above the flow. K6r and SO12 read the same setup slack as SO11
+  (+0.068131 against +0.068153 ns), but another layout may rank its paths
+  otherwise.
+- T1 and F1 stopped in the clock nets stage and T2 ended at the repair
+  stage. The probe of SLVT twins on the legality paths, the sums of the
+  leaves' spanning trees and bounding boxes, and F2's and L3's cell counts
+  by kind were made by short scripts that the project does not keep.
 - SO10 was not one ``make signoff`` from end to end: rev A's sign-off ran on
   40c2af3, and the project checks, reports, views, rev B and the XOR on the
   same build folder at a1535c7. SO11 is one.

@@ -17,21 +17,23 @@ This commit is release 1.1 of the block, rev A and rev B. Release 1.1 stitches
 the scan chains again along the clock tree, which removes most of the hold
 buffers on scan hops, and changes nothing else in the function, constraints
 or outline. Its flow also keeps the repairs on routed wires to the paths that
-fail, and gives every clock net double spacing, with a stage that routes
-again the clock nets that break the slew limit or go round. Release 1.0 stays
-at commit 3ec6ce7, which builds from its own checkout: a clean build of it
-gave SO6's figures again before this release. Release 1.1 meets its targets.
-Its clock skew, 41.6 ps against the plan's 60, is 7 ps above release 1.0's
-(see Status).
+fail, gives every clock net double spacing, with a stage that routes again
+the clock nets that break the slew limit or go round, and swaps threshold
+voltages on the routed database: late clock branches take SLVT cells, and
+SLVT cells that timing does not need go back to LVT. Release 1.0 stays at
+commit 3ec6ce7, which builds from its own checkout: a clean build of it gave
+SO6's figures again before this release. Release 1.1 meets its targets. Of
+the figures that they name, only engine 2's split-legality slack lies below
+release 1.0's (see Status).
 
 ## Targets and results
 
-Figures from run SO11 (`runs/release_1_1.rst`): `make signoff THREADS=8`
-from a clean checkout of commit 156ad95, beside the specification's locked
+Figures from run SO12 (`runs/release_1_1.rst`): `make signoff THREADS=8`
+from a clean checkout of commit b0833e6, beside the specification's locked
 files, in one run. It signed off both revisions with `lock`, `goals`,
 `record` and `frozen` judged, and passed the project's checks and the XOR.
-`record` compared its figures with those of run K5r, which
-`runs/signoff.csv` holds. The commits after 156ad95 add only the run's record
+`record` compared its figures with those of run K6r, which
+`runs/signoff.csv` holds. The commits after b0833e6 add only the run's record
 and documents. Synthesis, clock and legality figures are from the same
 build, and the throughput from the testbench's workload.
 
@@ -43,20 +45,20 @@ build, and the throughput from the testbench's workload.
 | engines | 3 to 5 (planned 4) | 3, chosen from the trial synthesis |
 | throughput per engine | 0.5 regular bins per cycle | 0.558 bins per decoding cycle (lowest engine) |
 | block throughput | 1.5 to 2.5 bins per cycle | 1.5 bins per cycle |
-| cells | about 50,000 placed (estimate) | 51,279 synthesized, 60,267 placed |
+| cells | about 50,000 placed (estimate) | 51,279 synthesized, 60,268 placed |
 | SRAMs | 18 to 22 | 18 (12 x 256x32, 6 x 64x28) |
 | starting utilization over the L, with spares | 53% | 52.8% |
 | frozen outline | from 53%; bounding rectangle at most 36,393.5 um2 | 197.64 x 184.14 um (36,393 um2) less a 98.82 x 92.07 um notch, 27,295 um2 |
-| SLVT share | at most 32% of cells | 1.05% |
+| SLVT share | at most 32% of cells | 0.30% |
 | signal layers | M1 to M7 | M2 to M7 used, M8 and M9 empty |
 | static IR drop per rail | 3% | 2.46% VDD, 1.87% VSS (estimate: SRAM power as stated) |
-| clock skew and insertion at SS | 60 ps, 350 ps | 42 ps, 281 ps (own report) |
+| clock skew and insertion at SS | 60 ps, 350 ps | 32 ps, 272 ps (own report) |
 | split-legality slack after routing | 0.20 ns | 0.258 ns (worst engine) |
-| spare cells | about 2% of cell area | 1.85% (186.5 of 10,088.9 um2), with spare flops on clock leaves and in chains |
+| spare cells | about 2% of cell area | 1.85% (186.5 of 10,089.0 um2), with spare flops on clock leaves and in chains |
 | coverage, lines and branches | 90% | 100.0%, 99.8% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
 | DRC, LVS, routing | clean | clean |
-| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run SO11) |
+| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run SO12) |
 
 ## Release 1.1
 
@@ -67,20 +69,21 @@ tree, before hold repair (`doc/backend.rst`, Scan order), with the same chain
 count, lengths, synchronizer pairs, chain-end rule and spare flops. Its
 targets, set against release 1.0's run SO6:
 
-| target | release 1.0 (SO6) | release 1.1 (SO11) |
+| target | release 1.0 (SO6) | release 1.1 (SO12) |
 |---|---|---|
 | hold buffers on or before a scan input, at most 500 | 3,545 | 222 (`checks/hold_buffers.py`) |
 | leaf crossings in the chains | 8,438 | 983 |
-| placed cells, lower by at least the 3,217 hold buffers removed | 63,509 | 60,267 (3,242 fewer) |
-| cell area, lower by at least their 255.5 um2 | 10,359.4 um2 | 10,088.9 um2 (270.5 less) |
+| placed cells, lower by at least the 3,216 hold buffers removed | 63,509 | 60,268 (3,241 fewer) |
+| cell area, lower by at least their 255.4 um2 | 10,359.4 um2 | 10,089.0 um2 (270.4 less) |
 | power on the workload at TT, lower | 99.400 mW (logic 11.609) | 99.386 mW (logic 11.593) |
 | setup at SS, at least | +0.061 ns | +0.068 ns |
 | hold at FF, at least | +0.011 ns | +0.013 ns |
 | split-legality slack, each engine at least 200 ps | 296, 250, 294 ps | 297, 258, 267 ps |
 | IR drop on VDD, at most | 2.46% | 2.46% |
-| skew and insertion, within 60 and 350 ps | 35, 275 ps | 42, 281 ps |
+| skew and insertion, within 60 and 350 ps | 35, 275 ps | 32, 272 ps |
+| SLVT share, at most 32% | 0.32% | 0.30% |
 | scan shift through nine chains | passed | passed, and failed on a broken hop |
-| `make check` in CI | passed | passed in 16 minutes, beside the release run |
+| `make check` in CI | passed | passed in 14 minutes, beside the release run |
 
 ## Status
 
@@ -91,8 +94,11 @@ Closed:
   from 3,545 to 222, placed cells and cell area fell by more than the hold
   buffers removed, power on the workload fell by 14 uW with double spacing
   on every clock net, setup, hold and IR drop held, and split-legality
-  slack, skew, insertion, SLVT share and spares stayed within their bounds;
-  rev B was built unchanged on the new base and signed off (run SO11,
+  slack and spares stayed within their bounds; the clock skew, insertion
+  and SLVT share, which run SO11 had left worse than release 1.0's, are
+  better than those again after threshold-voltage swaps on the routed
+  database; rev B
+  was built unchanged on the new base and signed off (run SO12,
   `runs/release_1_1.rst`);
 - rev A of the block: RTL, testbench, model and cases, constraints for both
   modes, the flow from synthesis to GDS, and a whole sign-off run from a clean
@@ -126,15 +132,19 @@ Open:
   is taken from the workload only. An 8K60 stream leaves each of the three
   engines 20,833 cycles a CTU on average, so these waits do not limit
   real-time decoding (`doc/verification.rst`, Throughput);
-- release 1.1 gives margin away in four figures that stay within their
-  bounds. The clock skew at SS is 41.6 ps against release 1.0's 34.7 (the
-  plan allows 60): the double spacing that meets the power target pushes
-  the upper clock nets of engine 1's neighbor store aside, and three fixes
-  left it there, so it stands in `signoff/pending` with its cause
-  (`runs/release_1_1.rst`, Closing the power miss). Insertion grew from 275
-  to 281 ps (350 allowed), engine 2's split-legality slack fell from 294 to
-  267 ps (200 required), and the SLVT share rose from 0.3% to 1.1% of cells
-  (32% allowed); these three were not worked on;
+- engine 2's split-legality slack is 267 ps against release 1.0's 294 (200
+  required; the worst engine's, 258 ps, is above release 1.0's 250). The
+  setup repair before routing, which one long scan hop now sets off, sizes
+  the whole block for area and weakens three cells of engine 2's worst
+  legality path. Repairing only failing paths there, or holding the
+  legality's cells during that repair, brought it back to 292 and 291 ps,
+  but each left the block over the cell target, and SLVT cells on the path
+  gained nothing, so it stays (`runs/release_1_1.rst`, Closing the figures below release 1.0);
+- the scan wire from flop to flop doubled, from 21.9 to 44.4 mm, because
+  each clock leaf's flops stay together in a chain and the leaves overlap;
+  the order within each leaf is within 9% of the leaves' spanning trees;
+- the eight SLVT clock cells that bring the skew back cost 7 uW of clock
+  power, which the return of 463 SLVT cells to LVT pays back;
 - the margins are thin in two places: 13 ps of hold at FF and 0.5 points
   of IR margin on VDD;
 - two mutants survive: the status handshake's reset value, which no port
@@ -146,9 +156,8 @@ Open:
   from the standard (CCLM in the chroma tree, and in rev A narrow chroma
   blocks in 4:2:2).
 
-The pending list, `signoff/pending`, holds no row for a sign-off check in
-either revision. Its one row of the project's own is release 1.1's clock
-skew above.
+The pending list, `signoff/pending`, is empty: it holds no row for a
+sign-off check in either revision, and none of the project's own.
 
 ## Rev B
 
@@ -167,7 +176,7 @@ resized. `make signoff` signs off both revisions and runs the XOR.
 | cells added, moved, resized | none | none (`frozen`, 7 of 7) |
 | XOR of every layer below M1 against rev A | empty | empty (`eco/xor.py`) |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
-| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run SO11) |
+| sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run SO12) |
 
 ## Building and testing
 
