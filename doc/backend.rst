@@ -262,15 +262,16 @@ latest and to none within 2 ps of the earliest. Each round tries the eight
 candidates that lead to most of the latest registers, and takes the first
 whose swap brings the latest arrival 0.5 ps earlier, or else takes a whole
 branch out of the 2 ps window without making it later, in both cases
-without moving the earliest arrival. The rounds end when
-no swap does either, or after eight swaps. On the current layout the first
+without moving the earliest arrival. The rounds end when no swap does
+either, or after eight swaps. On the current layout the first
 swap, the driver of ``clknet_leaf_1_clk``, takes 7.2 ps off the latest
 arrival, and the eight swaps take the skew at SS from 41.6 to 32.4 ps and
 the insertion from 281.3 to 272.1 ps (release 1.0: 34.7 and 274.6 ps). The
 port delays count from the registers' mean arrival, which the swaps move,
 so this stage runs before the ECO, which reads the constraints again. On
-the current layout the ECO then put one hold buffer on ``cu_ready[1]``'s
-path, whose hold at FF had fallen from 13.2 to 12.3 ps.
+the current layout the ECO then repaired hold at three endpoints with one
+buffer and two resized cells. The worst of them, on ``cu_ready[1]``'s path,
+had fallen from 13.2 to 12.3 ps at FF.
 
 The Vt swap stage, after the ECO, gives SLVT cells that timing does not need
 their LVT twin. The repairs take SLVT cells wherever they gain a little,

@@ -683,7 +683,7 @@ The pending list's skew row went.
 K6r ran sign-off's placement, routing, power, slack, exceptions and
 constrained checks on K6 with ``--record``, for both revisions, each with its
 own ``--out``. It read +0.068131 ns of setup, +0.013042 ns of hold and
-99.3859 mW against K5's 99.3863 mW. The Vt swap stage saved 7.4 uW in the
+99.3859 mW against K5's 99.3863 mW. The Vt swap stage saved 7.3 uW in the
 logic (3.4 uW of it leakage), and the eight SLVT tree cells cost 7.0 uW of
 clock power (4.7351 against 4.7282 mW), so the power stayed where it was.
 
@@ -781,8 +781,8 @@ What was not checked
 - The clock Vt stage holds the block's worst hold slack with the port
   delays that its session read, but the swaps move the registers' mean
   arrival that those delays count from. The ECO reads the constraints again
-  and repaired the one port path that this cost (``cu_ready[1]``, 12.3 ps
-  at FF), so the stage's hold floor alone does not prove hold.
+  and repaired hold at three endpoints, the worst on ``cu_ready[1]``'s path
+  at 12.3 ps at FF, so the stage's hold floor alone does not prove hold.
 - The Vt swap stage's margin of 8 ps rests on one path, which sign-off read
   6 ps above the flow. K6r and SO12 read the same setup slack as SO11
   (+0.068131 against +0.068153 ns), but another layout may rank its paths
