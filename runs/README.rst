@@ -54,6 +54,7 @@ L3     K5 + legality held     3           final, checks     +0.059    0         
 V2     K5 + Vt recovery       3           final, power      +0.062    0         +0.013      186       0      60,267      ``release_1_1.rst``
 K6     80bb1c0                3           final, checks     +0.068    0         +0.013      186       0      60,268      ``release_1_1.rst``
 SO12   b0833e6 (clean)        3           both revisions    +0.068    0         +0.013      --        0      60,268      ``release_1_1.rst``
+SO13   845fe40 (clean)        3           both revisions    +0.068    0         +0.013      --        0      60,268      ``release_1_1.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -74,7 +75,7 @@ it shows. F2's and L3's slacks are the flow's own and their cells the
 flow's count with the tie cells. V2 ran sign-off's ``slack``, ``power`` and
 ``electrical`` checks, and K6 the checks of K5, writing its figures with
 ``--record`` (K6r). SO12 is one ``make signoff`` of both revisions from a
-clean clone. Overflow is the global
+clean clone, and SO13 the same on 845fe40. Overflow is the global
 router's count after its last round (n/r: not recorded for that run), and DRC the
 detailed router's markers (sign-off's DRC deck found no violation in SO1 and
 SO2). Cells are placed cells with the spares, without fill, taps or decaps.

@@ -195,6 +195,38 @@ run on 4 more threads. Its final DEF equals K6's byte for byte, and
 The pending list is empty in SO12. Sign-off's own skew figure, over the
 port registers' tree, read 29.8 ps, and its clock slew at TT 37.9 ps.
 
+Run SO13 repeats the release run on commit 845fe40, which holds every file
+of the release but this record: ``make signoff THREADS=8`` in a fresh clone
+of 845fe40 with an empty build folder, beside the locked files, without
+``--record``, on a machine whose build cache had been emptied. It took 83
+minutes, the first 10 of them beside a CI run on 4 more threads.
+``record`` passed all 17 items against ``runs/signoff.csv`` in both
+revisions, and the sign-off figures equal K6r's (+0.068131 ns of setup,
++0.013042 ns of hold, 99.386 mW, 10,089 um2 of cells). The project's
+reports gave SO12's figures again: 60,268 cells, 222 hold buffers on or
+before a scan input, 32.4 ps of skew and 272.1 ps of insertion, 181 SLVT
+cells, legality slack of 297.4, 257.7 and 267.1 ps, and rev B's change on
+116 nets.
+
+::
+
+    SO13, rev A
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project-checks: 7 passed, 0 failed
+    14 passed, 0 failed
+    abstract_view: PASS
+
+    SO13, rev B
+    PASS  frozen       7 of 7 items passed, 276 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gulbene_ctd_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    xor: PASS
+
+SO12's final DEF was not kept, so the two layouts were compared by these
+figures, not byte for byte.
+
 Before and after
 ----------------
 

@@ -34,8 +34,10 @@ files, in one run. It signed off both revisions with `lock`, `goals`,
 `record` and `frozen` judged, and passed the project's checks and the XOR.
 `record` compared its figures with those of run K6r, which
 `runs/signoff.csv` holds. The commits after b0833e6 add only the run's record
-and documents. Synthesis, clock and legality figures are from the same
-build, and the throughput from the testbench's workload.
+and documents. Run SO13, the same build from a clean checkout of 845fe40,
+which differs from this commit only in run records, gave every figure
+again. Synthesis, clock and legality figures are from the same build, and
+the throughput from the testbench's workload.
 
 | target | specification | measured |
 |---|---|---|
@@ -83,7 +85,7 @@ targets, set against release 1.0's run SO6:
 | skew and insertion, within 60 and 350 ps | 35, 275 ps | 32, 272 ps |
 | SLVT share, at most 32% | 0.32% | 0.30% |
 | scan shift through nine chains | passed | passed, and failed on a broken hop |
-| `make check` in CI | passed | passed in 14 minutes, beside the release run |
+| `make check` in CI | passed | passed in 10 minutes, beside run SO13 |
 
 ## Status
 
