@@ -33,7 +33,11 @@ set_register_policy keep
 set_keep_registers
 
 # SOURCES AND CONSTRAINTS
-read_rtl -top $top $::env(SYNTH_RTL)
+set define_options {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+    lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options $::env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

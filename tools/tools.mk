@@ -25,7 +25,7 @@ yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $1)))
 define synthesize
 @echo "synthesis: $(TOP) with $2, log in $1/synth.log"
 @SYNTH_TOP=$(TOP) SYNTH_OUT=$1 SYNTH_SDC=$2 SYNTH_THREADS=$(THREADS) \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_LEFS="$(KIT_LEFS)" SYNTH_RC=$(KIT_RC) $(GATESYN) tools/synth.tcl > $1/synth.log 2>&1 || { tail -n 20 $1/synth.log; exit 1; }
 @grep -h "FLOW-040\|FLOW-042" $1/synth.log || true
 endef
@@ -50,7 +50,7 @@ define check_equivalence
 @echo "equivalence: $2 against the RTL, log in $1/eqcheck.out"
 @rm -rf $1/in $1/job.yaml $1/eqcheck.log $1/eqcheck.out $1/report.json
 @mkdir -p $1/in
-@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) $(addprefix -D,$(RTL_DEFINES)) --remove-port scan_out \
 	--threads $(THREADS) --findings $1/in/findings.txt -o $1/in/ref.v $(RTL_FILES) > $1/ref.log 2>&1 \
 	|| { tail -n 20 $1/ref.log; exit 1; }
 @$(TCLSH) tools/hooks/drop_outputs.tcl $2 $1/in/net.v scan_out
