@@ -35,7 +35,7 @@ endef
 # $(call simulate,WORK_DIR,TOP,FILE_LIST)
 define simulate
 @echo "simulation: $2, log in $1/sim.log"
-@$(POPPY) sim -f $3 --top $2 --seed 1 -nospecify --build-threads $(THREADS) --cache $1/cache \
+@$(POPPY) sim -f $3 --top $2 --seed 1 -nospecify $(addprefix -D,$(RTL_DEFINES)) --build-threads $(THREADS) --cache $1/cache \
 	> $1/sim.log 2>&1 || { tail -n 20 $1/sim.log; exit 1; }
 endef
 
