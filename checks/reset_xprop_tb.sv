@@ -1,10 +1,15 @@
 // Four-state run from power-up in which no control output may stay unknown once its reset has acted.
+
+`ifndef CTD_ENGINES
+`define CTD_ENGINES 3
+`endif
+
 module reset_xprop_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int ENGINES = 3;
+  localparam int ENGINES = `CTD_ENGINES;
   localparam real CORE_PERIOD_NS = 1.176;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int MAX_WORDS = 65536;

@@ -1,10 +1,15 @@
 // Scan shift run of the stitched netlist that records every chain's input, output and flop states.
+
+`ifndef CTD_ENGINES
+`define CTD_ENGINES 3
+`endif
+
 module scan_shift_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int ENGINES = 4;
+  localparam int ENGINES = `CTD_ENGINES;
   localparam int CHAINS = 9;
   localparam real PERIOD_NS = 10.0;
   localparam int SNAPSHOTS = 8;

@@ -3,14 +3,15 @@
 # each writes its database, a DEF and a log to the flow's build folder.
 FLOW_DIR := $(BUILD)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(PNR_HOOKS) FLOW_THREADS=$(THREADS)
+FLOW_SETTINGS := flow/settings.tcl $(if $(filter $(BASE_LEVEL),$(LEVEL)),,flow/levels/$(LEVEL).tcl)
+FLOW_SCRIPTS := $(FLOW_SETTINGS) flow/common.tcl
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(LEVEL) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(PNR_HOOKS) FLOW_THREADS=$(THREADS)
 OPENROAD ?= openroad
 
 FLOW_PLACED_DEF := $(FLOW_DIR)/detail_place.def
 FLOW_PLACED_NETLIST := $(FLOW_DIR)/detail_place.v
 FLOORPLAN_CHECK := FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_floorplan.py --def $(FLOW_PLACED_DEF) --swapped $(FLOW_DIR)/scan_swap.def \
-	--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl --self-test
+	--chains $(FLOW_DIR)/scan_chains.txt --settings $(FLOW_SETTINGS) --self-test
 
 .PHONY: place layout-picture
 
@@ -37,8 +38,11 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 $(FLOW_PLACED_NETLIST) $(FLOW_DIR)/detail_place_timing.rpt: $(FLOW_DIR)/detail_place.odb ;
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_stitch.odb ;
 
-# The picture for the documents is drawn by the open tool from the DEF.
+# The picture for the documents is drawn by the open tool from the DEF. A
+# derivative's pictures carry its level's name.
+DOC_PICTURE_PREFIX := $(if $(filter $(BASE_LEVEL),$(LEVEL)),,$(LEVEL)_)
+
 layout-picture: $(FLOW_PLACED_DEF)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE=$(FLOW_DIR)/placed_layout.png $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
-	$(PYTHON) flow/shrink_picture.py $(FLOW_DIR)/placed_layout.png doc/placed_layout.png
+	$(PYTHON) flow/shrink_picture.py $(FLOW_DIR)/placed_layout.png doc/$(DOC_PICTURE_PREFIX)placed_layout.png

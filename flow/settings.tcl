@@ -115,6 +115,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
 
+# CLOCK TREE
+# Longest way between two cells of the tree in um, and the buffer that drives
+# a tree net once SRAM leaf buffers hang on it, each empty to keep the tree's
+# own choice
+set clock_buffer_distance ""
+set macro_parent_buffer ""
+
 # ROUTING
 # Sign-off holds clock pins to 60 ps at TT. The flow's extraction read
 # 73.4 ps where sign-off read 75.2 on one net, so the flow aims 5 ps lower.
@@ -123,3 +130,13 @@ set min_clock_routing_layer M4
 set clock_slew_limit 55                  ;# ps at TT
 set clock_detour_ratio 1.25
 set clock_detour_allowance 10.0          ;# um
+
+# LEVEL
+# A derivative's own settings follow, stage by stage, and override these.
+# Hand-off views name the cell after the level, so that the base and a
+# derivative of the same top can stand in one library.
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $design}]
+set view_cell $level
+if {$level ne $design} {
+  source [file join [file dirname [info script]] levels $level.tcl]
+}

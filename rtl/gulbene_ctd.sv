@@ -1,8 +1,14 @@
 // VVC coding-tree syntax decoder with one engine per CTU row under wavefront parallel processing.
+
+// The configuration's engine count, 3 unless the build defines it
+`ifndef CTD_ENGINES
+`define CTD_ENGINES 3
+`endif
+
 module gulbene_ctd
   import ctd_pkg::*;
 #(
-  parameter int ENGINES = 3
+  parameter int ENGINES = `CTD_ENGINES
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic                     clk,
