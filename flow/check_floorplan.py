@@ -30,13 +30,15 @@ def plain(name):
 
 
 # SETTINGS AND LIBRARIES
-def read_settings(path):
+# A level's own settings file comes after the common one and overrides it.
+def read_settings(paths):
     settings = {}
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"set (\w+) (\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}\"")
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                match = re.match(r"set (\w+) (\S+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}\"")
     return settings
 
 
@@ -636,24 +638,26 @@ def read_chains(path):
 # BAD INPUTS
 # Each mutation breaks one target on a copy of the placed design, and the
 # named check must then fail.
-def mutations(design, chains, checker):
+def mutations(design, chains, checker, settings):
     outline = Outline(design, 0)
+    wider = dict(settings, die_width="%.3f" % (outline.width + 2.16))
+    yield "settings with another die width", "outline", design, chains, wider
     top = copy.deepcopy(design)
     name = next(name for name in top["pins"] if name.startswith("cu_data"))
     layer, x1, y1, x2, y2 = top["pins"][name][0]
     top["pins"][name] = [(layer, x1, outline.height - (y2 - y1), x2, outline.height)]
-    yield "pin on the outer top edge", "pin sides", top, chains
+    yield "pin on the outer top edge", "pin sides", top, chains, settings
     notch = copy.deepcopy(design)
     name = next(name for name, c in notch["components"].items() if c["master"].startswith("NAND2"))
     notch["components"][name].update(x=outline.width * 0.75, y=outline.height * 0.75)
-    yield "cell in the notch", "empty notch", notch, chains
+    yield "cell in the notch", "empty notch", notch, chains, settings
     turned = copy.deepcopy(design)
     name = next(name for name, c in turned["components"].items() if c["master"] == "fakeram7_256x32" and "luma" in name)
     turned["components"][name]["orient"] = "S"
-    yield "bank turned R180", "macro places and orientation", turned, chains
+    yield "bank turned R180", "macro places and orientation", turned, chains, settings
     broken = copy.deepcopy(chains)
     broken[3]["flops"][5], broken[3]["flops"][6] = broken[3]["flops"][6], broken[3]["flops"][5]
-    yield "chain out of order", "scan chains", design, broken
+    yield "chain out of order", "scan chains", design, broken, settings
     pin_net = checker.connectivity()
     for index, chain in enumerate(chains):
         clock = chain["clock"]
@@ -667,7 +671,7 @@ def mutations(design, chains, checker):
             if ("PIN", chain["scan_out"]) in members:
                 members.remove(("PIN", chain["scan_out"]))
         cut["nets"][pin_net[(stage, "QN")]].append(("PIN", chain["scan_out"]))
-        yield "chain ending on a synchronizer's first stage", "scan chains", cut, ending
+        yield "chain ending on a synchronizer's first stage", "scan chains", cut, ending, settings
         break
 
 
@@ -676,7 +680,7 @@ def main():
     parser.add_argument("--def", dest="placed", default="build/flow/detail_place.def")
     parser.add_argument("--swapped", default="build/flow/scan_swap.def")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"])
     parser.add_argument("--self-test", action="store_true", help="also check that bad copies of the design fail")
     args = parser.parse_args()
 
@@ -695,8 +699,8 @@ def main():
         failed += bool(faults)
     if args.self_test:
         checker = Checker(design, swapped, chains, settings, masters)
-        for label, check, bad_design, bad_chains in mutations(design, chains, checker):
-            results = {name: faults for name, faults, note in Checker(bad_design, swapped, bad_chains, settings, masters).run()}
+        for label, check, bad_design, bad_chains, bad_settings in mutations(design, chains, checker, settings):
+            results = {name: faults for name, faults, note in Checker(bad_design, swapped, bad_chains, bad_settings, masters).run()}
             caught = bool(results.get(check))
             print("%s bad input: %s" % ("PASS" if caught else "FAIL", label))
             passed += caught

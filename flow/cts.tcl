@@ -26,7 +26,11 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $clock_max_skew
+set tree_options {}
+if {$clock_buffer_distance ne ""} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $clock_max_skew {*}$tree_options
 
 # Each SRAM gets a leaf buffer of its own beside the leaf buffer nearest to
 # its clock pin, on the same parent net, so that it sees the registers'
@@ -101,6 +105,28 @@ foreach pair $macro_clock_pins {
   utl::report [format "%s/clk from %s beside %s, %.1f um from it" [plain_name [$pin getInst]] \
     [plain_name $parent] [plain_name $best] [to_um $best_distance]]
   incr index
+}
+
+# The tree sized each net without the SRAM leaf buffers, which load a net as
+# much as a whole leaf does, so a net that takes them may get a stronger
+# driver.
+if {$macro_parent_buffer ne ""} {
+  set stronger [[ord::get_db] findMaster $macro_parent_buffer]
+  set parents {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_macro_* [$inst getName]]} {
+      lappend parents [[$inst findITerm A] getNet]
+    }
+  }
+  foreach parent [lsort -unique $parents] {
+    set pin [driver_of $parent]
+    if {$pin eq "" || ![regexp {^BUF} [base_master [[[$pin getInst] getMaster] getName]]]} {
+      continue
+    }
+    set driver [$pin getInst]
+    utl::report "[plain_name $parent]: driver [plain_name $driver] from [[$driver getMaster] getName] to $macro_parent_buffer"
+    $driver swapMaster $stronger
+  }
 }
 detailed_placement
 
