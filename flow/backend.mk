@@ -61,34 +61,34 @@ ir-sources: $(FLOW_FINAL_DEF)
 final-picture: $(FLOW_FINAL_DEF)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }
-	$(PYTHON) flow/shrink_picture.py $(FLOW_DIR)/final.png doc/layout.png
+	$(PYTHON) flow/shrink_picture.py $(FLOW_DIR)/final.png doc/$(DOC_PICTURE_PREFIX)layout.png
 
 # HAND-OFF VIEWS
 # A timing view for each corner, each from a session of its own, and the
 # LEF, SPEF, SDC, netlist and GDS of the final layout.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow fast typical
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef \
-	$(VIEWS_DIR)/$(TOP).gds
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib) $(VIEWS_DIR)/$(LEVEL).lef \
+	$(VIEWS_DIR)/$(LEVEL).gds
 
 .PHONY: views
 
 views: $(VIEW_FILES)
-	@$(PYTHON) checks/abstract_view.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FLOW_FINAL_DEF) \
-		--liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) --self-test
+	@$(PYTHON) checks/abstract_view.py --lef $(VIEWS_DIR)/$(LEVEL).lef --def $(FLOW_FINAL_DEF) --top $(LEVEL) \
+		--liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib) --self-test
 
-$(VIEWS_DIR)/$(TOP)_%.lib: flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb $(BACKEND_CONSTRAINTS)
+$(VIEWS_DIR)/$(LEVEL)_%.lib: flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb $(BACKEND_CONSTRAINTS)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: $* timing view, log in $(VIEWS_DIR)/$*.log"
 	@VIEW=$* $(FLOW_ENV) $(PNR) $< > $(VIEWS_DIR)/$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).lef: flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb $(BACKEND_CONSTRAINTS)
+$(VIEWS_DIR)/$(LEVEL).lef: flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb $(BACKEND_CONSTRAINTS)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: LEF, SPEF, SDC and netlist, log in $(VIEWS_DIR)/physical.log"
 	@VIEW=physical $(FLOW_ENV) $(PNR) $< > $(VIEWS_DIR)/physical.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/physical.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef ;
+$(VIEWS_DIR)/$(LEVEL).spef $(VIEWS_DIR)/$(LEVEL).sdc $(VIEWS_DIR)/$(LEVEL).v: $(VIEWS_DIR)/$(LEVEL).lef ;
 
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_FINAL_GDS)
+$(VIEWS_DIR)/$(LEVEL).gds: $(FLOW_FINAL_GDS) flow/rename_gds.py
 	@mkdir -p $(VIEWS_DIR)
-	@cp $< $@
+	@if [ $(LEVEL) = $(TOP) ]; then cp $< $@; else $(PYTHON) flow/rename_gds.py $< $@ --cell $(TOP) --name $(LEVEL); fi

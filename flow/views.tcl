@@ -22,6 +22,25 @@ set views_dir $flow_dir/views
 file mkdir $views_dir
 set ::clock_tree_built 1
 
+# CELL NAME
+# A derivative's views carry its level's name in place of the top module's.
+proc rename_cell {path patterns} {
+  if {$::view_cell eq $::design} {
+    return
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  foreach pattern $patterns {
+    if {[regsub -all -line $pattern $text "\\1$::view_cell\\2" text] == 0} {
+      utl::error FLW 174 "no cell name to replace in $path"
+    }
+  }
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
 # FOOTPRINT
 # The die polygon is cut into horizontal slabs, one rectangle for each span
 # of x inside the outline, so the L gives two rectangles.
@@ -57,14 +76,15 @@ utl::report "Footprint: [llength $footprint] rectangles, [format %.2f $footprint
 if {$view eq "physical"} {
   read_func_constraints
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/$design.spef
+  write_spef $views_dir/$view_cell.spef
+  rename_cell $views_dir/$view_cell.spef [list "^(\\*DESIGN \"?)$design(\"?)\$"]
 
   # The abstract writer obstructs the bounding rectangle on every layer, which
   # would keep the chip out of the notch, where it places the slice-data DMA,
   # and keep its M8 and M9 grid off the block. Its obstructions are replaced
   # by an OVERLAP footprint of the L and by the base layers and M1 to M7 over
   # the L alone.
-  set box_lef $views_dir/${design}_box.lef
+  set box_lef $views_dir/${view_cell}_box.lef
   write_abstract_lef -bloat_occupied_layers $box_lef
   set tech [ord::get_db_tech]
   set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
@@ -92,12 +112,14 @@ if {$view eq "physical"} {
   if {$first < 0 || $last < 0 || [lsearch -exact -start [expr {$first + 1}] $lines "  OBS"] >= 0} {
     utl::error FLW 172 "the abstract in $box_lef has not exactly one OBS section"
   }
-  set stream [open $views_dir/$design.lef w]
+  set stream [open $views_dir/$view_cell.lef w]
   puts -nonewline $stream [join [concat [lrange $lines 0 [expr {$first - 1}]] $obstruction [lrange $lines [expr {$last + 1}] end]] "\n"]
   close $stream
   file delete $box_lef
-  write_sdc -map_hpins $views_dir/$design.sdc
-  file copy -force $flow_dir/final.v $views_dir/$design.v
+  rename_cell $views_dir/$view_cell.lef [list "^(MACRO )$design()\$" "^(END )$design()\$"]
+  write_sdc -map_hpins $views_dir/$view_cell.sdc
+  file copy -force $flow_dir/final.v $views_dir/$view_cell.v
+  rename_cell $views_dir/$view_cell.v [list "^(module )$design(\\M)"]
   utl::report "Wrote the LEF, SPEF, SDC and netlist to $views_dir"
 } else {
   # The timing view must not carry the driving cell and the load of the
@@ -111,15 +133,16 @@ if {$view eq "physical"} {
     }
   }
   close $source
-  set view_sdc $views_dir/${design}_$view.sdc
+  set view_sdc $views_dir/${view_cell}_$view.sdc
   set stream [open $view_sdc w]
   puts $stream [join $kept "\n"]
   close $stream
   read_sdc $view_sdc
 
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set view_lib $views_dir/${design}_$view.lib
-  write_timing_model -library_name ${design}_$view $view_lib
+  set view_lib $views_dir/${view_cell}_$view.lib
+  write_timing_model -library_name ${view_cell}_$view $view_lib
+  rename_cell $view_lib [list "^(\\s*cell\\s*\\(\\s*\"?)$design(\"?\\s*\\))"]
 
   # The model's area is the sum of its cells and macros. Integration plans
   # with the footprint, so the L's area replaces it.
