@@ -419,11 +419,122 @@ engine, and in 8 of the other 90 pairs of row and engine. From the all-ones
 start such an entry holds the largest height, and in rows 15 and 31 no node
 taller than 4 samples can start, so no split context tells the two apart.
 
+Four engines
+------------
+
+The level ``gulbene_ctd4`` is the same top with four engines. Its design
+description defines ``CTD_ENGINES`` as 4, and the sign-off command passes the
+define to the testbench build too, so the RTL and the testbench take their
+``ENGINES`` from it (3 where it is absent), and the ``IDENT`` check confirms
+the count. We run the bench on both levels from the project's root, with
+``make bench`` and ``make bench LEVEL=gulbene_ctd4``, or by hand:
+
+::
+
+    signoff run signoff/gulbene_ctd.toml --only design,bench -j 4 --out DIR
+    signoff run signoff/gulbene_ctd4.toml --only design,bench -j 4 --out DIR
+
+The cases were drawn for three engines, and some of them stop reaching the
+engine that they were written for when row ``s`` goes to engine ``s mod 4``.
+Those cases have a four-engine copy in ``tests/cases``, named after the case
+with the suffix ``_e4`` and written by ``python3 model/make_cases.py
+--engines 4``. A copy keeps its case's seed and settings apart from the row
+count, but its rows are drawn anew. When the testbench loads a case, it reads
+the folder with its own engine count's suffix in place of the case if that
+folder exists, so the run lists are the same on both levels. The base cases
+are not changed.
+
+- ``edges`` has four rows, one per engine. With six, the bottom edge falls to
+  engine 1.
+- ``filters`` has eight rows, two per engine, in slices of rows 0 to 2, 3 to
+  6 and 7. With six rows, engines 2 and 3 decode no row with filters, and only
+  engine 0 switches them.
+- ``chroma422``, ``chroma420_limits``, ``chroma422_limits``, ``bare_rows`` and
+  ``mode_pairs`` have four rows, one per engine. With two or three, engine 3
+  stays idle in them and no case gives it 4:2:2 chroma trees, the rule that
+  rev B changes.
+- ``uneven`` has eight rows, two per engine. With six, engines 2 and 3 have no
+  later row to take while the row below waits on them, and only engine 1 reads
+  a row above that is two CTUs ahead. Its last two rows are flat, so the copy
+  costs about as many cycles as the case.
+
+The other cases have no copy. ``workload`` has two
+rows per engine and gives the figure on the same case at both levels.
+``snapshot`` has ten rows, and on four engines the rows that continue a slice
+(3, 4, 6, 7 and 9) load snapshots stored by engines 2, 3, 1, 2 and 0, so every
+engine's store and load is used (on three engines, engine 1's store is never
+loaded). ``above_columns`` and ``picture_seam`` still keep all four engines
+busy at once, and the seam falls between engines 3 and 0. The rest have one,
+two or four rows, and what they exercise belongs to the picture or the
+configuration rather than to an engine.
+
+On four engines each copy reaches its engines as follows. We read the
+``uneven_e4`` entries from each row's CTU progress and header transfer, which
+a copy of the testbench printed in the ``snapshot`` and ``stalls +seed=1``
+runs.
+
+=======================  =========================  =========================  =========================  =========================
+case                     engine 0                   engine 1                   engine 2                   engine 3
+=======================  =========================  =========================  =========================  =========================
+``edges_e4``             right edge (row 0)         right edge (row 1)         right edge (row 2)         right edge, bottom edge
+                                                                                                          and corner (row 3, 40
+                                                                                                          lines high)
+``filters_e4``           filters in row 0, none in  filters in row 1, none in  filters in row 2, none in  none in row 3, filters in
+                         row 4                      row 5                      row 6                      row 7 at the bottom edge
+``chroma422_e4``         4:2:2 chroma trees (row 0)  the same in row 1          the same in row 2          the same in row 3
+``chroma420_limits_e4``  346 chroma blocks of 16    326 (row 1)                314 (row 2)                290 (row 3)
+                         samples or less (row 0)
+``chroma422_limits_e4``  560 chroma blocks of 16    614 and 248 (row 1)        580 and 248 (row 2)        578 and 219 (row 3)
+                         samples or less, 253 two
+                         samples wide (row 0)
+``bare_rows_e4``         row 0, stopped by          the same in row 1          the same in row 2          the same in row 3
+                         substream gaps inside its
+                         own bins
+``mode_pairs_e4``        120 luma coding units,     196 (row 1)                120 (row 2)                171 (row 3)
+                         most with modes drawn
+                         near the MPM list's
+                         boundaries (row 0)
+``uneven_e4``            takes row 4's header       takes row 5's header       takes row 6's header       takes row 7's header
+                         while row 1 waits, reads   while row 2 waits, reads   while row 3 waits, reads   while row 4 waits, reads
+                         row 3 two CTUs ahead       rows 0 and 4 two CTUs      row 5 two CTUs ahead       rows 2 and 6 two CTUs
+                                                    ahead                                                 ahead
+=======================  =========================  =========================  =========================  =========================
+
+All twelve runs pass on both levels.
+
+====================  ==================  ==================
+run                   cycles, 3 engines   cycles, 4 engines
+====================  ==================  ==================
+workload              81,779              67,790
+stalls +seed=1        44,141              44,745
+stalls +seed=2        34,905              35,299
+stalls +seed=3        47,822              48,351
+limits                77,738              74,162
+snapshot              31,283              31,369
+residual              124,846             153,345
+core_reset            34,269              34,269
+idle_reset            60,886              67,485
+ring_reset            12,823              11,668
+commit                34,678              34,712
+stream_error          32,817              32,817
+====================  ==================  ==================
+
+The lowest engine of ``workload`` decodes 0.5582 bins per decoding cycle on
+three engines (engine 1) and 0.5576 on four (engine 3), against the goal of
+0.5. A cycle of the four-engine model costs about 1.4 times as much
+simulation time as one of the three-engine model. The sign-off command's
+figure for the four-engine runs ranged from 40.2 s to 50.3 s with the
+machine's load, and was 47.9 s with ``chroma422_e4`` in the ``residual`` run,
+over the bench's 40 s, where the three-engine runs take 27 to 33 s. Run in
+turn on a quiet machine, the four-engine runs took 40.9 s with the copies
+and 41.6 s with the base cases alone, so the copies do not cause it. We list
+it as open.
+
 Not covered
 -----------
 
-- Engine counts other than the default, because the testbench does not
-  override the design's parameter.
+- Engine counts other than 3 and 4. The testbench takes its count from the
+  same define as the RTL and never overrides the design's parameter.
 - Scan shift. ``scan_en`` stays at 0, and ``test_mode`` rises only for the
   resets at the end of ``ring_reset``. The scan-shift check covers the rest.
 - Internal orderings that do not reach the ports, such as the crossbar's order

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import functools
 import os
 import random
 import sys
@@ -20,6 +21,9 @@ MAX_WORDS = 65536
 MAX_UNITS = 16384
 MAX_FILTERS = 4096
 MAX_ROWS = 1024
+
+# The released level's engine count, for which CASES are drawn
+BASE_ENGINES = 3
 
 # The CTU filters of a case draw from random.Random(FILTER_SEED + seed)
 FILTER_SEED = 1000
@@ -65,8 +69,12 @@ class UnevenPolicy(Policy):
 
     PATTERN = ("FFFFF", "HHHHH", "FFFFF", "HHFFF", "FFFFH", "HFFFH")
 
+    def __init__(self, rng, pattern=PATTERN, **settings):
+        Policy.__init__(self, rng, **settings)
+        self.pattern = pattern
+
     def node_target(self, syntax, x0, y0, tree):
-        row = self.PATTERN[syntax.header.ctu_row % len(self.PATTERN)]
+        row = self.pattern[syntax.header.ctu_row % len(self.pattern)]
         if row[(x0 // CTU_SIZE) % len(row)] == "H":
             return self.rng.uniform(8.0, 10.0)
         return 15.0
@@ -162,10 +170,10 @@ def case_snapshot(rng):
     return config, headers, SnapshotPolicy(rng, detail=(9.5, 12.0), empty_residual=0.4, residual_bins=20)
 
 
-def case_uneven(rng):
-    config = draw_config(rng, 640, 768, luma=(3, 5, 5, 3), chroma=(3, 5, 5, 2))
+def case_uneven(rng, rows=6, pattern=UnevenPolicy.PATTERN):
+    config = draw_config(rng, 640, rows * CTU_SIZE, luma=(3, 5, 5, 3), chroma=(3, 5, 5, 2))
     headers = row_headers(config, 1, 31, 0.0, rng)
-    return config, headers, UnevenPolicy(rng, residual_bins=16)
+    return config, headers, UnevenPolicy(rng, pattern=pattern, residual_bins=16)
 
 
 def case_residual_mix(rng):
@@ -176,8 +184,8 @@ def case_residual_mix(rng):
                                    ctu_filters=1.0)
 
 
-def case_chroma422(rng):
-    config = draw_config(rng, 256, 256, chroma_format=2, luma=(3, 5, 5, 3), chroma=(2, 5, 5, 4))
+def case_chroma422(rng, rows=2):
+    config = draw_config(rng, 256, CTU_SIZE * rows, chroma_format=2, luma=(3, 5, 5, 3), chroma=(2, 5, 5, 4))
     headers = row_headers(config, 1, 30, 0.0, rng)
     return config, headers, Policy(rng, detail=(6.0, 11.0), split_weights={SPLIT_BT_VER: 4.0})
 
@@ -196,17 +204,17 @@ def case_deep(rng):
     return config, headers, Policy(rng, detail=(4.0, 7.0), split_weights=weights, residual_bins=8)
 
 
-def case_chroma420_limits(rng):
+def case_chroma420_limits(rng, rows=3):
     tools = {"mip": False, "mrl": True, "isp": True, "cclm": True, "log2_max_ts": 3, "max_tb_64": True}
-    config = draw_config(rng, 256, 384, tools=tools, luma=(4, 5, 5, 2), chroma=(3, 6, 6, 5))
+    config = draw_config(rng, 256, rows * CTU_SIZE, tools=tools, luma=(4, 5, 5, 2), chroma=(3, 6, 6, 5))
     headers = row_headers(config, 1, 34, 0.0, rng)
     weights = {SPLIT_TT_VER: 2.5, SPLIT_TT_HOR: 4.0}
     return config, headers, Policy(rng, detail=(8.5, 11.0), chroma_detail=(5.0, 7.0), chroma_split_weights=weights,
                                    near_modes=0.5, empty_residual=0.6, residual_bins=8)
 
 
-def case_chroma422_limits(rng):
-    config = draw_config(rng, 256, 384, chroma_format=2, tools={"cclm": True, "log2_max_ts": 3},
+def case_chroma422_limits(rng, rows=3):
+    config = draw_config(rng, 256, rows * CTU_SIZE, chroma_format=2, tools={"cclm": True, "log2_max_ts": 3},
                          luma=(4, 5, 5, 2), chroma=(3, 6, 6, 6))
     headers = row_headers(config, 1, 28, 0.0, rng)
     weights = {SPLIT_QT: 8.0, SPLIT_BT_HOR: 3.0, SPLIT_TT_VER: 2.5, SPLIT_TT_HOR: 4.0}
@@ -214,8 +222,9 @@ def case_chroma422_limits(rng):
                                    empty_residual=0.6, residual_bins=8)
 
 
-def case_edges(rng):
-    config = draw_config(rng, 232, 680, luma=(6, 6, 6, 3), chroma=(3, 5, 5, 2))
+# the last row is 40 lines high
+def case_edges(rng, rows=6):
+    config = draw_config(rng, 232, (rows - 1) * CTU_SIZE + 40, luma=(6, 6, 6, 3), chroma=(3, 5, 5, 2))
     headers = row_headers(config, 1, 32, 0.0, rng)
     return config, headers, Policy(rng, detail=(9.0, 12.0), empty_residual=0.5, residual_bins=12)
 
@@ -226,23 +235,25 @@ def case_above_columns(rng):
     return config, headers, ColumnPolicy(rng, detail=(11.0, 12.5), empty_residual=0.9, residual_bins=4)
 
 
-def case_bare_rows(rng):
-    config = draw_config(rng, 128, 384)
+def case_bare_rows(rng, rows=3):
+    config = draw_config(rng, 128, rows * CTU_SIZE)
     headers = row_headers(config, 1, 36, 0.0, rng)
     return config, headers, Policy(rng, detail=(7.0, 10.0), empty_residual=1.0)
 
 
-def case_mode_pairs(rng):
+def case_mode_pairs(rng, rows=3):
     tools = {"mip": False, "mrl": False, "isp": True, "bdpcm": False, "cclm": True}
-    config = draw_config(rng, 128, 384, tools=tools, luma=(2, 5, 5, 2), chroma=(4, 5, 5, 1))
+    config = draw_config(rng, 128, rows * CTU_SIZE, tools=tools, luma=(2, 5, 5, 2), chroma=(4, 5, 5, 1))
     headers = row_headers(config, 1, 38, 0.0, rng)
     return config, headers, Policy(rng, detail=(5.0, 7.0), chroma_detail=(11.0, 12.5), empty_residual=0.7,
                                    residual_bins=6, flags={"intra_luma_mpm_flag": 0.3}, near_modes=0.9)
 
 
-def case_filters(rng):
-    config = draw_config(rng, 360, 680, luma=(4, 5, 5, 2), chroma=(3, 5, 5, 2))
-    headers = row_headers(config, 1, 30, {2, 5}, rng)
+# Slices start at row rows/2 - 1 and at the last row, with filters on, off and
+# on. With two rows per engine every engine decodes a row of each kind.
+def case_filters(rng, rows=6):
+    config = draw_config(rng, 360, (rows - 1) * CTU_SIZE + 40, luma=(4, 5, 5, 2), chroma=(3, 5, 5, 2))
+    headers = row_headers(config, 1, 30, {rows // 2 - 1, rows - 1}, rng)
     return config, headers, Policy(rng, detail=(9.0, 12.0), empty_residual=0.5, residual_bins=12,
                                    ctu_filters=(1, 0, 1), empty_filter=0.3, filter_bins=(24, 40))
 
@@ -314,6 +325,64 @@ CASES = [
      "row are heavy and the second picture's first row is flat, so that it must wait on the row above across "
      "the picture boundary while rows of both pictures are in flight."),
 ]
+
+
+# COPIES FOR OTHER ENGINE COUNTS
+# Cases that are meant to reach every engine, or the last one, are drawn again
+# with more rows for a level with more engines. A copy is named after its case
+# with the suffix _e and the engine count, and a testbench built with that
+# engine count reads it in place of the case. The settings go to the case's
+# builder.
+COPIES = {
+    4: [
+        ("uneven", {"rows": 8, "pattern": UnevenPolicy.PATTERN + ("FFFFF", "FFFFF")},
+         "Eight rows of uneven, two on each engine and the last two flat, so that every engine takes its next "
+         "row's header while the row below still waits on the one it finished, and every engine reads above "
+         "entries from a row two CTUs ahead (review findings R3 and R4)."),
+        ("chroma420_limits", {"rows": 4},
+         "Four rows of chroma420_limits, so that every engine meets the 4:2:0 chroma area limits."),
+        ("chroma422", {"rows": 4},
+         "Four rows of chroma422, so that every engine, engine 3 included, decodes 4:2:2 chroma trees with "
+         "blocks two samples wide, which rev B forbids."),
+        ("chroma422_limits", {"rows": 4},
+         "Four rows of chroma422_limits, so that every engine meets the 4:2:2 chroma area limits and decodes "
+         "chroma blocks two samples wide."),
+        ("edges", {"rows": 4},
+         "A 232x424 picture of four rows, so that every engine meets the right edge and engine 3 the bottom "
+         "edge."),
+        ("bare_rows", {"rows": 4},
+         "Four rows of bare_rows, so that a substream gap stops every engine inside its own bins."),
+        ("mode_pairs", {"rows": 4},
+         "Four rows of mode_pairs, so that the MPM list meets its boundary cases on every engine."),
+        ("filters", {"rows": 8},
+         "A 360x936 picture of eight rows in three slices (rows 0 to 2, 3 to 6 and 7) with ctu_filters 1, 0 and "
+         "1, so that every engine decodes a row with filters and one without, and engine 3 the bottom row with "
+         "filters."),
+    ],
+}
+
+
+def copy_name(name, engines):
+    return "%s_e%d" % (name, engines)
+
+
+def case_table(engines):
+    """The cases written for one engine count: the base cases, or the copies."""
+    if engines == BASE_ENGINES:
+        return list(CASES)
+    bases = {name: (seed, builder) for name, seed, builder, _ in CASES}
+    table = []
+    for name, settings, text in COPIES[engines]:
+        seed, builder = bases[name]
+        table.append((copy_name(name, engines), seed, functools.partial(builder, **settings), text))
+    return table
+
+
+def all_cases():
+    table = case_table(BASE_ENGINES)
+    for engines in sorted(COPIES):
+        table.extend(case_table(engines))
+    return table
 
 
 # BUILDING A CASE
@@ -471,9 +540,8 @@ def summary(name, encoded, files):
             "filters": len(files["filters.hex"]) - 1, "words": len(files["packets.hex"]), "bins": bins}
 
 
-def generate(selected, cases_dir):
-    summaries = []
-    for name, seed, builder, text in CASES:
+def generate(table, selected, cases_dir):
+    for name, seed, builder, text in table:
         if selected and name not in selected:
             continue
         config, encoded = build(seed, builder)
@@ -492,17 +560,16 @@ def generate(selected, cases_dir):
         for file_name, lines in files.items():
             with open(os.path.join(folder, file_name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
-        summaries.append(summary(name, encoded, files))
-        item = summaries[-1]
-        print("%-16s rows %4d  coding units %6d  filters %4d  words %6d  engine bins %7d" % (
+        item = summary(name, encoded, files)
+        print("%-19s rows %4d  coding units %6d  filters %4d  words %6d  engine bins %7d" % (
             name, item["rows"], item["units"], item["filters"], item["words"], item["bins"]))
     if not selected:
-        write_readme(summaries, cases_dir)
+        write_readme(cases_dir)
 
 
-def check(selected, cases_dir):
+def check(table, selected, cases_dir):
     failures = 0
-    for name, seed, builder, text in CASES:
+    for name, seed, builder, text in table:
         if selected and name not in selected:
             continue
         folder = os.path.join(cases_dir, name)
@@ -552,9 +619,9 @@ def check_case(folder, seed, builder):
     return None
 
 
-def write_bin_log(selected, cases_dir, path):
+def write_bin_log(table, selected, cases_dir, path):
     lines = ["# bin kind ctx range offset bitpos context_before -> value"]
-    for name, seed, builder, text in CASES:
+    for name, seed, builder, text in table:
         if selected and name not in selected:
             continue
         config, encoded = build(seed, builder)
@@ -567,11 +634,24 @@ def write_bin_log(selected, cases_dir, path):
     return 0
 
 
-def write_readme(summaries, cases_dir):
-    descriptions = {name: text for name, _, _, text in CASES}
+def disk_summary(folder):
+    """Rows, coding units, filters and engine bins of a written case."""
+    rows = read_lines(os.path.join(folder, "rows.hex"))[:-1]
+    return {"rows": len(rows), "units": len(read_lines(os.path.join(folder, "cus.hex"))),
+            "filters": len(read_lines(os.path.join(folder, "filters.hex"))) - 1,
+            "bins": sum(int(line[20:26], 16) for line in rows)}
+
+
+# Every case folder on disk is listed, so that writing one engine count's cases keeps the others' lines
+def write_readme(cases_dir):
     header = ("Case", "Rows", "CUs", "Filters", "Bins", "Exercises")
-    table = [(item["name"], str(item["rows"]), str(item["units"]), str(item["filters"]), str(item["bins"]),
-              descriptions[item["name"]]) for item in summaries]
+    table = []
+    for name, _, _, text in all_cases():
+        folder = os.path.join(cases_dir, name)
+        if not os.path.isdir(folder):
+            continue
+        item = disk_summary(folder)
+        table.append((name, str(item["rows"]), str(item["units"]), str(item["filters"]), str(item["bins"]), text))
     numbers = len(header) - 1
     widths = [max(len(header[column]), max(len(row[column]) for row in table)) for column in range(numbers)]
     rule = "  ".join("=" * width for width in widths) + "  " + "=" * 40
@@ -588,6 +668,11 @@ def write_readme(summaries, cases_dir):
         "``python3 model/make_cases.py --check`` decodes each case again and compares it",
         "with what the encoder drew. Edit the generator, never the files. The model and",
         "the file format are described in doc/model.rst.",
+        "",
+        "A case whose name ends in ``_e4`` is drawn again with more rows for the",
+        "four-engine level, with ``python3 model/make_cases.py --engines 4``, so that",
+        "every engine or the last one meets what the case is for. A testbench built",
+        "with four engines reads it in place of the case without the suffix.",
         "",
         "Filters counts the CTU filter requests. Bins are the bins that the engines",
         "decode themselves (regular, bypass and terminate), summed over the rows,",
@@ -608,17 +693,26 @@ def main():
     parser.add_argument("--check", action="store_true", help="decode every case and compare with the encoder")
     parser.add_argument("--dir", default=CASES_DIR, help="case folder (default tests/cases)")
     parser.add_argument("--bins", metavar="FILE", help="write a bin-by-bin log of the named cases to FILE")
+    parser.add_argument("--engines", type=int, choices=[BASE_ENGINES] + sorted(COPIES),
+                        help="write the cases of this engine count (default %d); --check and --bins take "
+                             "every engine count unless it is given" % BASE_ENGINES)
     parser.add_argument("cases", nargs="*", help="only these cases")
     arguments = parser.parse_args()
-    known = {name for name, _, _, _ in CASES}
+    if arguments.engines:
+        table = case_table(arguments.engines)
+    elif arguments.check or arguments.bins:
+        table = all_cases()
+    else:
+        table = case_table(BASE_ENGINES)
+    known = {name for name, _, _, _ in table}
     unknown = [name for name in arguments.cases if name not in known]
     if unknown:
         parser.error("unknown case: " + ", ".join(unknown))
     if arguments.bins:
-        return write_bin_log(arguments.cases, arguments.dir, arguments.bins)
+        return write_bin_log(table, arguments.cases, arguments.dir, arguments.bins)
     if arguments.check:
-        return check(arguments.cases, arguments.dir)
-    generate(arguments.cases, arguments.dir)
+        return check(table, arguments.cases, arguments.dir)
+    generate(table, arguments.cases, arguments.dir)
     return 0
 
 

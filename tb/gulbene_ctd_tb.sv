@@ -1,9 +1,13 @@
 // Self-checking top-level testbench of the coding-tree decoder, driven from the case files.
 `timescale 1ns / 1ps
 
+`ifndef CTD_ENGINES
+`define CTD_ENGINES 3
+`endif
+
 module gulbene_ctd_tb;
 
-  localparam int ENGINES = 3;
+  localparam int ENGINES = `CTD_ENGINES;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_CUS = 16384;
   localparam int MAX_ROWS = 1024;
@@ -1115,6 +1119,15 @@ module gulbene_ctd_tb;
     int units_seen;
     int filters_seen;
     bit ctu_filters;
+    int handle;
+
+    // a case drawn again for this engine count replaces the base case
+    path = $sformatf("%s/%s_e%0d/info.hex", case_dir, name, ENGINES);
+    handle = $fopen(path, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      name = $sformatf("%s_e%0d", name, ENGINES);
+    end
     case_name = name;
 
     // cleared first, so that a missing file fails the format checks below
