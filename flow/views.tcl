@@ -77,7 +77,7 @@ if {$view eq "physical"} {
   read_func_constraints
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views_dir/$view_cell.spef
-  rename_cell $views_dir/$view_cell.spef [list "^(\\*DESIGN \"?)$design(\"?)\$"]
+  rename_cell $views_dir/$view_cell.spef [list "^(\\*DESIGN \"?)${design}(\"?)\$"]
 
   # The abstract writer obstructs the bounding rectangle on every layer, which
   # would keep the chip out of the notch, where it places the slice-data DMA,
@@ -116,10 +116,10 @@ if {$view eq "physical"} {
   puts -nonewline $stream [join [concat [lrange $lines 0 [expr {$first - 1}]] $obstruction [lrange $lines [expr {$last + 1}] end]] "\n"]
   close $stream
   file delete $box_lef
-  rename_cell $views_dir/$view_cell.lef [list "^(MACRO )$design()\$" "^(END )$design()\$"]
+  rename_cell $views_dir/$view_cell.lef [list "^(MACRO )${design}()\$" "^(END )${design}()\$"]
   write_sdc -map_hpins $views_dir/$view_cell.sdc
   file copy -force $flow_dir/final.v $views_dir/$view_cell.v
-  rename_cell $views_dir/$view_cell.v [list "^(module )$design(\\M)"]
+  rename_cell $views_dir/$view_cell.v [list "^(module )${design}(\\M)"]
   utl::report "Wrote the LEF, SPEF, SDC and netlist to $views_dir"
 } else {
   # The timing view must not carry the driving cell and the load of the
@@ -142,7 +142,7 @@ if {$view eq "physical"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set view_lib $views_dir/${view_cell}_$view.lib
   write_timing_model -library_name ${view_cell}_$view $view_lib
-  rename_cell $view_lib [list "^(\\s*cell\\s*\\(\\s*\"?)$design(\"?\\s*\\))"]
+  rename_cell $view_lib [list "^(\\s*cell\\s*\\(\\s*\"?)${design}(\"?\\s*\\))"]
 
   # The model's area is the sum of its cells and macros. Integration plans
   # with the footprint, so the L's area replaces it.
