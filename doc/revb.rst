@@ -42,16 +42,31 @@ of ``make_cases.py`` that applies N1 to N3 in 4:2:2 and writes each case's
 expected flag to ``flags.hex``) and the testbench (a ``+revision=b`` plusarg
 under which ``STATUS[2]`` is checked against the case at the end of every case,
 after the next configuration is applied, and after an extra commit). ``make
-revb-source`` copies ``rtl``, ``tb``, ``model`` and ``design.json`` into
-``build/revb/source``, applies the patch there, generates the rev B cases with
-their self-check, and writes ``build/revb/design.json``, which names the copy's
-files and adds the revision and the copy's cases to every bench run.
+revb-source`` copies ``rtl``, ``tb``, ``model``, ``design.json`` and
+``designs`` into ``build/revb/source``, applies the patch there, generates the
+rev B cases with their self-check, and writes ``build/revb/design.json``, which
+names the copy's files and adds the revision and the copy's cases to every
+bench run. For the four-engine level, ``make LEVEL=gulbene_ctd4 revb-source``
+does the same in ``build/gulbene_ctd4/revb`` and makes the design file from
+``designs/gulbene_ctd4.json``, so that its define ``CTD_ENGINES=4`` is kept.
 
 Under revision b only the two 4:2:2 cases change (``chroma422`` and
 ``chroma422_limits``, which held 106 and 713 chroma blocks two samples wide in
 rev A and hold none now), and ``odd_size`` and ``edges`` expect the flag set.
 The other cases expect it clear, ``tools_off`` and ``deep`` among them, whose
 coding units reach MaxMttDepth exactly.
+
+A bench built with four engines reads the four-engine copies of the cases
+(``_e4``). Of those, ``chroma422_e4`` and ``chroma422_limits_e4`` held 247 and
+968 chroma blocks two samples wide in rev A and hold none now, and
+``edges_e4`` expects the flag set. One case exists in revision b alone and
+runs only with four engines, in the ``limits`` test. ``mtt_depth_engine3`` is
+a 256x424 picture of four rows whose width is a whole number of CTUs, so only
+the bottom edge adds depthOffset. Only row 3, which engine 3 decodes, holds
+coding units deeper than MaxMttDepthY (two luma units of MttDepth 4 against a
+limit of 3), and the case expects the flag set. It fails if the flag leaves
+engine 3 out, as a bench of the patched RTL with ``mtt_exceeded[3]`` dropped
+from the flag showed (``STATUS`` read 0002 after the case).
 
 Metal change
 ------------
@@ -96,6 +111,32 @@ merges the GDS, and writes the spare assignment to
 ``build/revb/flow/spares.rpt``. The change takes 52 of rev A's 1,305 spare
 gates and flops: 45 gates in the engines, and 6 gates and 1 flop for the flag.
 
+Four engines
+------------
+
+The four-engine level makes its rev B from its own rev A with ``make
+LEVEL=gulbene_ctd4 revb-layout``. The script counts the engines from the
+netlist's ports and stops on any count but three or four. Three engines are
+wired exactly as above.
+
+With four engines the flag's clear term has five inputs. Engine 3's exceeded
+signal takes a NOR2 of its own with the kept value, and an AND2 joins it to
+engine 2's NOR2, so the flag uses five NOR2 gates and two AND2 gates from the
+spares beside the status crossing. The flag is set by any of the four engines,
+as in the patched RTL.
+
+The four-engine floorplan puts engines 2 and 3 in the lower arm, 147 and 166 um
+from the configuration registers. Wired as the other engines, their limit
+gates, chroma bits, narrow-rule inputs and exceeded signals reached 489 ps of
+slew against the limit of 320 ps, and the flag missed setup by 45 ps at SS. An
+engine more than 100 um from the configuration therefore selects its limit with
+its own four AOI22 gates beside its hold register, and the far engines share
+one copy of the eight limit bits. Each long wire (a limit bit, a far engine's
+narrow-rule input or its exceeded signal) is driven by an INVx2 beside its
+source and repeated by a second INVx2 half-way, because one INVx2 meets the
+slew limit over about 130 um and these wires reach 180 um. Engines 0 and 1 are
+wired as in the base.
+
 Sign-off
 --------
 
@@ -105,7 +146,10 @@ patched RTL for the equivalence check, and a ``[frozen]`` table against rev A's
 routed database that keeps the ports, pins, pin order, outline, clock tree,
 placement and base layers. ``eco/xor.py`` compares rev A's and rev B's GDS on
 every layer below M1 and fails on any difference. ``make signoff`` runs both
-revisions and the XOR.
+revisions and the XOR. ``signoff/gulbene_ctd4_revb.toml`` does the same for the
+four-engine level against its own rev A, with its own limits, its list of
+constant outputs and its power sources. The power sources must follow those of
+``signoff/gulbene_ctd4.toml`` whenever that file's are regenerated.
 
 Results
 -------
@@ -122,3 +166,14 @@ the patched RTL, the rev B bench passed its 16 items, and the XOR found no
 difference below M1. The new paths keep at least 218.5 ps of setup at SS
 and 57.4 ps of hold at FF. On release 1.0's base (run SO5) they kept 233.9
 and 59.9 ps, with 119 nets rerouted.
+
+The four-engine rev B was checked with ``lock``, ``design``, ``bench``,
+``frozen``, ``equiv`` and ``rtl`` and the XOR, all of which passed, and it
+awaits a full sign-off run. The script took 93 of rev A's 1,740 spare gates and
+flops (4 XOR2, 33 INVx2, 16 AOI22, 16 OR2, 12 AO22, 9 NOR2, 2 AND2 and 1 flop)
+and rerouted 168 nets. Setup at SS fell from 55.2 to 46.8 ps, on a rev A path
+from the chroma-format register ``u_core_control.cfg[5]``, whose QN now also
+drives four XOR2 gates. Hold at FF stayed at 13.1 ps. The new paths keep at
+least 105.0 ps of setup at SS and 69.8 ps of hold at FF, and the worst slew on
+a new net is 202 ps. The base's rev B is unchanged: its final DEF is equal to
+release 1.1's byte for byte.

@@ -1,12 +1,14 @@
 # REVISION B
 # Rev B is a metal-only change of rev A's routed layout. Its RTL, model and
 # testbench changes are the patch eco/revb.patch, which is applied to a copy
-# of the sources in build/revb/source; rev A's own files never change.
+# of the sources in build/revb/source; rev A's own files never change. A
+# derivative makes its rev B from its own rev A, in its own build folder
+# (build/gulbene_ctd4/revb), with its own design file and sign-off file.
 REVB_DIR := $(BUILD)/revb
 REVB_SOURCE := $(REVB_DIR)/source
 REVB_DESIGN := $(REVB_DIR)/design.json
 REVB_PATCH := eco/revb.patch
-REVB_CONFIG := signoff/$(TOP)_revb.toml
+REVB_CONFIG := signoff/$(LEVEL)_revb.toml
 REVB_SYNTH_DIR := $(REVB_DIR)/synth
 REVB_SYNTH_NETLIST := $(REVB_SYNTH_DIR)/$(TOP).v
 REVB_RTL_FILES := $(addprefix $(REVB_SOURCE)/,$(RTL_FILES))
@@ -18,11 +20,13 @@ revb-synth: $(REVB_SYNTH_NETLIST)
 
 # PATCHED COPY
 # The copy's design description names the copy's files from the project's
-# root, and every bench run takes the revision and the copy's cases.
+# root, and every bench run takes the revision and the copy's cases. The
+# copy holds the cases of both engine counts, since the check of the cases
+# covers them all, and a bench reads those of its own.
 define revb_design
 import json
 root = "$(REVB_SOURCE)/"
-design = json.load(open("design.json"))
+design = json.load(open("$(DESIGN)"))
 bench = design["bench"]
 design["files"] = [root + name for name in design["files"]]
 design["model"] = root + design["model"]
@@ -34,15 +38,16 @@ endef
 export revb_design
 
 $(REVB_DIR)/source.sha256: FORCE
-	$(call content_stamp,$@,design.json $(REVB_PATCH) eco/revb.mk $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py),)
+	$(call content_stamp,$@,design.json $(wildcard designs/*.json) $(REVB_PATCH) eco/revb.mk $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py),)
 
 $(REVB_DESIGN): $(REVB_DIR)/source.sha256
 	@rm -rf $(REVB_SOURCE) $(REVB_DESIGN)
 	@mkdir -p $(REVB_SOURCE)/tests
-	@cp -r rtl tb model design.json $(REVB_SOURCE)/
+	@cp -r rtl tb model design.json designs $(REVB_SOURCE)/
 	@patch -p1 -s -d $(REVB_SOURCE) < $(REVB_PATCH)
 	@echo "rev B: cases of the patched model, log in $(REVB_DIR)/cases.log"
 	@cd $(REVB_SOURCE) && $(PYTHON) model/make_cases.py --revision b > ../cases.log 2>&1 || { tail -n 20 ../cases.log; exit 1; }
+	@cd $(REVB_SOURCE) && $(PYTHON) model/make_cases.py --revision b --engines 4 >> ../cases.log 2>&1 || { tail -n 20 ../cases.log; exit 1; }
 	@cd $(REVB_SOURCE) && $(PYTHON) model/make_cases.py --revision b --check >> ../cases.log 2>&1 || { tail -n 20 ../cases.log; exit 1; }
 	@$(PYTHON) -c "$$revb_design"
 
@@ -63,6 +68,9 @@ REVB_FINAL_DEF := $(REVB_FLOW_DIR)/final.def
 REVB_FINAL_GDS := $(REVB_FLOW_DIR)/final.gds
 REVB_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(REVB_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FUNC_SDC) \
 	FLOW_THREADS=$(THREADS) ECO_START=$(FLOW_DIR)/final.odb
+ifneq ($(LEVEL),$(BASE_LEVEL))
+REVB_ENV += FLOW_LEVEL=$(LEVEL)
+endif
 
 .PHONY: revb-layout revb-xor signoff-revb
 

@@ -78,10 +78,10 @@ index c3e0d71..d1a19d6 100644
      """Decodes rows in decoding order. scripts[row] lists the script of each
      residual and CTU filter segment in the row's order (contexts, None for
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 561fdda..1c2bfbb 100644
+index faf9cb2..dfad5c0 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -11,7 +11,8 @@ sys.path.insert(0, HERE)
+@@ -12,7 +12,8 @@ sys.path.insert(0, HERE)
  from ctd_encoder import Policy, draw_config, encode_stream, row_headers
  from ctd_syntax import (
      Config, LUMA, CHROMA, CTU_SIZE, NO_SPLIT, SPLIT_QT, SPLIT_BT_VER, SPLIT_BT_HOR, SPLIT_TT_VER, SPLIT_TT_HOR,
@@ -91,7 +91,7 @@ index 561fdda..1c2bfbb 100644
  )
  
  CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
-@@ -24,6 +25,8 @@ MAX_ROWS = 1024
+@@ -28,6 +29,8 @@ BASE_ENGINES = 3
  # The CTU filters of a case draw from random.Random(FILTER_SEED + seed)
  FILTER_SEED = 1000
  
@@ -100,16 +100,79 @@ index 561fdda..1c2bfbb 100644
  
  # CASE POLICIES
  
-@@ -316,11 +319,18 @@ CASES = [
- ]
+@@ -249,6 +252,14 @@ def case_mode_pairs(rng, rows=3):
+                                    residual_bins=6, flags={"intra_luma_mpm_flag": 0.3}, near_modes=0.9)
  
  
-+# Case texts that revision b changes
++# The width is a whole number of CTUs and the last row is 40 lines high, so
++# that only the bottom edge adds depthOffset.
++def case_mtt_depth_engine3(rng, rows=4):
++    config = draw_config(rng, 2 * CTU_SIZE, (rows - 1) * CTU_SIZE + 40, luma=(6, 6, 6, 3), chroma=(3, 5, 5, 2))
++    headers = row_headers(config, 1, 32, 0.0, rng)
++    return config, headers, Policy(rng, detail=(9.0, 12.0), empty_residual=0.5, residual_bins=12)
++
++
+ # Slices start at row rows/2 - 1 and at the last row, with filters on, off and
+ # on. With two rows per engine every engine decodes a row of each kind.
+ def case_filters(rng, rows=6):
+@@ -366,30 +377,55 @@ def copy_name(name, engines):
+     return "%s_e%d" % (name, engines)
+ 
+ 
+-def case_table(engines):
+-    """The cases written for one engine count: the base cases, or the copies."""
++# REVISION B
++# Case texts that revision b changes, and cases that exist only in revision b,
++# per engine count
 +REVISION_B_TEXTS = {
 +    "chroma422": "chroma_format_idc 2 under rules N1 to N3, so no chroma block is two samples wide.",
++    "chroma422_e4": "Four rows of chroma422, so that every engine, engine 3 included, decodes 4:2:2 chroma trees "
++                    "under rules N1 to N3, with no chroma block two samples wide.",
++    "chroma422_limits_e4": "Four rows of chroma422_limits, so that every engine meets the 4:2:2 chroma area "
++                           "limits under rules N1 to N3.",
++}
++
++REVISION_B_CASES = {
++    4: [
++        ("mtt_depth_engine3", 22, case_mtt_depth_engine3,
++         "A 256x424 picture of four rows. Only the last row, which engine 3 decodes, meets the bottom edge, and "
++         "only its luma trees go deeper than MaxMttDepthY, so that engine 3 alone sets the multi-type depth flag."),
++    ],
 +}
 +
 +
++def case_table(engines, revision="a"):
++    """The cases written for one engine count: the base cases, or the copies,
++    and in revision b its own cases."""
+     if engines == BASE_ENGINES:
+-        return list(CASES)
+-    bases = {name: (seed, builder) for name, seed, builder, _ in CASES}
+-    table = []
+-    for name, settings, text in COPIES[engines]:
+-        seed, builder = bases[name]
+-        table.append((copy_name(name, engines), seed, functools.partial(builder, **settings), text))
++        table = list(CASES)
++    else:
++        bases = {name: (seed, builder) for name, seed, builder, _ in CASES}
++        table = []
++        for name, settings, text in COPIES[engines]:
++            seed, builder = bases[name]
++            table.append((copy_name(name, engines), seed, functools.partial(builder, **settings), text))
++    if revision != "a":
++        table.extend(REVISION_B_CASES.get(engines, []))
+     return table
+ 
+ 
+-def all_cases():
+-    table = case_table(BASE_ENGINES)
++def all_cases(revision="a"):
++    table = case_table(BASE_ENGINES, revision)
+     for engines in sorted(COPIES):
+-        table.extend(case_table(engines))
++        table.extend(case_table(engines, revision))
+     return table
+ 
+ 
  # BUILDING A CASE
  
 -def build(seed, builder):
@@ -120,7 +183,7 @@ index 561fdda..1c2bfbb 100644
      policy.start_filters(headers, random.Random(FILTER_SEED + seed))
      problems = config.check()
      if problems:
-@@ -353,6 +363,8 @@ def hex_lines(config, packets, decoded):
+@@ -422,6 +458,8 @@ def hex_lines(config, packets, decoded):
      files["cus.hex"] = unit_lines
      files["filters.hex"] = filter_lines + ["F" * 38]
      files["info.hex"] = ["%04X%06X%06X" % (len(decoded), len(unit_lines), len(packet_lines))]
@@ -129,7 +192,7 @@ index 561fdda..1c2bfbb 100644
      return files
  
  
-@@ -428,6 +440,17 @@ def check_tiling(config, decoded):
+@@ -497,6 +535,17 @@ def check_tiling(config, decoded):
      return None
  
  
@@ -147,7 +210,7 @@ index 561fdda..1c2bfbb 100644
  def check_limits(files):
      problems = []
      if len(files["packets.hex"]) > MAX_WORDS:
-@@ -448,14 +471,14 @@ def read_lines(path):
+@@ -517,14 +566,14 @@ def read_lines(path):
          return [line.strip() for line in handle if line.strip()]
  
  
@@ -164,7 +227,7 @@ index 561fdda..1c2bfbb 100644
  
  
  def read_packets(lines):
-@@ -468,19 +491,21 @@ def read_packets(lines):
+@@ -537,18 +586,20 @@ def read_packets(lines):
  def summary(name, encoded, files):
      bins = sum(row["bins"] for row in encoded)
      return {"name": name, "rows": len(encoded), "units": len(files["cus.hex"]),
@@ -173,10 +236,9 @@ index 561fdda..1c2bfbb 100644
 +            "flag": files.get("flags.hex", [None])[0]}
  
  
--def generate(selected, cases_dir):
-+def generate(selected, cases_dir, revision):
-     summaries = []
-     for name, seed, builder, text in CASES:
+-def generate(table, selected, cases_dir):
++def generate(table, selected, cases_dir, revision):
+     for name, seed, builder, text in table:
          if selected and name not in selected:
              continue
 -        config, encoded = build(seed, builder)
@@ -190,24 +252,24 @@ index 561fdda..1c2bfbb 100644
          if difference:
              raise SystemExit("%s: the model does not decode its own encoding: %s" % (name, difference))
          files = hex_lines(config, packets, decoded)
-@@ -494,20 +519,21 @@ def generate(selected, cases_dir):
+@@ -561,20 +612,21 @@ def generate(table, selected, cases_dir):
+             with open(os.path.join(folder, file_name), "w") as handle:
                  handle.write("\n".join(lines) + "\n")
-         summaries.append(summary(name, encoded, files))
-         item = summaries[-1]
--        print("%-16s rows %4d  coding units %6d  filters %4d  words %6d  engine bins %7d" % (
+         item = summary(name, encoded, files)
+-        print("%-19s rows %4d  coding units %6d  filters %4d  words %6d  engine bins %7d" % (
 -            name, item["rows"], item["units"], item["filters"], item["words"], item["bins"]))
 +        flag = "" if item["flag"] is None else "  flag %s" % item["flag"]
-+        print("%-16s rows %4d  coding units %6d  filters %4d  words %6d  engine bins %7d%s" % (
++        print("%-19s rows %4d  coding units %6d  filters %4d  words %6d  engine bins %7d%s" % (
 +            name, item["rows"], item["units"], item["filters"], item["words"], item["bins"], flag))
      if not selected:
--        write_readme(summaries, cases_dir)
-+        write_readme(summaries, cases_dir, revision)
+-        write_readme(cases_dir)
++        write_readme(cases_dir, revision)
  
  
--def check(selected, cases_dir):
-+def check(selected, cases_dir, revision):
+-def check(table, selected, cases_dir):
++def check(table, selected, cases_dir, revision):
      failures = 0
-     for name, seed, builder, text in CASES:
+     for name, seed, builder, text in table:
          if selected and name not in selected:
              continue
          folder = os.path.join(cases_dir, name)
@@ -217,7 +279,7 @@ index 561fdda..1c2bfbb 100644
          except (OSError, ValueError, IndexError, KeyError, AssertionError) as error:
              result = "%s: %s" % (type(error).__name__, error)
          if result:
-@@ -521,20 +547,21 @@ def check(selected, cases_dir):
+@@ -588,20 +640,21 @@ def check(table, selected, cases_dir):
      return 0
  
  
@@ -245,14 +307,14 @@ index 561fdda..1c2bfbb 100644
      if difference:
          return "decoding packets.hex: " + difference
  
-@@ -552,12 +579,12 @@ def check_case(folder, seed, builder):
+@@ -619,12 +672,12 @@ def check_case(folder, seed, builder):
      return None
  
  
--def write_bin_log(selected, cases_dir, path):
-+def write_bin_log(selected, cases_dir, path, revision):
+-def write_bin_log(table, selected, cases_dir, path):
++def write_bin_log(table, selected, cases_dir, path, revision):
      lines = ["# bin kind ctx range offset bitpos context_before -> value"]
-     for name, seed, builder, text in CASES:
+     for name, seed, builder, text in table:
          if selected and name not in selected:
              continue
 -        config, encoded = build(seed, builder)
@@ -260,32 +322,58 @@ index 561fdda..1c2bfbb 100644
          folder = os.path.join(cases_dir, name)
          packets = read_packets(read_lines(os.path.join(folder, "packets.hex")))
          lines.append("case %s" % name)
-@@ -567,11 +594,23 @@ def write_bin_log(selected, cases_dir, path):
+@@ -634,24 +687,43 @@ def write_bin_log(table, selected, cases_dir, path):
      return 0
  
  
--def write_readme(summaries, cases_dir):
-+def write_readme(summaries, cases_dir, revision):
-     descriptions = {name: text for name, _, _, text in CASES}
+-def disk_summary(folder):
+-    """Rows, coding units, filters and engine bins of a written case."""
++def disk_summary(folder, revision):
++    """Rows, coding units, filters and engine bins of a written case, and in
++    revision b its flag."""
+     rows = read_lines(os.path.join(folder, "rows.hex"))[:-1]
+-    return {"rows": len(rows), "units": len(read_lines(os.path.join(folder, "cus.hex"))),
++    item = {"rows": len(rows), "units": len(read_lines(os.path.join(folder, "cus.hex"))),
+             "filters": len(read_lines(os.path.join(folder, "filters.hex"))) - 1,
+             "bins": sum(int(line[20:26], 16) for line in rows)}
++    if revision != "a":
++        item["flag"] = read_lines(os.path.join(folder, "flags.hex"))[0]
++    return item
+ 
+ 
+ # Every case folder on disk is listed, so that writing one engine count's cases keeps the others' lines
+-def write_readme(cases_dir):
++def write_readme(cases_dir, revision):
      header = ("Case", "Rows", "CUs", "Filters", "Bins", "Exercises")
-     table = [(item["name"], str(item["rows"]), str(item["units"]), str(item["filters"]), str(item["bins"]),
-               descriptions[item["name"]]) for item in summaries]
++    texts = REVISION_B_TEXTS if revision != "a" else {}
+     table = []
+-    for name, _, _, text in all_cases():
++    for name, _, _, text in all_cases(revision):
+         folder = os.path.join(cases_dir, name)
+         if not os.path.isdir(folder):
+             continue
+-        item = disk_summary(folder)
+-        table.append((name, str(item["rows"]), str(item["units"]), str(item["filters"]), str(item["bins"]), text))
++        item = disk_summary(folder, revision)
++        row = (name, str(item["rows"]), str(item["units"]), str(item["filters"]), str(item["bins"]))
++        if revision != "a":
++            row += (item["flag"],)
++        table.append(row + (texts.get(name, text),))
 +    notes = []
 +    if revision != "a":
-+        descriptions.update(REVISION_B_TEXTS)
 +        header = header[:-1] + ("Flag",) + header[-1:]
-+        table = [row[:-1] + (item["flag"], descriptions[item["name"]]) for row, item in zip(table, summaries)]
 +        notes = [
 +            "",
 +            "These cases are generated with ``--revision %s``, under which rules N1 to N3" % revision,
 +            "also hold in 4:2:2. Flag is 1 where a coding unit is deeper than MaxMttDepth",
 +            "of its tree, so that ``STATUS[2]`` must be set at the end of the case. It is",
-+            "kept in ``flags.hex``.",
++            "kept in ``flags.hex``. ``mtt_depth_engine3`` exists in this revision alone,",
++            "and a testbench built with four engines runs it in its ``limits`` test.",
 +        ]
      numbers = len(header) - 1
      widths = [max(len(header[column]), max(len(row[column]) for row in table)) for column in range(numbers)]
      rule = "  ".join("=" * width for width in widths) + "  " + "=" * 40
-@@ -592,6 +631,7 @@ def write_readme(summaries, cases_dir):
+@@ -677,6 +749,7 @@ def write_readme(cases_dir):
          "Filters counts the CTU filter requests. Bins are the bins that the engines",
          "decode themselves (regular, bypass and terminate), summed over the rows,",
          "without the residual parser's bins of residual and CTU filter segments.",
@@ -293,26 +381,36 @@ index 561fdda..1c2bfbb 100644
          "",
          rule,
          line(header),
-@@ -608,6 +648,8 @@ def main():
-     parser.add_argument("--check", action="store_true", help="decode every case and compare with the encoder")
-     parser.add_argument("--dir", default=CASES_DIR, help="case folder (default tests/cases)")
-     parser.add_argument("--bins", metavar="FILE", help="write a bin-by-bin log of the named cases to FILE")
+@@ -696,23 +769,26 @@ def main():
+     parser.add_argument("--engines", type=int, choices=[BASE_ENGINES] + sorted(COPIES),
+                         help="write the cases of this engine count (default %d); --check and --bins take "
+                              "every engine count unless it is given" % BASE_ENGINES)
 +    parser.add_argument("--revision", choices=REVISIONS, default="a",
 +                        help="rev b also applies rules N1 to N3 in 4:2:2 and writes flags.hex (default a)")
      parser.add_argument("cases", nargs="*", help="only these cases")
      arguments = parser.parse_args()
-     known = {name for name, _, _, _ in CASES}
-@@ -615,10 +657,10 @@ def main():
++    revision = arguments.revision
+     if arguments.engines:
+-        table = case_table(arguments.engines)
++        table = case_table(arguments.engines, revision)
+     elif arguments.check or arguments.bins:
+-        table = all_cases()
++        table = all_cases(revision)
+     else:
+-        table = case_table(BASE_ENGINES)
++        table = case_table(BASE_ENGINES, revision)
+     known = {name for name, _, _, _ in table}
+     unknown = [name for name in arguments.cases if name not in known]
      if unknown:
          parser.error("unknown case: " + ", ".join(unknown))
      if arguments.bins:
--        return write_bin_log(arguments.cases, arguments.dir, arguments.bins)
-+        return write_bin_log(arguments.cases, arguments.dir, arguments.bins, arguments.revision)
+-        return write_bin_log(table, arguments.cases, arguments.dir, arguments.bins)
++        return write_bin_log(table, arguments.cases, arguments.dir, arguments.bins, revision)
      if arguments.check:
--        return check(arguments.cases, arguments.dir)
--    generate(arguments.cases, arguments.dir)
-+        return check(arguments.cases, arguments.dir, arguments.revision)
-+    generate(arguments.cases, arguments.dir, arguments.revision)
+-        return check(table, arguments.cases, arguments.dir)
+-    generate(table, arguments.cases, arguments.dir)
++        return check(table, arguments.cases, arguments.dir, revision)
++    generate(table, arguments.cases, arguments.dir, revision)
      return 0
  
  
@@ -396,10 +494,10 @@ index b3f62b2..64f9fc1 100644
  
    // CURRENT NODE
 diff --git a/rtl/gulbene_ctd.sv b/rtl/gulbene_ctd.sv
-index 1389dc7..7867464 100644
+index 794b07c..ce09862 100644
 --- a/rtl/gulbene_ctd.sv
 +++ b/rtl/gulbene_ctd.sv
-@@ -79,6 +79,7 @@ module gulbene_ctd
+@@ -85,6 +85,7 @@ module gulbene_ctd
    // Engine outputs
    logic [ENGINES-1:0]             engine_idle;
    logic [ENGINES-1:0]             engine_stream_error;
@@ -407,7 +505,7 @@ index 1389dc7..7867464 100644
    logic [ENGINES-1:0]             engine_row_done;
    logic [ENGINES-1:0][15:0]       perf_bins;
    logic [ENGINES-1:0][15:0]       perf_cycles;
-@@ -186,6 +187,7 @@ module gulbene_ctd
+@@ -192,6 +193,7 @@ module gulbene_ctd
        .snap_load_last    (snap_load_last[ABOVE]),
        .snap_load_data    (snap_load_data[ABOVE]),
        .stream_error      (engine_stream_error[e]),
@@ -415,7 +513,7 @@ index 1389dc7..7867464 100644
        .row_done          (engine_row_done[e]),
        .perf_bins         (perf_bins[e]),
        .perf_cycles       (perf_cycles[e])
-@@ -256,6 +258,7 @@ module gulbene_ctd
+@@ -262,6 +264,7 @@ module gulbene_ctd
      .inputs_open      (inputs_open),
      .engine_idle      (engine_idle),
      .stream_error     (engine_stream_error),
@@ -424,10 +522,10 @@ index 1389dc7..7867464 100644
      .cu_valid         (cu_valid),
      .cu_ready         (cu_ready),
 diff --git a/tb/gulbene_ctd_tb.sv b/tb/gulbene_ctd_tb.sv
-index d0dad54..6aa4483 100644
+index 3249df4..1d1f58d 100644
 --- a/tb/gulbene_ctd_tb.sv
 +++ b/tb/gulbene_ctd_tb.sv
-@@ -39,7 +39,7 @@ module gulbene_ctd_tb;
+@@ -43,7 +43,7 @@ module gulbene_ctd_tb;
    // STATUS BITS
    localparam int STATUS_LOST = 0;
    localparam int STATUS_IDLE = 1;
@@ -436,7 +534,7 @@ index d0dad54..6aa4483 100644
    localparam int STATUS_ERROR = 3;
    localparam int STATUS_PENDING = 4;
    localparam int STATUS_CLOSED = 5;
-@@ -140,6 +140,8 @@ module gulbene_ctd_tb;
+@@ -144,6 +144,8 @@ module gulbene_ctd_tb;
    real period_ns;
    string test_name;
    string case_dir;
@@ -445,7 +543,7 @@ index d0dad54..6aa4483 100644
    string case_names [MAX_CASES];
    int case_total;
    int seed;
-@@ -163,6 +165,7 @@ module gulbene_ctd_tb;
+@@ -167,6 +169,7 @@ module gulbene_ctd_tb;
    logic [151:0] filter_memory [MAX_FILTERS+1];
    logic [23:0] config_memory [MAX_CONFIG];
    logic [63:0] info_memory [1];
@@ -453,7 +551,7 @@ index d0dad54..6aa4483 100644
    string case_name;
    int num_rows;
    int num_cus;
-@@ -181,6 +184,7 @@ module gulbene_ctd_tb;
+@@ -185,6 +188,7 @@ module gulbene_ctd_tb;
    bit row_slice_start [MAX_ROWS];
    logic [15:0] case_pic_width;
    logic [15:0] case_pic_height;
@@ -461,7 +559,7 @@ index d0dad54..6aa4483 100644
  
    // CONTROL FROM THE MAIN SEQUENCE
    bit dma_enable;
-@@ -1119,6 +1123,7 @@ module gulbene_ctd_tb;
+@@ -1132,6 +1136,7 @@ module gulbene_ctd_tb;
  
      // cleared first, so that a missing file fails the format checks below
      info_memory[0] = '1;
@@ -469,7 +567,7 @@ index d0dad54..6aa4483 100644
      for (int i = 0; i < MAX_CONFIG; i++) config_memory[i] = '0;
      for (int i = 0; i <= MAX_ROWS; i++) row_memory[i] = '0;
      for (int i = 0; i < MAX_WORDS; i++) packet_memory[i] = '0;
-@@ -1137,6 +1142,10 @@ module gulbene_ctd_tb;
+@@ -1150,6 +1155,10 @@ module gulbene_ctd_tb;
      $readmemh(path, cu_memory);
      path = {case_dir, "/", name, "/filters.hex"};
      $readmemh(path, filter_memory);
@@ -480,7 +578,7 @@ index d0dad54..6aa4483 100644
  
      if ($isunknown(info_memory[0]) || info_memory[0] === '1) begin
        abort($sformatf("case %s has no info.hex", name));
-@@ -1201,6 +1210,11 @@ module gulbene_ctd_tb;
+@@ -1214,6 +1223,11 @@ module gulbene_ctd_tb;
      end
      num_filters = filters_seen;
      if (filter_memory[num_filters] !== '1) abort($sformatf("case %s: filters.hex does not end after %0d lines", name, num_filters));
@@ -492,7 +590,7 @@ index d0dad54..6aa4483 100644
      case_pic_width = 16'h0780;
      case_pic_height = 16'h0438;
      for (int i = 0; i < num_config; i++) begin
-@@ -1210,6 +1224,22 @@ module gulbene_ctd_tb;
+@@ -1223,6 +1237,22 @@ module gulbene_ctd_tb;
      $display("case %s: %0d rows, %0d coding units, %0d CTU filter requests, %0d words", name, num_rows, num_cus, num_filters, num_words);
    endtask
  
@@ -515,7 +613,7 @@ index d0dad54..6aa4483 100644
    // CONFIGURATION
    task automatic write_case_config();
      for (int i = 0; i < num_config; i++) ring_write(config_memory[i][23:16], config_memory[i][15:0]);
-@@ -1246,6 +1276,7 @@ module gulbene_ctd_tb;
+@@ -1259,6 +1289,7 @@ module gulbene_ctd_tb;
      ring_idle(8);
      wait_status(16'h0011, 16'h0000, 60, "configuration not applied after the commit");
      expect_closed("configuration applied without RESTART");
@@ -523,7 +621,7 @@ index d0dad54..6aa4483 100644
      dma_flush();
      wait_cycles(100);
      open_inputs("inputs not opened by RESTART after the commit");
-@@ -1311,11 +1342,11 @@ module gulbene_ctd_tb;
+@@ -1324,11 +1355,11 @@ module gulbene_ctd_tb;
      run_decode_cycles += decode_cycles;
      ring_idle(40);
      ring_read(ADDR_STATUS, value);
@@ -538,7 +636,7 @@ index d0dad54..6aa4483 100644
      end
      expect_register(ADDR_CU_COUNT, 16'(observed_descriptors), "CU_COUNT");
      expect_register(ADDR_ROW_COUNT, 16'(num_rows), "ROW_COUNT");
-@@ -1785,6 +1816,9 @@ module gulbene_ctd_tb;
+@@ -1798,6 +1829,9 @@ module gulbene_ctd_tb;
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
      if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = MAX_ERRORS;
@@ -548,7 +646,16 @@ index d0dad54..6aa4483 100644
      random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
      if (random_state == 0) random_state = 32'h1;
      ring_random_state = xorshift(random_state ^ 32'h5bd1e995);
-@@ -1853,12 +1887,17 @@ module gulbene_ctd_tb;
+@@ -1824,6 +1858,8 @@ module gulbene_ctd_tb;
+       pad_packets = 1'b1;
+     end else if (test_name == "limits") begin
+       list = "wide8192,one_row,few_rows,odd_size,two_pictures,edges,picture_seam";
++      // rev B on four engines: a tree deeper than MaxMttDepth on engine 3 alone
++      if (depth_flag && ENGINES == 4) list = {list, ",mtt_depth_engine3"};
+     end else if (test_name == "snapshot") begin
+       list = "snapshot,uneven";
+     end else if (test_name == "residual") begin
+@@ -1866,12 +1902,17 @@ module gulbene_ctd_tb;
          end
        end
      end
@@ -567,7 +674,7 @@ index d0dad54..6aa4483 100644
        if (first_case) begin
          #(period_ns / 8.0);
          core_reset_seen = 1'b1;
-@@ -1891,6 +1930,7 @@ module gulbene_ctd_tb;
+@@ -1904,6 +1945,7 @@ module gulbene_ctd_tb;
          default: wait_decode(4000);
        endcase
        finish_case(started);

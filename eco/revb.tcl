@@ -17,9 +17,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set spare_reach 40.0                     ;# um from a gate's target to its spare
 set side_reach 25.0                      ;# um from the registers a gate stands beside
+set far_reach 100.0                      ;# um from the configuration to an engine that selects its own limit
 set engines [engine_count]
-if {$engines != 3} {
-  utl::error FLW 170 "the rev B flag combines three engines, the netlist has $engines"
+if {$engines ni {3 4}} {
+  utl::error FLW 170 "the rev B flag combines three or four engines, the netlist has $engines"
 }
 
 # TIMING OF REV A
@@ -314,20 +315,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set limits_side [centroid $limit_registers]
 
-# NARROW-CHROMA RULES IN 4:2:2
-# narrow_rules takes chroma_format == 1 or 2, which is the XOR of its bits.
-for {set engine 0} {$engine < $engines} {incr engine} {
-  set unit gen_engine\[$engine\].u_engine
-  set narrow [find_register $unit.u_tree_walker.narrow_rules]
-  set next [gate XOR2x1 $format_side "engine $engine narrow rules" revb_engine${engine}_narrow_rules \
-    [list A $format_n(0) B $format_n(1)] [center_of $narrow]]
-  attach $narrow D $next
-}
-
-# MULTI-TYPE DEPTH
-# Per engine: the limit of the held coding unit's tree on the configuration
-# side, then depth <= limit from the lowest bit up beside the engine's hold
-# register, with within(i) meaning depth[i-1:0] <= limit[i-1:0].
+# ENGINE REGISTERS
 proc engine_sources {engine} {
   set parser gen_engine\[$engine\].u_engine.u_cu_parser
   set sources [list [find_register $parser.hold_valid]]
@@ -342,6 +330,65 @@ for {set engine 0} {$engine < $engines} {incr engine} {
   set distance [distance_between [centroid [engine_sources $engine]] $limits_side]
   lappend order [list $engine $distance]
 }
+
+# FAR ENGINES
+# With four engines the lower arm's engines sit about 150 um from the
+# configuration. Wired as the others, their limit gates, chroma bit, narrow
+# rules and exceeded signals broke the slew limit, and setup by 45 ps. Such an
+# engine selects its limit beside its own registers instead, from a repeated
+# copy of the limit bits that the far engines share, and its other long wires
+# are repeated too. A repeater pair splits the wire at its middle, since an
+# INVx2 meets the slew limit over about 130 um and these wires reach 180 um.
+proc repeat {net from to role name} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set middle [list [expr {($from_x + $to_x) / 2.0}] [expr {($from_y + $to_y) / 2.0}]]
+  set sent [gate INVx2 $from "$role, sent" ${name}_n [list A $net]]
+  return [gate INVx2 $middle "$role, repeated" $name [list A $sent]]
+}
+
+set far_engines {}
+if {$engines == 4} {
+  foreach pair $order {
+    lassign $pair engine distance
+    set distance [to_um [expr {round($distance)}]]
+    utl::report [format "Engine %d is %.0f um from the configuration" $engine $distance]
+    if {$distance > $far_reach} {
+      lappend far_engines $engine
+    }
+  }
+}
+if {[llength $far_engines] > 0} {
+  set far_side [centroid [concat {*}[lmap engine $far_engines {engine_sources $engine}]]]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set far_chroma_limit_n($bit) [repeat $chroma_limit_n($bit) $limit_side($bit) $far_side "far chroma limit $bit" \
+      revb_far_chroma_limit${bit}]
+    set far_luma_limit_n($bit) [repeat $luma_limit_n($bit) $limit_side($bit) $far_side "far luma limit $bit" \
+      revb_far_luma_limit${bit}]
+  }
+}
+
+# NARROW-CHROMA RULES IN 4:2:2
+# narrow_rules takes chroma_format == 1 or 2, which is the XOR of its bits.
+for {set engine 0} {$engine < $engines} {incr engine} {
+  set unit gen_engine\[$engine\].u_engine
+  set narrow [find_register $unit.u_tree_walker.narrow_rules]
+  if {$engine in $far_engines} {
+    set next [gate XOR2x1 $format_side "engine $engine narrow rules" revb_engine${engine}_narrow_rules \
+      [list A $format_n(0) B $format_n(1)]]
+    set next [repeat $next $format_side [center_of $narrow] "engine $engine narrow rules" \
+      revb_engine${engine}_narrow_rules_far]
+  } else {
+    set next [gate XOR2x1 $format_side "engine $engine narrow rules" revb_engine${engine}_narrow_rules \
+      [list A $format_n(0) B $format_n(1)] [center_of $narrow]]
+  }
+  attach $narrow D $next
+}
+
+# MULTI-TYPE DEPTH
+# Per engine: the limit of the held coding unit's tree on the configuration
+# side, then depth <= limit from the lowest bit up beside the engine's hold
+# register, with within(i) meaning depth[i-1:0] <= limit[i-1:0].
 foreach pair [lsort -real -decreasing -index 1 $order] {
   set engine [lindex $pair 0]
   set parser gen_engine\[$engine\].u_engine.u_cu_parser
@@ -356,23 +403,38 @@ foreach pair [lsort -real -decreasing -index 1 $order] {
   # A register's QN cannot drive the wire to the configuration side within
   # the slew limit, so the chroma bit crosses as the inverter's output and a
   # second inverter there gives back its complement.
-  set chroma [gate INVx2 $target "engine $engine chroma" ${prefix}_chroma [list A $chroma_n] $limits_side]
-  set chroma_far_n [gate INVx2 $limits_side "engine $engine chroma, complement" ${prefix}_chroma_n [list A $chroma] \
-    $target]
-  for {set bit 0} {$bit < 4} {incr bit} {
-    set limit($bit) [gate AOI22x1 $limit_side($bit) "engine $engine limit $bit" ${prefix}_limit$bit \
-      [list A1 $chroma A2 $chroma_limit_n($bit) B1 $chroma_far_n B2 $luma_limit_n($bit)] $target]
+  if {$engine in $far_engines} {
+    set limit_toward ""
+    set chroma [gate INVx2 $target "engine $engine chroma" ${prefix}_chroma [list A $chroma_n]]
+    set chroma_far_n [gate INVx2 $target "engine $engine chroma, complement" ${prefix}_chroma_n [list A $chroma]]
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set limit($bit) [gate AOI22x1 $target "engine $engine limit $bit" ${prefix}_limit$bit \
+        [list A1 $chroma A2 $far_chroma_limit_n($bit) B1 $chroma_far_n B2 $far_luma_limit_n($bit)]]
+    }
+  } else {
+    set limit_toward $limits_side
+    set chroma [gate INVx2 $target "engine $engine chroma" ${prefix}_chroma [list A $chroma_n] $limits_side]
+    set chroma_far_n [gate INVx2 $limits_side "engine $engine chroma, complement" ${prefix}_chroma_n [list A $chroma] \
+      $target]
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set limit($bit) [gate AOI22x1 $limit_side($bit) "engine $engine limit $bit" ${prefix}_limit$bit \
+        [list A1 $chroma A2 $chroma_limit_n($bit) B1 $chroma_far_n B2 $luma_limit_n($bit)] $target]
+    }
   }
   set within [gate OR2x2 $target "engine $engine within 1" ${prefix}_within1 [list A $depth_n(0) B $limit(0)] \
-    $limits_side]
+    $limit_toward]
   for {set bit 1} {$bit < 4} {incr bit} {
     set either [gate OR2x2 $target "engine $engine either $bit" ${prefix}_either$bit \
-      [list A $depth_n($bit) B $limit($bit)] $limits_side]
+      [list A $depth_n($bit) B $limit($bit)] $limit_toward]
     set within [gate AO22x1 $target "engine $engine within [expr {$bit + 1}]" ${prefix}_within[expr {$bit + 1}] \
-      [list A1 $depth_n($bit) A2 $limit($bit) B1 $within B2 $either] $limits_side]
+      [list A1 $depth_n($bit) A2 $limit($bit) B1 $within B2 $either] $limit_toward]
   }
   set exceeded($engine) [gate NOR2x1 $target "engine $engine exceeded" ${prefix}_mtt_exceeded [list A $within B $valid_n] \
     [center_of $flag_stage]]
+  if {$engine in $far_engines} {
+    set exceeded($engine) [repeat $exceeded($engine) $target [center_of $flag_stage] "engine $engine exceeded" \
+      ${prefix}_mtt_exceeded_far]
+  }
 }
 
 # STICKY FLAG
@@ -396,6 +458,15 @@ set quiet_low [gate NOR2x1 $target "flag engines 0 and 1 quiet" revb_flag_quiet_
   [list A $exceeded(0) B $exceeded(1)]]
 set quiet_high [gate NOR2x1 $target "flag engine 2 quiet, not kept" revb_flag_quiet_high \
   [list A $exceeded(2) B $keep]]
+
+# Four engines give the clear term five inputs, so engine 3 takes a NOR2 of
+# its own with the kept value, and an AND2 joins it to engine 2's.
+if {$engines == 4} {
+  set quiet_last [gate NOR2x1 $target "flag engine 3 quiet, not kept" revb_flag_quiet_last \
+    [list A $exceeded(3) B $keep]]
+  set quiet_high [gate AND2x2 $target "flag engines 2 and 3 quiet" revb_flag_quiet_upper \
+    [list A $quiet_high B $quiet_last]]
+}
 set clear [gate AND2x2 $target "flag clear" revb_flag_clear [list A $quiet_low B $quiet_high]]
 set flag_next [gate NOR2x1 $target "flag next" revb_flag_next [list A $core_reset B $clear]]
 attach $flag D $flag_next
