@@ -120,7 +120,7 @@ bench:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-work/bench
 
 early: $(FLOW_PLACED_DEF)
-	signoff run $(CONFIG) --early $(FLOW_PLACED_DEF) -j $(THREADS)
+	signoff run $(CONFIG) --early $(FLOW_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-work/early
 
 floorplan: $(FLOW_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
