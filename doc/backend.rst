@@ -71,6 +71,15 @@ Clock tree
 On the placed netlist the core tree has 12,421 sinks, 416 buffers and 20 SRAM
 leaf buffers, and the ring tree 182 sinks and 14 buffers.
 
+The derivative's wider die needs two settings of its own, which the base
+leaves empty. The tree's cells stand at most 50 um apart
+(``clock_buffer_distance``), and the driver of a tree net that takes SRAM leaf
+buffers becomes a BUFx24 (``macro_parent_buffer``), whose input loads the net
+above as much as a BUFx12f's. Without them two tree nets of the derivative,
+one of 198 um of wire with two SRAM leaf buffers and one of 145 um with three,
+reached 77.5 and 66.2 ps at TT on their far pins, and with the stronger
+drivers alone still 67.4 and 59.2 ps.
+
 Scan order
 ----------
 

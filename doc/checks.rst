@@ -33,6 +33,13 @@ Logs and generated files go to ``build/checks``. A miss is listed in
 ``signoff/pending`` under ``reset_xprop``, ``scan_shift``, ``slvt_share``,
 ``spares`` or ``hold_buffers``.
 
+``make ctd4-project-checks`` runs the same checks on the four-engine level,
+in ``build/gulbene_ctd4/checks``, and its misses take the prefix ``ctd4_``.
+The simulator gets the level's defines, so the four-state and scan-shift
+benches take ``ENGINES`` from ``CTD_ENGINES`` as the RTL does. Before that
+change the derivative's four-state run built its bench with three engines and
+passed with engine 3's ports unread.
+
 Four-state reset run
 --------------------
 
@@ -191,6 +198,13 @@ if a copy passes:
   and one flop is missing from a chain.
 - For the hold buffers, a buffer named like a hold buffer is put on every
   scan input.
+- For the floorplan, a copy of the level's settings names a die 2.16 um
+  wider than the layout's, a pin is moved to the outer top edge, a cell into
+  the notch, a bank is turned R180, two flops of a chain are swapped, and a
+  chain is cut to end on a synchronizer's first stage. On the derivative the
+  same check also failed once on a settings file with a die width of
+  241.164 um, with ``die_width is 241.164 in the settings but 239.004 in the
+  layout``.
 - For the XOR, one filler cell of rev B is moved by 1 nm.
 - For the abstract, the bounding rectangle is obstructed on every layer, M8
   is obstructed, the ``OVERLAP`` footprint is left out, a signal pin is left

@@ -109,3 +109,35 @@ R19   high      The automatic resend after a core reset     Already handled. The
                 reset.                                                                                  (ring reset, then core reset: nothing is
                                                                                                         applied before a commit)
 ====  ========  ==========================================  ==========================================  ==========================================
+
+Four-engine derivative
+----------------------
+
+The derivative ``gulbene_ctd4`` was reviewed the same way, with the
+requirements, the plan and the released block's specification.
+
+====  ========  ==========================================  ==========================================  ==========================================
+id    severity  failing case                                fix                                         covered by
+====  ========  ==========================================  ==========================================  ==========================================
+D1    high      The rev B script stopped on any engine      The script has a four-engine branch that    the derivative's rev B run (equivalence
+                count but 3, and its sticky-flag network    ORs the four engines' flags from spares     with the patched RTL, ``frozen``, the XOR
+                combined engines 0 to 2 alone, so engine 3  beside the status crossing. The            below M1) and the rev B case in which
+                could never set ``STATUS[2]`` while the     three-engine branch is unchanged, so the    only engine 3 exceeds MaxMttDepth
+                patched RTL ORs all four.                   base's rev B layout is the same.
+D2    medium    The lower arm's top band had no VDD feed,   The derivative's half-height is 93.69 um    sign-off ``ir`` on every routed run of the
+                and both snapshot macros of the lower arm   (347 rows), so the chip's VDD strap at      derivative, with the worst spot of each
+                would stand in it.                          y = 91.8 um lands whole on the lower arm    rail named in the run record
+                                                            beside the VSS strap at 81.0 um.
+D3    medium    CI would run past 20 minutes with a second  The levels run side by side, and mutants    the CI time of each landing, in the run
+                level run after the base, mutants           and coverage run in CI on the base alone.   table
+                included.                                   Sign-off judges both levels.
+D4    medium    The cases were drawn for three engines, so  The case generator takes the engine         the derivative's bench runs on its
+                with four several no longer reach the       count, and the derivative runs its own      ``_e4`` cases; the verification note's
+                engine that they were written for, and      copies (``_e4``) of the cases that need     table of the rule that each engine meets
+                engine 3 never decoded 4:2:2.               other row counts. The base's cases stay.
+D5    low       The outline figures did not follow the      The height comes from the elbow and the     the floorplan check of the derivative
+                stated rule: the height is fixed by the     power feeds and the width from the area     (53% within 1.5 points) and its placed
+                elbow, so the extra area widens the arms,   (239.004 x 187.38 um); wire lengths were    timing of the crossbar and snapshot paths
+                not a square.                               recomputed and the notch is in the          (run record of the derivative)
+                                                            integration notes.
+====  ========  ==========================================  ==========================================  ==========================================

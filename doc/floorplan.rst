@@ -86,6 +86,47 @@ arms. The outline is frozen at 197.64 x 184.14 um less the 98.82 x 92.07 um
 notch, a die of 27,295 um2, and ``die_width`` and ``die_height`` hold it in the
 settings.
 
+Four-engine derivative
+----------------------
+
+The derivative ``gulbene_ctd4`` is the same top with four engines, placed by
+the same scripts. Its own settings, in ``flow/levels/gulbene_ctd4.tcl``,
+override the base's stage by stage. Its outline follows the same rule, on its
+own netlist after the scan swap:
+
+=====================================================  ==============
+item                                                   four engines
+=====================================================  ==============
+standard cells (synthesis)                             69,771
+flops                                                  18,216
+cell area after the scan swap (um2)                    12,156.7
+spare cells, 2% (um2)                                  243.1
+macros, 12 banks and 8 small macros (um2)              4,915.7
+core L at 53% (um2)                                    32,672.1
+die (um)                                               239.004 x 187.38
+bounding rectangle (um2)                               44,784.6
+notch (um)                                             119.502 x 93.69
+=====================================================  ==============
+
+The height comes from the elbow and the power feeds, not from the area. Two
+tiers of banks need ``H/2`` of 92.07 um, as in the base. The chip's M8 VDD
+straps cross at y = 5.4 + 21.6k um, so in the base the strap at 91.8 um ends
+0.8 um above the lower arm's M7 straps and the arm's top band has no VDD feed
+of its own. With two engines in the lower arm, both of their snapshot macros
+would stand in that band. We raise the half-height to 93.69 um (347 rows), so
+that the VDD strap at 91.8 um lands whole on the lower arm, beside the VSS
+strap at 81.0 um. The width then follows from the area, and the extra area of
+the fourth engine widens both arms. The outline is frozen in the derivative's
+settings from its first synthesis, since the RTL was already frozen.
+
+The lower arm holds engines 2 and 3 on equal halves of its length, so each
+engine's region is about 60 um wide. The crossbar's longest way is from engine
+3's far end to the elbow's banks, and the snapshot link from engine 3 back to
+engine 0 runs from the lower arm's right half, across the elbow, to the top of
+the upper arm, about 200 to 260 um. Both are registered at each end, and the
+placed timing shows them with more than 450 ps of slack (see the derivative's
+run record).
+
 Elbow
 -----
 
@@ -359,7 +400,10 @@ targets in CI:
   every scan flop and end on no synchronizer's first stage;
 - every SE pin is reached from ``scan_en`` through buffers.
 
-With ``--self-test`` it also checks five bad copies of the placed design (a
+The check reads the base's settings and then the level's own, so the same
+script holds the derivative to its settings. With ``--self-test`` it also
+checks a copy of the level's settings with a die 2.16 um wider than the
+layout's, and five bad copies of the placed design (a
 pin moved to the outer top edge, a cell moved into the notch, a bank turned
 R180, two flops of a chain swapped, and a chain cut short to end on a
 synchronizer's first stage) and fails unless each is caught. A check that

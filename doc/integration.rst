@@ -51,6 +51,29 @@ the footprint's area, 27,295.07 um2, rather than the 14,938.7 um2 of cells and
 macros that the model writer computes, because the chip plans its floor with
 the area that the block takes.
 
+Four-engine derivative
+----------------------
+
+The derivative ``gulbene_ctd4`` is the same RTL with four engines. Its views
+name the cell ``gulbene_ctd4`` (``gulbene_ctd4.lef``, ``gulbene_ctd4_slow.lib``
+and so on), so that both configurations can stand in one library. Its ports
+are those of the base with four slices in each engine vector.
+
+=====================================  ==================================
+item                                   ``gulbene_ctd4``
+=====================================  ==================================
+bounding rectangle                     239.004 x 187.38 um (44,784.6 um2)
+notch (upper-right quarter)            119.502 x 93.69 um, from
+                                       (119.502, 93.69) to the far corner
+L                                      33,588.4 um2
+substream and residual pins            engines 0 and 1 on the notch's
+                                       vertical inner edge, engines 2 and
+                                       3 on its horizontal inner edge
+=====================================  ==================================
+
+The notch is 20.7 um wider and 1.62 um taller than the base's, and the DMA
+placed there must fit it. The other edges carry what they carry in the base.
+
 Clocks and resets
 -----------------
 

@@ -38,6 +38,13 @@ The block decodes 1.5 bins per cycle (1.28 Gbin/s), which still leaves about
 10,400 coding-tree bins per CTU at 8K60. The line buffer keeps its twelve banks,
 which its 8,192-sample width sets, and the engines take six SRAMs.
 
+A second configuration, ``gulbene_ctd4``, is the same RTL with four engines,
+for streams of higher bin rate: 2.0 bins per cycle and 20 SRAMs, with the
+same clocks, modes, port budgets and targets. The define ``CTD_ENGINES`` sets
+``ENGINES`` for the RTL and the testbench, and is 3 where a build does not set
+it. Every rule of this specification holds for either count: row ``r`` goes to
+engine ``r mod ENGINES``, and the last engine's snapshot seeds engine 0.
+
 This plan is the block's specification. The ports and registers are in
 `Gulbene-CTD interface`, the decoded syntax in `Coding-tree syntax`, the
 engine's modules in `Engine microarchitecture`, the shared units in `Shared
