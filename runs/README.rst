@@ -55,6 +55,15 @@ V2     K5 + Vt recovery       3           final, power      +0.062    0         
 K6     80bb1c0                3           final, checks     +0.068    0         +0.013      186       0      60,268      ``release_1_1.rst``
 SO12   b0833e6 (clean)        3           both revisions    +0.068    0         +0.013      --        0      60,268      ``release_1_1.rst``
 SO13   845fe40 (clean)        3           both revisions    +0.068    0         +0.013      --        0      60,268      ``release_1_1.rst``
+Q1     f3c929a (ctd4)         4           synthesis         +0.002    --        --          --        --     69,771      ``ctd4_trial_synthesis.rst``
+Q2     f3c929a (ctd4)         4           detailed place    -0.014    -0.041    --          --        --     77,691      ``ctd4_first_pass.rst``
+Q3     Q2, back end           4           clock nets        --        --        --          63        0      --          ``ctd4_first_pass.rst``
+Q4     Q3 + BUFx24 drivers    4           clock nets        --        --        --          n/r       0      --          ``ctd4_first_pass.rst``
+Q5     Q4 + 50 um tree        4           clock nets        --        --        --          n/r       0      --          ``ctd4_first_pass.rst``
+Q6     f3c929a (ctd4)         4           final (routed)    +0.055    0         +0.013      64        0      80,644      ``ctd4_first_pass.rst``
+QSO1   cee3bbc, Q6            4           whole sign-off    +0.063    0         +0.006      --        0      80,644      ``ctd4_first_pass.rst``
+QB1    Q6 (rev B)             4           rev B, partial    +0.047    0         +0.013      --        0      80,644      ``ctd4_first_pass.rst``
+CI1    db6b65a (clean)        3 and 4     check, 660 s      --        --        --          --        --     --          ``ctd4_first_pass.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -79,6 +88,14 @@ clean clone, and SO13 the same on 845fe40. Overflow is the global
 router's count after its last round (n/r: not recorded for that run), and DRC the
 detailed router's markers (sign-off's DRC deck found no violation in SO1 and
 SO2). Cells are placed cells with the spares, without fill, taps or decaps.
+
+The Q runs are the four-engine derivative's. Q1 is its synthesis, Q2 its
+placement, Q3 to Q5 stopped in the clock nets stage, and Q6 reached GDS.
+QSO1 is one whole sign-off run on Q6, and QB1 the rev B script on Q6 with
+sign-off's ``lock``, ``design``, ``bench``, ``frozen``, ``equiv`` and ``rtl``
+checks and the XOR. Q6's slacks and cells are the flow's own, and QSO1's
+slacks are sign-off's. CI1 is ``.ci/run`` on a clean clone, both levels side
+by side, with its time in the record.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of

@@ -26,6 +26,11 @@ SO6's figures again before this release. Release 1.1 meets its targets. Of
 the figures that they name, only engine 2's split-legality slack lies below
 release 1.0's (see Status).
 
+The same checkout also builds a second configuration, `gulbene_ctd4`, with
+four engines, which is in progress: it has reached its first whole sign-off
+run, and is not signed off (see Four-engine derivative). Release 1.1's
+figures below are those of the three-engine block.
+
 ## Targets and results
 
 Figures from run SO12 (`runs/release_1_1.rst`): `make signoff THREADS=8`
@@ -158,8 +163,53 @@ Open:
   from the standard (CCLM in the chroma tree, and in rev A narrow chroma
   blocks in 4:2:2).
 
-The pending list, `signoff/pending`, is empty: it holds no row for a
-sign-off check in either revision, and none of the project's own.
+Open in the four-engine derivative (`runs/ctd4_first_pass.rst`):
+
+- it is not signed off: its first whole run failed `record` only, because
+  `runs/signoff.csv` has no row for the level yet;
+- the bench's twelve four-engine runs take 48 s together in sign-off, over
+  the bench's 40 s (the three-engine runs take 27 to 33 s); the four-engine
+  model costs 1.4 times the simulation time per cycle, and the four-engine
+  copies of the cases add little to it;
+- the placer strings 1,566 of engine 0's cells down the elbow's left band,
+  and two gated clock nets there go round by 7.6 and 8.4 um more than the
+  base's bound, so the derivative's clock nets stage takes 20 um over the
+  pins' spanning tree where the base takes 10;
+- hold at FF is 6 ps, on a residual-link input of engine 3;
+- the outline's bounding rectangle, 44,784.6 um2, is not yet a goal of its
+  locked limits, and rev B's whole sign-off, the hand-off views and the
+  release are the next work.
+
+The pending list, `signoff/pending`, holds one row, the derivative's
+`record`. It holds none for the base in either revision, and none of the
+project's own.
+
+## Four-engine derivative (in progress)
+
+`gulbene_ctd4` is the same RTL with four engines, set by the define
+`CTD_ENGINES` in its design file `designs/gulbene_ctd4.json`, for 2.0 bins per
+cycle with 20 SRAMs. It has its own sign-off configuration, settings
+(`flow/levels/gulbene_ctd4.tcl`), build folder (`build/gulbene_ctd4`) and make
+targets (`make ctd4-TARGET`), and its hand-off views name the cell
+`gulbene_ctd4`. The base builds as before: its synthesized netlist, final DEF
+and rev B DEF are byte for byte release 1.1's. Figures from commit cee3bbc,
+runs Q1 to QSO1 (`runs/ctd4_trial_synthesis.rst`, `runs/ctd4_first_pass.rst`):
+
+| item | target | gulbene_ctd4 |
+|---|---|---|
+| outline | L at 53% over the core, with spares | 239.004 x 187.38 um (44,784.6 um2) less a 119.502 x 93.69 um notch; 53.0% |
+| cells | about 80,000 placed (estimate) | 69,771 synthesized, 80,644 placed |
+| setup at SS, hold at FF | met | +0.063 ns, +0.006 ns (sign-off) |
+| routing overflow, DRC | none | 64 tracks on 60 gcell edges after global routing; detailed routing and DRC clean |
+| static IR drop per rail | 3% | 1.72% VDD, 1.69% VSS (estimate) |
+| power on the workload at TT | | 109.7 mW (estimate) |
+| throughput, lowest engine of the workload | 0.5 bins per cycle | 0.5576 |
+| clock skew and insertion at SS | 60 ps, 350 ps | 31.0 ps, 318.4 ps (own report) |
+| split-legality slack after routing | 0.20 ns | 0.256 ns (worst of four engines) |
+| SLVT share, spares | at most 32%; about 2% | 0.24%; 1.85% |
+| rev B on the routed database | frozen, equivalent, XOR empty | `frozen` 7 of 7, `equiv` and `rtl` pass, XOR empty; whole rev B sign-off not run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, `record` failed (first run of the level, listed in `signoff/pending`) |
+| `make check` in CI, both levels side by side | about 20 minutes | passed in 11 minutes (run CI1, clean clone of db6b65a) |
 
 ## Rev B
 
@@ -186,16 +236,20 @@ The test command, which CI runs, is
 
     make check
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks,
-the four-state reset simulation, synthesis, placement through detailed
-placement, equivalence of the synthesized and placed netlists with the RTL, the
-early sign-off on the placed design, and the floorplan and scan check. It ends
-with a line `check: N passed, N failed`.
+It runs both levels side by side. For each it runs the sign-off command's
+lock, design and bench checks, the four-state reset simulation, synthesis,
+placement through detailed placement, equivalence of the synthesized and
+placed netlists with the RTL, the early sign-off on the placed design, and
+the floorplan and scan check; on the base it also runs the mutant and
+coverage checks, which the derivative shares, since its modules are the
+same. Each level ends with a line `check: LEVEL N passed, N failed`, and the
+run with one line for both.
 
-`make signoff` rebuilds every stage from the committed files to the GDS and
-runs the whole sign-off and the project's own checks, writes the hand-off
-views (`make views`), and then builds and signs off rev B and runs its XOR
-(`make signoff-revb`). `make layout` stops at rev A's GDS, and `make
+`make signoff` rebuilds every stage of both levels from the committed files
+to the GDS and runs the whole sign-off and the project's own checks, writes
+the hand-off views (`make views`), and then builds and signs off rev B and
+runs its XOR (`make signoff-revb`), first for the base and then for the
+derivative. `make ctd4-TARGET` makes any target for the derivative alone. `make layout` stops at rev A's GDS, and `make
 revb-layout` at rev B's. Stages rerun when the content of their inputs
 changes.
 
@@ -213,10 +267,11 @@ OpenROAD-flow-scripts. `.ci/run` installs the packages that it needs.
 | `tb/` | the testbench and the macro and clock-gate models |
 | `model/`, `tests/cases/` | the reference model and the cases that it generates |
 | `constraints/` | the SDC of each mode |
-| `flow/` | one script per stage, from floorplan to GDS and ECO |
+| `designs/` | the four-engine derivative's design file |
+| `flow/` | one script per stage, from floorplan to GDS and ECO, and each derivative's settings in `flow/levels/` |
 | `checks/` | the project's own checks (scan shift, four-state reset, SLVT share, spares, hold buffers on scan hops, hand-off abstract) |
 | `eco/` | rev B: the source patch, the metal-change script, its make rules and the XOR check |
-| `signoff/` | the sign-off configurations of rev A and rev B, the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of rev A and rev B of both levels, the specification's limits and the pending list |
 | `tools/` | everything that names the project's four tools |
 | `doc/` | the plan, interface, syntax, engine, shared units, floorplan, back end, verification, checks, model, design review, rev B and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
