@@ -522,13 +522,13 @@ stream_error          32,817              32,817
 The lowest engine of ``workload`` decodes 0.5582 bins per decoding cycle on
 three engines (engine 1) and 0.5576 on four (engine 3), against the goal of
 0.5. A cycle of the four-engine model costs about 1.4 times as much
-simulation time as one of the three-engine model. The sign-off command's
-figure for the four-engine runs ranged from 40.2 s to 50.3 s with the
-machine's load, and was 47.9 s with ``chroma422_e4`` in the ``residual`` run,
-over the bench's 40 s, where the three-engine runs take 27 to 33 s. Run in
-turn on a quiet machine, the four-engine runs took 40.9 s with the copies
-and 41.6 s with the base cases alone, so the copies do not cause it. We list
-it as open.
+simulation time as one of the three-engine model, where the three-engine runs
+take 27 to 33 s. The sign-off command's figure for the four-engine runs was
+33.8 s in a whole run with nothing else on the machine, within the bench's
+40 s, and 47 to 53 s when other simulations shared the machine (in CI, beside
+the base's mutants). Run in turn on a quiet machine, the four-engine runs took
+40.9 s with the copies and 41.6 s with the base cases alone, so the copies do
+not add to it. We list the margin as open.
 
 Not covered
 -----------

@@ -62,6 +62,8 @@ Q4     Q3 + BUFx24 drivers    4           clock nets        --        --        
 Q5     Q4 + 50 um tree        4           clock nets        --        --        --          n/r       0      --          ``ctd4_first_pass.rst``
 Q6     f3c929a (ctd4)         4           final (routed)    +0.055    0         +0.013      64        0      80,644      ``ctd4_first_pass.rst``
 QSO1   cee3bbc, Q6            4           whole sign-off    +0.063    0         +0.006      --        0      80,644      ``ctd4_first_pass.rst``
+QSO2   0f264b6, Q6            4           sign-off, record  +0.063    0         +0.006      --        0      80,644      ``ctd4_first_pass.rst``
+QSO3   f11c66f, Q6            4           whole sign-off    +0.063    0         +0.006      --        0      80,644      ``ctd4_first_pass.rst``
 QB1    Q6 (rev B)             4           rev B, partial    +0.047    0         +0.013      --        0      80,644      ``ctd4_first_pass.rst``
 CI1    db6b65a (clean)        3 and 4     check, 660 s      --        --        --          --        --     --          ``ctd4_first_pass.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
@@ -91,7 +93,8 @@ SO2). Cells are placed cells with the spares, without fill, taps or decaps.
 
 The Q runs are the four-engine derivative's. Q1 is its synthesis, Q2 its
 placement, Q3 to Q5 stopped in the clock nets stage, and Q6 reached GDS.
-QSO1 is one whole sign-off run on Q6, and QB1 the rev B script on Q6 with
+QSO1 is one whole sign-off run on Q6, QSO2 the same with ``--record``, and
+QSO3 the same compared with QSO2's figures. QB1 is the rev B script on Q6 with
 sign-off's ``lock``, ``design``, ``bench``, ``frozen``, ``equiv`` and ``rtl``
 checks and the XOR. Q6's slacks and cells are the flow's own, and QSO1's
 slacks are sign-off's. CI1 is ``.ci/run`` on a clean clone, both levels side

@@ -3,7 +3,7 @@ Four-engine derivative: first full pass
 
 The derivative ``gulbene_ctd4`` went from its trial netlist (run Q1,
 ``ctd4_trial_synthesis.rst``) through placement, the clock tree, scan order,
-hold repair, routing and GDS, and then through one whole sign-off run (QSO1)
+hold repair, routing and GDS, and then through whole sign-off runs (QSO1 to QSO3)
 and the project's own checks. The flow is the base's, with the derivative's
 settings in ``flow/levels/gulbene_ctd4.tcl``. All runs used 8 threads for the
 layout and 4 for the checks.
@@ -107,8 +107,8 @@ The global router's last round left 64 tracks of overflow on 60 gcell edges
 violation. The final layout has 80,644 cells with the spares and ties, 13,453.7
 um2 of cell area, and 197 SLVT cells.
 
-Sign-off (QSO1)
----------------
+Sign-off (QSO1 to QSO3)
+-----------------------
 
 ``signoff run signoff/gulbene_ctd4.toml -j 8`` on Q6's layout, every check in
 both modes, took 45 minutes. It passed 28 checks and failed one:
@@ -120,9 +120,9 @@ both modes, took 45 minutes. It passed 28 checks and failed one:
    SIGNOFF FAIL gulbene_ctd4 (not signed off): 28 passed; failed: record;
    not applicable: frozen, antenna, rebuilt, levels, faults
 
-This is the level's first whole run, so no earlier figures exist to compare
-with. The miss stands in ``signoff/pending`` until a whole run writes the
-figures with ``--record``. The other checks, with their main figures:
+This is the level's first whole run, so no earlier figures existed to
+compare with, and the miss stood in ``signoff/pending``. The other checks,
+with their main figures:
 
 ==================  =====================================================
 check               QSO1
@@ -140,7 +140,7 @@ check               QSO1
 ``drc``, ``lvs``    clean; the deck ran on 92 of 456 windows
 ``routing``         clean
 ``bench``           12 runs; the workload's lowest engine 0.5576 bins per
-                    cycle; the runs took 48 s together
+                    cycle; the runs took 50 s together
 ``gatesim``         every run on the synthesized and final netlists, from
                     three random starts and all ones
 ``coverage``        100% of lines, 99.8% of branches
@@ -155,6 +155,21 @@ y = 91.8 um, and its worst VSS spot, at engine 3's snapshot macro just below
 the notch, is 1.69%. The base's worst drop was 2.46% on VDD. Hold at FF is
 6 ps on an input port of engine 3's residual link, against the flow's 13 ps
 between registers.
+
+QSO2 ran the same sign-off on the same layout with ``--record``, which wrote
+the level's 15 figures to ``runs/signoff.csv``. Its ``record`` check compared
+nothing and failed only on the pending row, under which nothing failed any
+more, so the row was removed. QSO3, a third whole run on the same layout with
+nothing else on the machine, compared with them:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gulbene_ctd4: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Its figures are QSO1's, and its bench took 33.8 s of simulation, where QSO1
+and QSO2 took 50 and 47 s beside other simulations on the machine.
 
 Project checks
 --------------
@@ -221,13 +236,13 @@ of simulation there, beside the base's mutants.
 What comes next
 ---------------
 
-- Record the level's figures with a whole run and ``--record``, which clears
-  the only failed check.
 - Keep the elbow's left band for the ring node and the clock entry, so that
   engine 0's cells stay in the upper arm, and take the clock detour bound back
   to the base's 10 um.
-- Bring the bench's four-engine runs under 40 s. The cases add little to
-  them; the four-engine model costs 1.4 times the simulation time per cycle.
+- Keep the bench's four-engine runs under 40 s when other runs share the
+  machine. They took 33.8 s alone (QSO3) and 47 to 53 s beside other
+  simulations; the four-engine model costs 1.4 times the simulation time per
+  cycle, and the cases add little to it.
 - Widen the hold margin at FF, 6 ps on a residual-link input.
 - The outline's bounding rectangle, 44,784.6 um2, joins the locked limits as
   the ``die_area_um2`` goal. Then rev B's whole sign-off, the hand-off views

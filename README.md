@@ -13,7 +13,10 @@ L-shaped outline, with spare cells for a metal-only rev B.
 
 ![Routed layout of gulbene_ctd](doc/layout.png)
 
-This commit is release 1.1 of the block, rev A and rev B. Release 1.1 stitches
+The three-engine block at this commit is release 1.1, rev A and rev B, as
+released at commit 6d83cb9. The commits since then add the four-engine
+derivative, and leave the base's synthesized netlist, final DEF and rev B DEF
+byte for byte release 1.1's. Release 1.1 stitches
 the scan chains again along the clock tree, which removes most of the hold
 buffers on scan hops, and changes nothing else in the function, constraints
 or outline. Its flow also keeps the repairs on routed wires to the paths that
@@ -27,8 +30,9 @@ the figures that they name, only engine 2's split-legality slack lies below
 release 1.0's (see Status).
 
 The same checkout also builds a second configuration, `gulbene_ctd4`, with
-four engines, which is in progress: it has reached its first whole sign-off
-run, and is not signed off (see Four-engine derivative). Release 1.1's
+four engines, which is in progress: its first full pass gives SIGNOFF PASS on
+rev A against its present limits, and its outline goal, rev B's whole
+sign-off and its release are still to come (see Four-engine derivative). Release 1.1's
 figures below are those of the three-engine block.
 
 ## Targets and results
@@ -165,24 +169,23 @@ Open:
 
 Open in the four-engine derivative (`runs/ctd4_first_pass.rst`):
 
-- it is not signed off: its first whole run failed `record` only, because
-  `runs/signoff.csv` has no row for the level yet;
-- the bench's twelve four-engine runs take 48 s together in sign-off, over
-  the bench's 40 s (the three-engine runs take 27 to 33 s); the four-engine
-  model costs 1.4 times the simulation time per cycle, and the four-engine
-  copies of the cases add little to it;
+- it is not released: its locked limits have no outline goal yet, and rev
+  B's whole sign-off and the hand-off views' release follow;
+- the bench's twelve four-engine runs took 33.8 s together in a whole
+  sign-off run alone on the machine, within the bench's 40 s, but 47 to 53 s
+  beside other simulations (in CI, beside the base's mutants); the
+  four-engine model costs 1.4 times the simulation time per cycle, and the
+  four-engine copies of the cases add little to it;
 - the placer strings 1,566 of engine 0's cells down the elbow's left band,
   and two gated clock nets there go round by 7.6 and 8.4 um more than the
   base's bound, so the derivative's clock nets stage takes 20 um over the
   pins' spanning tree where the base takes 10;
 - hold at FF is 6 ps, on a residual-link input of engine 3;
-- the outline's bounding rectangle, 44,784.6 um2, is not yet a goal of its
-  locked limits, and rev B's whole sign-off, the hand-off views and the
-  release are the next work.
+- the outline's bounding rectangle, 44,784.6 um2, is to join the locked
+  limits as the `die_area_um2` goal.
 
-The pending list, `signoff/pending`, holds one row, the derivative's
-`record`. It holds none for the base in either revision, and none of the
-project's own.
+The pending list, `signoff/pending`, is empty: it holds no row for either
+level or revision, and none of the project's own.
 
 ## Four-engine derivative (in progress)
 
@@ -192,8 +195,10 @@ cycle with 20 SRAMs. It has its own sign-off configuration, settings
 (`flow/levels/gulbene_ctd4.tcl`), build folder (`build/gulbene_ctd4`) and make
 targets (`make ctd4-TARGET`), and its hand-off views name the cell
 `gulbene_ctd4`. The base builds as before: its synthesized netlist, final DEF
-and rev B DEF are byte for byte release 1.1's. Figures from commit cee3bbc,
-runs Q1 to QSO1 (`runs/ctd4_trial_synthesis.rst`, `runs/ctd4_first_pass.rst`):
+and rev B DEF are byte for byte release 1.1's. Figures from runs Q1 to QSO3
+(`runs/ctd4_trial_synthesis.rst`, `runs/ctd4_first_pass.rst`): the layout of
+Q6, built from the flow of commit f3c929a, signed off at commit f11c66f
+(QSO3), whose flow files are the same:
 
 | item | target | gulbene_ctd4 |
 |---|---|---|
@@ -208,7 +213,7 @@ runs Q1 to QSO1 (`runs/ctd4_trial_synthesis.rst`, `runs/ctd4_first_pass.rst`):
 | split-legality slack after routing | 0.20 ns | 0.256 ns (worst of four engines) |
 | SLVT share, spares | at most 32%; about 2% | 0.24%; 1.85% |
 | rev B on the routed database | frozen, equivalent, XOR empty | `frozen` 7 of 7, `equiv` and `rtl` pass, XOR empty; whole rev B sign-off not run |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, `record` failed (first run of the level, listed in `signoff/pending`) |
+| sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run QSO3); the first run, QSO1, failed `record` alone, since the level had no recorded figures |
 | `make check` in CI, both levels side by side | about 20 minutes | passed in 11 minutes (run CI1, clean clone of db6b65a) |
 
 ## Rev B
