@@ -72,3 +72,7 @@ fakeram7_64x28 = 1.5
 [[goal]]
 figure = "bench_engine_bins_per_cycle"   # one regular bin every two cycles per engine, 2.0 for the block
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"                  # outline frozen from the first synthesis: 239.004 x 187.38 um bounding rectangle
+max = 44784.6
