@@ -111,6 +111,18 @@ set split_legality_reserve 200           ;# ps of setup slack at SS kept for rev
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL ICG* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 set place_density 0.65
 set place_pad 1
+
+# Engines whose neighbor store keeps its line-buffer port registers (request,
+# response, load and write-back sequencing) in a box of this size, in um, at
+# the lower left corner of the engine's region. Held there, the store's above
+# arrays, which the port registers tie to the crossbar, stay with the engine.
+# Empty, the placer takes the registers where it likes.
+set store_port_engines {}
+set store_port_box {16.0 8.0}
+# Most cell density, in percent, that global placement gives the elbow's left
+# band (the ring node and the clock entry) above the descriptor band. Empty,
+# the band is open to any cell. The limit serves global placement alone.
+set left_band_density ""
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
@@ -130,6 +142,11 @@ set macro_parent_buffer ""
 set clock_slew_limit 55                  ;# ps at TT
 set clock_detour_ratio 1.25
 set clock_detour_allowance 10.0          ;# um
+
+# ECO
+# Corner at which the ECO also times port hold from the register that
+# sign-off, one corner at a time, counts port delays from (empty: none)
+set port_hold_corner ""
 
 # LEVEL
 # A derivative's own settings follow, stage by stage, and override these.

@@ -15,9 +15,17 @@ set die_height 187.38
 set clock_buffer_distance 50
 set macro_parent_buffer BUFx24_ASAP7_75t_L
 
-# ROUTING
-# Two gated clock nets of engine 0's above array, whose flops the placer
-# strings down the elbow's left band toward the engine's descriptor pins, go
-# 7.6 and 8.4 um over the base's bound even without the spacing rule. The
-# first pass takes them with 20 um, and the list of open items keeps them.
-set clock_detour_allowance 20.0
+# PLACEMENT
+# Engines 0 and 1 stand in the upper arm, and the crossbar in the elbow below
+# them. Left free, each neighbor store's port registers went to the crossbar
+# and the store's above arrays (1,664 flops) followed them down the elbow's
+# left band. Held at the engine, they take the link's long hop, and the band
+# is left to the ring node and the clock entry.
+set store_port_engines {0 1}
+set left_band_density 30
+
+# ECO
+# Sign-off at FF counted the port delays from a register of engine 1 that
+# the clock reaches 5.8 ps before the one that the flow's two-corner session
+# took, and held res_rsp_tu[14] to 6 ps. The ECO times port hold from both.
+set port_hold_corner fast
