@@ -90,6 +90,49 @@ proc read_func_constraints {{stitched 1}} {
   source $::platform_dir/setRC.tcl
 }
 
+# PORT BUDGETS ONE CORNER AT A TIME
+# The SDC counts port delays from the register whose clock arrival lies
+# nearest the mean. With several corners loaded it takes the register nearest
+# in all of them at once, but sign-off, with one corner loaded, takes the one
+# nearest that corner's mean, whose arrival can differ by some picoseconds.
+# This adds each clock-referenced minimum port delay again from the register
+# nearest the given corner's mean, so that hold is timed against both
+# references and the worse one counts. It returns the register's name.
+proc add_port_hold_reference {clock corner} {
+  set sdc [file join $::flow_dir port_budgets.sdc]
+  write_sdc -no_timestamp $sdc
+  set arrivals [::clock_arrival::sinks $clock]
+  if {![dict exists $arrivals $corner]} {
+    utl::error FLW 191 "no clock arrival of $clock at corner $corner"
+  }
+  set pins [dict get $arrivals $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+  set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  if {$best eq ""} {
+    utl::error FLW 192 "no register of $clock to count port delays from at corner $corner"
+  }
+  set reference [sta::get_full_name $best]
+  set stream [open $sdc]
+  set added 0
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^set_(input|output)_delay .*-min} $line] && [string first "-clock \[get_clocks {$clock}\]" $line] >= 0
+        && [regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins {$reference}\]" line] == 1} {
+      if {![string match "* -add_delay *" $line]} {
+        regsub { -min } $line { -min -add_delay } line
+      }
+      eval $line
+      incr added
+    }
+  }
+  close $stream
+  if {$added == 0} {
+    utl::error FLW 193 "no minimum port delay of $clock counted from a register in $sdc"
+  }
+  utl::report "Port hold also counted from $reference at corner $corner: $added minimum port delays"
+  return $reference
+}
+
 # OUTLINE
 proc outline {} {
   set die [[ord::get_db_block] getDieArea]

@@ -10,6 +10,14 @@ read_func_constraints
 set_dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
+# PORT HOLD AT THE FAST CORNER
+# Sign-off times each corner alone, so at FF it counts port delays from the
+# register nearest FF's mean clock arrival. A level that sets the corner here
+# times hold against that register too.
+if {$port_hold_corner ne ""} {
+  add_port_hold_reference clk $port_hold_corner
+}
+
 # VIOLATIONS ON THE ROUTED WIRES
 # A split-legality path under its reserve counts as a miss.
 reserve_split_legality_slack
