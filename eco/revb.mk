@@ -72,7 +72,7 @@ ifneq ($(LEVEL),$(BASE_LEVEL))
 REVB_ENV += FLOW_LEVEL=$(LEVEL)
 endif
 
-.PHONY: revb-layout revb-xor signoff-revb
+.PHONY: revb-layout revb-xor revb-checks signoff-revb
 
 revb-layout: $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 
@@ -92,7 +92,24 @@ $(REVB_FINAL_GDS): $(REVB_FINAL_DEF) flow/gds.py
 revb-xor: $(FLOW_FINAL_GDS) $(REVB_FINAL_GDS)
 	$(PYTHON) eco/xor.py $(FLOW_FINAL_GDS) $(REVB_FINAL_GDS) --self-test --jobs $(THREADS)
 
+# PROJECT CHECKS OF REV B
+# The checks that a metal change can move run on rev B's routed netlist: the
+# four-state reset, the scan shift through rev A's chains, which the change
+# keeps, and the split-legality slack of each engine.
+REVB_CHECK_VARS := CHECKS_DIR=$(REVB_DIR)/checks FLOW_FINAL_DEF=$(REVB_FINAL_DEF) FLOW_FINAL_NETLIST=$(REVB_FLOW_DIR)/final.v
+
+revb-checks: $(REVB_FINAL_DEF)
+	@failed=""; \
+	for check in xprop-layout scan-shift; do \
+		$(MAKE) --no-print-directory $(REVB_CHECK_VARS) $$check || failed="$$failed $$check"; \
+	done; \
+	$(REVB_ENV) LEGALITY_STAGE=final $(PNR) flow/legality_slack.tcl > $(REVB_FLOW_DIR)/final_legality.log 2>&1 \
+		&& cat $(REVB_FLOW_DIR)/final_legality.rpt || { tail -n 20 $(REVB_FLOW_DIR)/final_legality.log; failed="$$failed legality-slack"; }; \
+	if [ -n "$$failed" ]; then echo "revb-checks: $(LEVEL) failed in$$failed"; exit 1; fi; \
+	echo "revb-checks: $(LEVEL) 3 passed"
+
 # SIGN-OFF OF REV B
 signoff-revb: $(REVB_DESIGN) $(REVB_SYNTH_NETLIST) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	signoff run $(REVB_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory revb-xor
+	@$(MAKE) --no-print-directory revb-checks
