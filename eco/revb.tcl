@@ -18,6 +18,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set spare_reach 40.0                     ;# um from a gate's target to its spare
 set side_reach 25.0                      ;# um from the registers a gate stands beside
 set far_reach 100.0                      ;# um from the configuration to an engine that selects its own limit
+set register_reach 60.0                  ;# um from an engine's depth registers to its chroma register, unrepeated
 set engines [engine_count]
 if {$engines ni {3 4}} {
   utl::error FLW 170 "the rev B flag combines three or four engines, the netlist has $engines"
@@ -325,9 +326,30 @@ proc engine_sources {engine} {
   return $sources
 }
 
+# With four engines the chroma bit of engine 0's hold register stands among
+# the descriptor port registers at the bottom edge, 140 um below its depth
+# bits, so an engine's gates then gather at the depth bits, and the chroma bit
+# comes to them over a repeater pair.
+proc far_chroma {engine} {
+  set sources [engine_sources $engine]
+  if {$::engines != 4} {
+    return 0
+  }
+  set depth [lreplace $sources 1 1]
+  return [expr {[to_um [expr {round([distance [lindex $sources 1] [centroid $depth]])}]] > $::register_reach}]
+}
+
+proc engine_target {engine} {
+  set sources [engine_sources $engine]
+  if {[far_chroma $engine]} {
+    set sources [lreplace $sources 1 1]
+  }
+  return [centroid $sources]
+}
+
 set order {}
 for {set engine 0} {$engine < $engines} {incr engine} {
-  set distance [distance_between [centroid [engine_sources $engine]] $limits_side]
+  set distance [distance_between [engine_target $engine] $limits_side]
   lappend order [list $engine $distance]
 }
 
@@ -359,7 +381,9 @@ if {$engines == 4} {
   }
 }
 if {[llength $far_engines] > 0} {
-  set far_side [centroid [concat {*}[lmap engine $far_engines {engine_sources $engine}]]]
+  set far_points [lmap engine $far_engines {engine_target $engine}]
+  set far_side [list [expr {[tcl::mathop::+ {*}[lmap point $far_points {lindex $point 0}]] / [llength $far_points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $far_points {lindex $point 1}]] / [llength $far_points]}]]
   for {set bit 0} {$bit < 4} {incr bit} {
     set far_chroma_limit_n($bit) [repeat $chroma_limit_n($bit) $limit_side($bit) $far_side "far chroma limit $bit" \
       revb_far_chroma_limit${bit}]
@@ -398,7 +422,11 @@ foreach pair [lsort -real -decreasing -index 1 $order] {
   for {set bit 0} {$bit < 4} {incr bit} {
     set depth_n($bit) [inverted_output $parser.hold\[[expr {63 + $bit}]\]]
   }
-  set target [centroid [engine_sources $engine]]
+  set target [engine_target $engine]
+  if {[far_chroma $engine]} {
+    set chroma_register [find_register $parser.hold\[29\]]
+    set chroma_n [repeat $chroma_n [center_of $chroma_register] $target "engine $engine chroma bit" ${prefix}_chroma_bit_n]
+  }
 
   # A register's QN cannot drive the wire to the configuration side within
   # the slew limit, so the chroma bit crosses as the inverter's output and a
