@@ -72,7 +72,7 @@ ifneq ($(LEVEL),$(BASE_LEVEL))
 REVB_ENV += FLOW_LEVEL=$(LEVEL)
 endif
 
-.PHONY: revb-layout revb-xor revb-checks signoff-revb
+.PHONY: revb-layout revb-xor revb-checks revb-views signoff-revb
 
 revb-layout: $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 
@@ -108,8 +108,25 @@ revb-checks: $(REVB_FINAL_DEF)
 	if [ -n "$$failed" ]; then echo "revb-checks: $(LEVEL) failed in$$failed"; exit 1; fi; \
 	echo "revb-checks: $(LEVEL) 3 passed"
 
+# HAND-OFF VIEWS OF REV B
+# Rev B changes only metal, so the chip takes its GDS and netlist in place of
+# rev A's, under the level's cell name, and keeps rev A's other views.
+REVB_VIEWS_DIR := $(REVB_FLOW_DIR)/views
+
+revb-views: $(REVB_VIEWS_DIR)/$(LEVEL).gds $(REVB_VIEWS_DIR)/$(LEVEL).v
+
+$(REVB_VIEWS_DIR)/$(LEVEL).gds: $(REVB_FINAL_GDS) flow/rename_gds.py
+	@mkdir -p $(REVB_VIEWS_DIR)
+	@if [ $(LEVEL) = $(TOP) ]; then cp $< $@; else $(PYTHON) flow/rename_gds.py $< $@ --cell $(TOP) --name $(LEVEL); fi
+
+$(REVB_VIEWS_DIR)/$(LEVEL).v: $(REVB_FLOW_DIR)/final.v
+	@mkdir -p $(REVB_VIEWS_DIR)
+	@sed -e 's/^module $(TOP)\b/module $(LEVEL)/' $< > $@
+	@test "$$(grep -c '^module $(LEVEL)\b' $@)" = 1 || { echo "revb-views: no module $(LEVEL) in $@"; rm -f $@; exit 1; }
+
 # SIGN-OFF OF REV B
 signoff-revb: $(REVB_DESIGN) $(REVB_SYNTH_NETLIST) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	signoff run $(REVB_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory revb-xor
 	@$(MAKE) --no-print-directory revb-checks
+	@$(MAKE) --no-print-directory revb-views

@@ -65,11 +65,11 @@ final-picture: $(FLOW_FINAL_DEF)
 
 # HAND-OFF VIEWS
 # A timing view for each corner, each from a session of its own, and the
-# LEF, SPEF, SDC, netlist and GDS of the final layout.
+# LEF, SPEF, SDC of each mode, netlist and GDS of the final layout.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow fast typical
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib) $(VIEWS_DIR)/$(LEVEL).lef \
-	$(VIEWS_DIR)/$(LEVEL).gds
+	$(VIEWS_DIR)/$(LEVEL)_shift.sdc $(VIEWS_DIR)/$(LEVEL).gds
 
 .PHONY: views
 
@@ -87,7 +87,12 @@ $(VIEWS_DIR)/$(LEVEL).lef: flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb 
 	@echo "views: LEF, SPEF, SDC and netlist, log in $(VIEWS_DIR)/physical.log"
 	@VIEW=physical $(FLOW_ENV) $(PNR) $< > $(VIEWS_DIR)/physical.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/physical.log; exit 1; }
 
-$(VIEWS_DIR)/$(LEVEL).spef $(VIEWS_DIR)/$(LEVEL).sdc $(VIEWS_DIR)/$(LEVEL).v: $(VIEWS_DIR)/$(LEVEL).lef ;
+$(VIEWS_DIR)/$(LEVEL).spef $(VIEWS_DIR)/$(LEVEL)_func.sdc $(VIEWS_DIR)/$(LEVEL).v: $(VIEWS_DIR)/$(LEVEL).lef ;
+
+$(VIEWS_DIR)/$(LEVEL)_shift.sdc: flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_DIR)/final.odb constraints/$(TOP)_shift.sdc
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: scan shift SDC, log in $(VIEWS_DIR)/shift.log"
+	@VIEW=shift $(FLOW_ENV) $(PNR) $< > $(VIEWS_DIR)/shift.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/shift.log; exit 1; }
 
 $(VIEWS_DIR)/$(LEVEL).gds: $(FLOW_FINAL_GDS) flow/rename_gds.py
 	@mkdir -p $(VIEWS_DIR)

@@ -6,7 +6,7 @@ set_thread_count $thread_count
 # loaded the fast view would take the slow corner's clock-to-output. The
 # other views (LEF, SPEF, SDC, netlist) come from a session at the slow corner.
 set view $::env(VIEW)
-set corner_tags {slow _SS_ fast _FF_ typical _TT_ physical _SS_}
+set corner_tags {slow _SS_ fast _FF_ typical _TT_ physical _SS_ shift _SS_}
 if {![dict exists $corner_tags $view]} {
   utl::error FLW 170 "unknown view '$view', not one of [dict keys $corner_tags]"
 }
@@ -117,10 +117,16 @@ if {$view eq "physical"} {
   close $stream
   file delete $box_lef
   rename_cell $views_dir/$view_cell.lef [list "^(MACRO )${design}()\$" "^(END )${design}()\$"]
-  write_sdc -map_hpins $views_dir/$view_cell.sdc
+  write_sdc -map_hpins $views_dir/${view_cell}_func.sdc
   file copy -force $flow_dir/final.v $views_dir/$view_cell.v
   rename_cell $views_dir/$view_cell.v [list "^(module )${design}(\\M)"]
   utl::report "Wrote the LEF, SPEF, SDC and netlist to $views_dir"
+} elseif {$view eq "shift"} {
+  # SCAN SHIFT CONSTRAINTS
+  set shift_sdc [file join [file dirname $func_sdc] ${design}_shift.sdc]
+  read_sdc $shift_sdc
+  write_sdc -map_hpins $views_dir/${view_cell}_shift.sdc
+  utl::report "Wrote the scan shift constraints to $views_dir"
 } else {
   # The timing view must not carry the driving cell and the load of the
   # block's own constraints, or every arc would include them, so a copy of
