@@ -61,7 +61,9 @@ proc net_signatures {} {
 # so the round aims at 55 ps and 13 ps here.
 set setup_margin 55
 set hold_margin 13
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
+set round 0
+while {$round < $eco_rounds && ($setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical)} {
+  incr round
   set before [net_signatures]
   set masters {}
   foreach inst [$block getInsts] {
@@ -113,6 +115,12 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
   extract_parasitics -ext_model_file $rcx_rules -for_timing
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set electrical [expr {[string trim $electrical] ne ""}]
+  utl::report [format "After ECO round %d: setup %.1f ps, hold %.1f ps, electrical limits %s" $round $setup_slack $hold_slack \
+    [expr {$electrical ? "broken" : "met"}]]
 }
 
 # TIMING AFTER THE ECO

@@ -147,6 +147,9 @@ set clock_detour_allowance 10.0          ;# um
 # Corner at which the ECO also times port hold from the register that
 # sign-off, one corner at a time, counts port delays from (empty: none)
 set port_hold_corner ""
+# Rounds of the ECO on the routed wires. A round's setup repair can take a
+# path just under the hold margin, which only the next round's extraction shows.
+set eco_rounds 1
 
 # LEVEL
 # A derivative's own settings follow, stage by stage, and override these.

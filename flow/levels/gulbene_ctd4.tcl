@@ -9,10 +9,12 @@ set die_height 187.38
 # CLOCK TREE
 # On the wider die the tree left nets of 200 um between its cells, which,
 # with SRAM leaf buffers that the tree had not seen, reached 77 ps at TT on
-# their far pins. The tree's cells stand at most 50 um apart, and a net that
+# their far pins. The tree's cells stand at most 60 um apart, and a net that
 # takes SRAM leaf buffers gets the strongest driver, whose input loads the
-# net above no more than BUFx12f's.
-set clock_buffer_distance 50
+# net above no more than BUFx12f's. At 70 um one clock net still broke the
+# slew aim, and at 50 um, once engine 0 stood whole at the top of the upper
+# arm, the tree took 14 levels and 363 ps of insertion at SS.
+set clock_buffer_distance 60
 set macro_parent_buffer BUFx24_ASAP7_75t_L
 
 # PLACEMENT
@@ -29,3 +31,6 @@ set left_band_density 30
 # the clock reaches 5.8 ps before the one that the flow's two-corner session
 # took, and held res_rsp_tu[14] to 6 ps. The ECO times port hold from both.
 set port_hold_corner fast
+# The setup round of the first layout took residual-link inputs from 13.1 to
+# 12.6 ps of hold at FF, so a second round may follow.
+set eco_rounds 2
