@@ -38,6 +38,9 @@ def main():
     config = options.lefdef_config
     config.lef_files = [str(path) for path in [tech_lef, *cell_lefs, *macro_lefs]]
     config.paths_relative_to_cwd = True
+    # A placement region of the DEF is no mask, but the reader draws it on a
+    # layer of its own, which no deck knows.
+    config.produce_regions = False
     options.lefdef_config = config
 
     layout = db.Layout()
