@@ -16,19 +16,19 @@ gulbene_ctd,timed_endpoints,59105
 gulbene_ctd,wire_length_um,515822
 gulbene_ctd4,bench_cycles,67790
 gulbene_ctd4,bench_engine_bins_per_cycle,0.5576
-gulbene_ctd4,cell_area_um2,13464
+gulbene_ctd4,cell_area_um2,13482
 gulbene_ctd4,core_area_um2,43868.2
 gulbene_ctd4,die_area_um2,44784.6
 gulbene_ctd4,excepted_endpoints,940
 gulbene_ctd4,exceptions,11
-gulbene_ctd4,hold_slack_ns,0.006086
+gulbene_ctd4,hold_slack_ns,0.012815
 gulbene_ctd4,max_delays_ns,1.176
 gulbene_ctd4,period_ns,1.176
-gulbene_ctd4,power_mw,109.672
-gulbene_ctd4,setup_slack_ns,0.0633
+gulbene_ctd4,power_mw,109.712
+gulbene_ctd4,setup_slack_ns,0.064264
 gulbene_ctd4,synth_cells,69771
 gulbene_ctd4,timed_endpoints,77792
-gulbene_ctd4,wire_length_um,659464
+gulbene_ctd4,wire_length_um,657331
 gulbene_ctd_revb,bench_cycles,81779
 gulbene_ctd_revb,bench_engine_bins_per_cycle,0.5582
 gulbene_ctd_revb,cell_area_um2,10089
