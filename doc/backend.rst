@@ -254,6 +254,21 @@ for 13.1 ps. On an earlier four-engine layout, a round forced with a 12 ps
 hold margin added 793 hold buffers, rerouted 1,959 nets and raised hold at
 FF from 9.5 to 15.0 ps with no routing violation, in under 20 s.
 
+Port delays count from the register whose clock arrival lies nearest the
+mean, and the flow's two-corner session takes the register nearest the mean
+at both corners at once. Sign-off loads one corner at a time and takes the
+register nearest that corner's mean. In the derivative's run Q6 sign-off's
+FF reference was a register of engine 1 that the clock reaches 5.8 ps before
+the flow's, so ``res_rsp_tu[14]`` came out at 6 ps of hold in sign-off and
+13.8 ps here. The derivative's ECO therefore adds every minimum port delay
+again, counted from the register nearest FF's mean, so that hold is timed
+against both references (``port_hold_corner``). A round's setup repair can
+take such a path just under the margin, which only the extraction after the
+reroute shows, so the derivative allows a second round (``eco_rounds``). On
+its final layout the first round left 12.6 ps and the second 13.1 ps, and
+sign-off read 13.2 ps on the worst port. The base keeps its ECO as released,
+with 13 ps of hold at FF in sign-off.
+
 Threshold-voltage swaps
 -----------------------
 

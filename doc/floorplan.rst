@@ -373,6 +373,24 @@ total negative slack at SS, with the ten worst paths and any electrical
 violations, in ``build/flow/detail_place_timing.rpt``. Repairs use no SLVT
 cell, so the SLVT share stays what synthesis chose.
 
+In the derivative, each neighbor store's line-buffer port registers (request,
+response, load and write-back sequencing, 129 flops and clock gates per
+engine) are held in a box of 16 x 8 um at the lower left corner of engine 0's
+and engine 1's regions, and the elbow's left band is held to 30% of cells
+during global placement alone. The port registers tie the store's two above
+arrays (1,664 flops) to the crossbar's request queues in the elbow. Left free,
+they went to the crossbar, and the arrays, which the engine's lookups also
+read, settled between the two: run Q6 placed 1,419 of engine 0's 1,664 above
+entries in the left band, 3,655 cells in all. Held at the engine, the
+registers take the link's long hop, which is registered at both ends, and the
+arrays stay in the engine's region. The band limit keeps engine 1's arrays,
+which would otherwise take the free rows, out of the band. The blockage is
+removed once the cells are placed, so that the clock entry's buffers and later
+repairs can use the band. Placed setup at SS went from -13.6 to +6.9 ps, and
+the band held 996 cells where it held 3,655, most of them the line buffer's
+(runs Q6 and Q10). The base keeps its free placement, since its own layout
+must not change.
+
 The flow stops when a constraint of the func SDC matches nothing, when an
 endpoint is unconstrained or unclocked (the open scan pins aside, before the
 stitch), when a macro is outside the core L or overlaps another, and when a

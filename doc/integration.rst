@@ -51,6 +51,38 @@ the footprint's area, 27,295.07 um2, rather than the 14,938.7 um2 of cells and
 macros that the model writer computes, because the chip plans its floor with
 the area that the block takes.
 
+Hand-off views
+--------------
+
+``make signoff`` writes each level's views from its own routed database, each
+timing view in a session of its own at one corner. Rev B changes metal only,
+so its GDS and netlist replace rev A's and the other views stay rev A's.
+
+=======================================  =====================================  =====================================
+view                                     ``gulbene_ctd``                        ``gulbene_ctd4``
+=======================================  =====================================  =====================================
+folder                                   ``build/flow/views``                   ``build/gulbene_ctd4/flow/views``
+GDS, top cell                            ``gulbene_ctd.gds``, ``gulbene_ctd``   ``gulbene_ctd4.gds``, ``gulbene_ctd4``
+abstract, macro                          ``gulbene_ctd.lef``, ``gulbene_ctd``   ``gulbene_ctd4.lef``, ``gulbene_ctd4``
+Liberty at SS, FF and TT                 ``gulbene_ctd_slow.lib``, ``_fast``,   ``gulbene_ctd4_slow.lib``, ``_fast``,
+                                         ``_typical``                           ``_typical``
+netlist, module                          ``gulbene_ctd.v``                      ``gulbene_ctd4.v``
+parasitics                               ``gulbene_ctd.spef``                   ``gulbene_ctd4.spef``
+SDC, functional and scan shift           ``gulbene_ctd_func.sdc``,              ``gulbene_ctd4_func.sdc``,
+                                         ``gulbene_ctd_shift.sdc``              ``gulbene_ctd4_shift.sdc``
+rev B GDS and netlist                    ``build/revb/flow/views``,             ``build/gulbene_ctd4/revb/flow/views``,
+                                         ``gulbene_ctd.gds``, ``.v``            ``gulbene_ctd4.gds``, ``.v``
+bounding rectangle                       197.64 x 184.14 um                     239.004 x 187.38 um
+notch, from its lower left corner        98.82 x 92.07 um, from (98.82, 92.07)  119.502 x 93.69 um, from
+                                                                                (119.502, 93.69)
+=======================================  =====================================  =====================================
+
+The SDC files are written by the router from the block's own constraints on
+the routed database, so their port delays count from a named register of the
+layout. The corner-named SDC files beside them (``_slow.sdc`` and so on) are
+the functional constraints without the driving cell and load, from which the
+timing views were written.
+
 Four-engine derivative
 ----------------------
 
