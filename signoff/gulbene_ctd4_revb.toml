@@ -112,7 +112,7 @@ reason = "request of the status handshake and acknowledge of the configuration h
 # lists in build/gulbene_ctd4/revb/flow/spares.rpt.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_18_flop_0"]
+from = ["spare_19_flop_0"]
 reason = "sticky multi-type depth flag, read through an inverter by the reserved bit's two-flop synchronizer in the ring domain"
 
 [[crossing]]
