@@ -29,6 +29,21 @@ gulbene_ctd4,setup_slack_ns,0.064264
 gulbene_ctd4,synth_cells,69771
 gulbene_ctd4,timed_endpoints,77792
 gulbene_ctd4,wire_length_um,657331
+gulbene_ctd4_revb,bench_cycles,67790
+gulbene_ctd4_revb,bench_engine_bins_per_cycle,0.5576
+gulbene_ctd4_revb,cell_area_um2,13482
+gulbene_ctd4_revb,core_area_um2,43868.2
+gulbene_ctd4_revb,die_area_um2,44784.6
+gulbene_ctd4_revb,excepted_endpoints,944
+gulbene_ctd4_revb,exceptions,11
+gulbene_ctd4_revb,hold_slack_ns,0.012837
+gulbene_ctd4_revb,max_delays_ns,1.176
+gulbene_ctd4_revb,period_ns,1.176
+gulbene_ctd4_revb,power_mw,109.704
+gulbene_ctd4_revb,setup_slack_ns,0.057953
+gulbene_ctd4_revb,synth_cells,69336
+gulbene_ctd4_revb,timed_endpoints,77796
+gulbene_ctd4_revb,wire_length_um,662642
 gulbene_ctd_revb,bench_cycles,81779
 gulbene_ctd_revb,bench_engine_bins_per_cycle,0.5582
 gulbene_ctd_revb,cell_area_um2,10089
