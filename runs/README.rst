@@ -50,7 +50,7 @@ T1     K5 + reserve in order  3           clock nets        --        --        
 T2     T1 + hop floor         3           repair            +0.055    0         +0.015      --        --     --          ``release_1_1.rst``
 F1     K5 + few-cell repair   3           clock nets        --        --        --          n/r       --     --          ``release_1_1.rst``
 F2     F1 + register pins     3           final, checks     +0.062    0         +0.014      n/r       0      60,361      ``release_1_1.rst``
-L3     K5 + legality held     3           final, checks     +0.059    0         +0.013      n/r       0      60,296      ``release_1_1.rst``
+L9     K5 + legality held     3           final, checks     +0.059    0         +0.013      n/r       0      60,296      ``release_1_1.rst``
 V2     K5 + Vt recovery       3           final, power      +0.062    0         +0.013      186       0      60,267      ``release_1_1.rst``
 K6     80bb1c0                3           final, checks     +0.068    0         +0.013      186       0      60,268      ``release_1_1.rst``
 SO12   b0833e6 (clean)        3           both revisions    +0.068    0         +0.013      --        0      60,268      ``release_1_1.rst``
@@ -66,6 +66,17 @@ QSO2   0f264b6, Q6            4           sign-off, record  +0.063    0         
 QSO3   f11c66f, Q6            4           whole sign-off    +0.063    0         +0.006      --        0      80,644      ``ctd4_first_pass.rst``
 QB1    Q6 (rev B)             4           rev B, partial    +0.047    0         +0.013      --        0      80,644      ``ctd4_first_pass.rst``
 CI1    db6b65a (clean)        3 and 4     check, 660 s      --        --        --          --        --     --          ``ctd4_first_pass.rst``
+Q7     85f7a74 (ctd4)         4           final (routed)    +0.055    0         +0.014      11        0      81,644      ``release_1_2.rst``
+QSO4   85f7a74, Q7            4           sign-off, part    +0.058    0         +0.013      --        --     --          ``release_1_2.rst``
+QB2    Q7 (rev B)             4           rev B layout      +0.007    0         +0.014      --        0      --          ``release_1_2.rst``
+Q8     b25a646 + 70 um tree   4           clock nets        --        --        --          n/r       0      --          ``release_1_2.rst``
+Q9     b25a646 + 60 um tree   4           final (routed)    +0.057    0         +0.013      8         0      81,052      ``release_1_2.rst``
+Q10    502b8ed (ctd4)         4           final (routed)    +0.057    0         +0.013      8         0      81,052      ``release_1_2.rst``
+QB3    Q10 (rev B)            4           rev B layout      +0.044    0         +0.013      --        0      81,052      ``release_1_2.rst``
+QSO5   1bb020f, Q10           4           sign-off, record  +0.064    0         +0.013      --        0      81,052      ``release_1_2.rst``
+QBSO1  2d34a36, QB3           4           rev B, crossings  +0.058    0         +0.013      --        0      81,052      ``release_1_2.rst``
+QBSO2  5789aaf, QB3           4           rev B, record     +0.058    0         +0.013      --        0      81,052      ``release_1_2.rst``
+CI2    2d34a36 (clean)        3 and 4     check, 692 s      --        --        --          --        --     --          ``release_1_2.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -82,7 +93,7 @@ its figures with ``--record`` (K5r). K2's and K3's slacks and cells are
 the flow's own, and K4 stopped in the clock nets stage. SO11 is one ``make
 signoff`` of both revisions from a clean clone. T1 and F1 stopped in the
 clock nets stage, and T2 was taken only to the repair stage, whose estimate
-it shows. F2's and L3's slacks are the flow's own and their cells the
+it shows. F2's and L9's slacks are the flow's own and their cells the
 flow's count with the tie cells. V2 ran sign-off's ``slack``, ``power`` and
 ``electrical`` checks, and K6 the checks of K5, writing its figures with
 ``--record`` (K6r). SO12 is one ``make signoff`` of both revisions from a
@@ -99,6 +110,20 @@ sign-off's ``lock``, ``design``, ``bench``, ``frozen``, ``equiv`` and ``rtl``
 checks and the XOR. Q6's slacks and cells are the flow's own, and QSO1's
 slacks are sign-off's. CI1 is ``.ci/run`` on a clean clone, both levels side
 by side, with its time in the record.
+
+Q7 to Q10 and QB2 to QBSO1 are release 1.2's (``release_1_2.rst``). Q7 keeps
+engine 0 in the upper arm and stopped at the clock report on its insertion.
+QSO4 is a whole sign-off of Q7 stopped after its ``routing`` check, whose
+slacks it shows. Q8 and Q9 ran in scratch checkouts with 4 threads, Q8 with
+the tree's cells at most 70 um apart, which stopped in the clock nets stage,
+and Q9 at 60 um with one ECO round. Q10, the final layout on 8 threads with
+up to two ECO rounds, repeats Q9 up to the ECO, and its GDS was merged again
+at 1bb020f without the placement regions.
+QB2 and QB3 are rev B's script on Q7 and Q10, with the flow's slacks; QB2
+stopped on a slew limit. QSO5 is a whole sign-off of Q10 with ``--record``.
+QBSO1 and QBSO2 are whole sign-offs of QB3 with ``--record``, QBSO1 failing
+``crossings`` alone on an entry that named the wrong spare. CI2 is
+``.ci/run`` on a clean clone.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of
