@@ -77,6 +77,7 @@ QSO5   1bb020f, Q10           4           sign-off, record  +0.064    0         
 QBSO1  2d34a36, QB3           4           rev B, crossings  +0.058    0         +0.013      --        0      81,052      ``release_1_2.rst``
 QBSO2  5789aaf, QB3           4           rev B, record     +0.058    0         +0.013      --        0      81,052      ``release_1_2.rst``
 CI2    2d34a36 (clean)        3 and 4     check, 692 s      --        --        --          --        --     --          ``release_1_2.rst``
+CI3    c762f5b (clean)        3 and 4     check, 399 s      --        --        --          --        --     --          ``release_1_2.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -122,8 +123,8 @@ at 1bb020f without the placement regions.
 QB2 and QB3 are rev B's script on Q7 and Q10, with the flow's slacks; QB2
 stopped on a slew limit. QSO5 is a whole sign-off of Q10 with ``--record``.
 QBSO1 and QBSO2 are whole sign-offs of QB3 with ``--record``, QBSO1 failing
-``crossings`` alone on an entry that named the wrong spare. CI2 is
-``.ci/run`` on a clean clone.
+``crossings`` alone on an entry that named the wrong spare. CI2 and CI3 are
+``.ci/run`` on clean clones, CI2 beside QBSO1 and CI3 alone on the machine.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of

@@ -237,7 +237,9 @@ beside the rev B sign-off run on 8 more threads:
    check: gulbene_ctd4 8 passed, 0 failed
    check: gulbene_ctd passed, gulbene_ctd4 passed
 
-The derivative's bench took 49 s there.
+The derivative's bench took 49 s there. CI3, the same on a clean clone of
+c762f5b with nothing else on the machine, passed in 399 s, and there the
+bench gave no note, so its runs stayed under 40 s.
 
 What was not checked or stays open
 ----------------------------------
@@ -249,7 +251,8 @@ What was not checked or stays open
   again.
 - The bench's twelve four-engine runs took 52 s in QSO5, beside the run's
   other checks, where sign-off notes that over 40 s slows gatesim and
-  mutants. They took 33.8 s alone on the machine (QSO3).
+  mutants. They took 33.8 s alone on the machine (QSO3), and under 40 s in
+  CI3.
 - The left band still holds 996 cells: 592 of the line buffer's bank logic,
   which faces the pins of the first luma column's R0 banks, and 245 of engine
   1's store logic at the band's top. The ring node stands in the lower arm, as

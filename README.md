@@ -71,7 +71,8 @@ Open:
   revisions from a clean checkout, whose `record` compares with QSO5 and
   QBSO2;
 - the bench's four-engine runs take 52 s in a whole sign-off run, over the
-  40 s at which sign-off warns that gatesim and mutants slow down;
+  40 s at which sign-off warns that gatesim and mutants slow down (under 40 s
+  with the machine otherwise idle);
 - sparse-CTU throughput below 0.5 on engines outside the workload (0.30 on
   `wide8192`, 0.48 on `picture_seam`, `doc/verification.rst`);
 - thin margins: hold of 13.0 and 12.8 ps at FF, and 0.5 points of VDD IR
