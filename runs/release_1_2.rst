@@ -241,14 +241,39 @@ The derivative's bench took 49 s there. CI3, the same on a clean clone of
 c762f5b with nothing else on the machine, passed in 399 s, and there the
 bench gave no note, so its runs stayed under 40 s.
 
+The derivative's half of the release run
+----------------------------------------
+
+Run QR1 is ``make LEVEL=gulbene_ctd4 signoff-level THREADS=8`` in a clean
+clone of a969956 beside the locked files, with an empty build folder: the
+derivative's part of ``make signoff``, without the base's. It took 76
+minutes. Its synthesized netlist and final DEF were byte for byte those of
+Q10 (md5 e042832b and f1f9e6c5), and both sign-off runs compared their
+figures with QSO5's and QBSO2's:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gulbene_ctd4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   project-checks: 7 passed, 0 failed
+   abstract_view: PASS
+   SIGNOFF PASS gulbene_ctd4_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   xor: PASS
+   revb-checks: gulbene_ctd4 3 passed
+
+The floorplan check passed 15 of 15, the clock report gave 30.8 ps of skew
+and 325.9 ps of insertion, and the views of both revisions were written under
+the name ``gulbene_ctd4``, with the functional and scan-shift SDC.
+
 What was not checked or stays open
 ----------------------------------
 
 - The release run, one ``make signoff`` of both levels in both revisions from
-  a clean checkout beside the locked files, has not been run yet. The base's
-  figures are release 1.1's, and its DEFs and GDS were checked equal to
-  release 1.1's after each change here, but its whole sign-off was not run
-  again.
+  a clean checkout beside the locked files, has not been run yet. QR1 ran
+  the derivative's half of it. The base's figures are release 1.1's, and its
+  DEFs and GDS were checked equal to release 1.1's after each change here,
+  but its whole sign-off was not run again, nor its new rev B views and
+  scan-shift SDC view from a clean checkout.
 - The bench's twelve four-engine runs took 52 s in QSO5, beside the run's
   other checks, where sign-off notes that over 40 s slows gatesim and
   mutants. They took 33.8 s alone on the machine (QSO3), and under 40 s in

@@ -68,8 +68,8 @@ Closed:
 Open:
 
 - release 1.2: the release run, one `make signoff` of both levels in both
-  revisions from a clean checkout, whose `record` compares with QSO5 and
-  QBSO2;
+  revisions from a clean checkout; its derivative half (run QR1, 76 minutes)
+  passed both revisions with `record` compared;
 - the bench's four-engine runs take 52 s in a whole sign-off run, over the
   40 s at which sign-off warns that gatesim and mutants slow down (under 40 s
   with the machine otherwise idle);
