@@ -82,7 +82,8 @@
       "+test=idle_reset",
       "+test=ring_reset",
       "+test=commit",
-      "+test=stream_error"
+      "+test=stream_error",
+      "+test=restart_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -66,6 +66,7 @@ module gulbene_ctd_tb;
   localparam int SCENARIO_RING_RESET = 3;
   localparam int SCENARIO_COMMIT = 4;
   localparam int SCENARIO_STREAM_ERROR = 5;
+  localparam int SCENARIO_RESTART = 6;
 
   // DAMAGED ROW
   localparam int DAMAGE_NONE = 0;
@@ -1713,6 +1714,174 @@ module gulbene_ctd_tb;
     $display("row %0d sent %0d descriptors before its end", damage_row, observed_descriptors - num_cus + row_cu_count[damage_row]);
   endtask
 
+  // RESTART AGAINST A CORE RESET
+  bit restart_byte_taken;                      // the ring node has taken the RESTART frame's last byte
+
+  // RESTART, written again while STATUS still shows the inputs closed
+  task automatic restart_until_open(input string what);
+    logic [15:0] value;
+    int tries;
+    int reads;
+    inputs_closed_expected = 1'b0;
+    decode_start_cycle = core_cycle;
+    value = 16'h0020;
+    tries = 0;
+    while (value[STATUS_CLOSED] !== 1'b0 && tries < 3) begin
+      ring_write(ADDR_CONTROL, 16'h0001);
+      tries++;
+      ring_idle(8);
+      reads = 0;
+      do begin
+        ring_read(ADDR_STATUS, value);
+        reads++;
+      end while (value[STATUS_CLOSED] !== 1'b0 && reads < 10);
+    end
+    if (tries > 1) $display("RESTART written %0d times before STATUS showed the inputs open", tries);
+    if (value[STATUS_CLOSED] !== 1'b0) fail($sformatf("%s: STATUS reads %h after %0d RESTART writes", what, value, tries));
+  endtask
+
+  // the block idles with its inputs open and has counted the whole case
+  task automatic expect_decoded(input string what);
+    ring_idle(40);
+    wait_status(16'h003F, 16'h0002, 20, what);
+    expect_register(ADDR_CU_COUNT, 16'(observed_descriptors), what);
+    expect_register(ADDR_ROW_COUNT, 16'(num_rows), what);
+  endtask
+
+  // A commit and a RESTART go back to back, so the RESTART waits in the ring node while the
+  // commit's transfer is still in its handshake. rst_n then falls ring_cycles ring edges and
+  // core_edges core edges after the edge that takes the RESTART frame's last byte.
+  task automatic restart_before_reset(input int ring_cycles, input int core_edges);
+    logic [7:0] frame_bytes [8];
+    logic [7:0] returned [8];
+    logic [7:0] expected;
+    int start;
+    int received;
+    int waited;
+    realtime taken;
+    realtime fall;
+    frame_bytes = '{{COMMAND_COMMIT, 6'd0}, 8'h00, 8'h00, 8'h00, {COMMAND_WRITE, 6'd0}, ADDR_CONTROL, 8'h00, 8'h01};
+    restart_byte_taken = 1'b0;
+    start = ring_rx_count;
+    received = 0;
+    taken = 0.0;
+    fall = 0.0;
+    fork
+      begin
+        for (int i = 0; i < 8; i++) ring_send(frame_bytes[i]);
+        @(posedge ring_clk);
+        restart_byte_taken = 1'b1;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+
+      // one byte comes back each ring cycle, so each is copied before the next frame overwrites it
+      begin
+        waited = 0;
+        while (received < 8 && waited < 20) begin
+          @(negedge ring_clk);
+          waited++;
+          while (received < 8 && ring_rx_count > start + received) begin
+            returned[received] = ring_rx_bytes[(start + received) % 4];
+            received++;
+          end
+        end
+      end
+
+      begin
+        wait (restart_byte_taken);
+        taken = $realtime;
+        repeat (ring_cycles) @(posedge ring_clk);
+        repeat (core_edges) @(posedge clk);
+        fork
+          core_reset_pulse(3);
+          begin
+            @(negedge rst_n);
+            fall = $realtime;
+          end
+        join
+      end
+    join
+    $display("core reset of three cycles falling %0.3f ns after the edge that took the RESTART frame's last byte", fall - taken);
+
+    if (received != 8) begin
+      fail($sformatf("commit and RESTART frames returned %0d bytes instead of 8", received));
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        expected = (i % 4 == 0) ? {COMMAND_DONE, 6'd0} : frame_bytes[i];
+        if (returned[i] !== expected) fail($sformatf("commit and RESTART frames: byte %0d returned %h, expected %h", i, returned[i], expected));
+      end
+    end
+
+    // the set comes back without the restart mark, and row 0 is offered while the inputs stay closed
+    ring_idle(8);
+    wait_status(16'h0011, 16'h0000, 60, "committed set not sent again after the core reset");
+    expect_closed("RESTART written before a core reset that found the inputs open");
+    dma_flush();
+    wait_cycles(400);
+    expect_closed("row 0 offered after a core reset that cancelled a waiting RESTART");
+    restart_until_open("inputs not opened by RESTART after the core reset");
+    wait_decode(4000);
+  endtask
+
+  // A RESTART waits for a commit after a ring reset, and a core reset then finds the inputs
+  // open while the DMA holds a row's middle. The commit that follows must not open them.
+  task automatic restart_before_ring_and_core_reset(input int reset_cycles, input int gap_before, input int gap_after);
+    bit mid_row;
+    int waited;
+
+    // decoding from row 0
+    core_reset_pulse(3);
+    host_restart();
+    wait_descriptors(num_cus / 5);
+    $display("ring reset after %0d descriptors, RESTART with nothing committed, then a core reset of %0d cycles",
+             descriptors_total, reset_cycles);
+    ring_reset_pulse(3);
+    ring_idle(3);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_idle(gap_before);
+
+    // rst_n falls while some stream holds a word past its row header
+    mid_row = 1'b0;
+    waited = 0;
+    while (!mid_row && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      for (int e = 0; e < ENGINES; e++) if (dma_offer[e] && dma_word[e] >= 2) mid_row = 1'b1;
+    end
+    if (!mid_row) fail("no DMA stream held a word in mid-row before the core reset");
+    core_reset_pulse(reset_cycles);
+    $display("DMA after the reset:%s", dma_positions());
+    ring_idle(gap_after);
+
+    // configuration and commit, with no RESTART after the core reset
+    write_case_config();
+    ring_commit();
+    ring_idle(8);
+    wait_status(16'h0011, 16'h0000, 60, "commit after the core reset not applied");
+    expect_closed("commit after a core reset that cancelled a waiting RESTART");
+    wait_cycles(400);
+    expect_closed("DMA in mid-row after a commit that carried no new RESTART");
+    dma_flush();
+    wait_cycles(20);
+    restart_until_open("inputs not opened by RESTART after the commit");
+    wait_decode(4000);
+  endtask
+
+  // reset start swept over the ring cycles after the RESTART frame, at several phases within a cycle
+  task automatic scenario_restart();
+    wait_decode(4000);
+    expect_decoded("decode before the commit and RESTART frames");
+    for (int step = 0; step < 16; step++) begin
+      restart_before_reset(step % 13, (3 * step + (step >= 13 ? 3 : 0)) % 8);
+      expect_decoded("decode after the restart sequence");
+    end
+    for (int i = 0; i < 6; i++) begin
+      restart_before_ring_and_core_reset(2 + i, i, 2 * (i % 3));
+      expect_decoded("decode after the restart sequence");
+    end
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     string list;
@@ -1845,6 +2014,9 @@ module gulbene_ctd_tb;
       list = "snapshot";
       pad_packets = 1'b1;
       scenario = SCENARIO_STREAM_ERROR;
+    end else if (test_name == "restart_reset") begin
+      list = "smoke";
+      scenario = SCENARIO_RESTART;
     end else begin
       abort($sformatf("unknown test %s", test_name));
     end
@@ -1901,6 +2073,7 @@ module gulbene_ctd_tb;
         SCENARIO_RING_RESET: scenario_ring_reset();
         SCENARIO_COMMIT: scenario_commit();
         SCENARIO_STREAM_ERROR: scenario_stream_error();
+        SCENARIO_RESTART: scenario_restart();
         default: wait_decode(4000);
       endcase
       finish_case(started);
