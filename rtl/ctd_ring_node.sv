@@ -21,7 +21,8 @@ module ctd_ring_node
   output logic                           send_request,
   output config_t                        send_config,
   output logic                           send_restart,
-  input  logic                           send_taken
+  input  logic                           send_taken,
+  input  logic                           restart_cancel  // a core reset found the inputs open
 );
 
   localparam config_t RESET_CONFIG = config_from_registers(RESET_PIC_WIDTH, RESET_PIC_HEIGHT, RESET_TREE, RESET_TREE, RESET_TOOLS);
@@ -206,9 +207,12 @@ module ctd_ring_node
   // RESTART
   // A restart without a committed set waits for the next commit, whose
   // transfer then carries the mark. A restart written in the cycle that a
-  // marked transfer is loaded stays set.
+  // marked transfer is loaded stays set. A core reset that found the inputs
+  // open cancels the restart, also one written in the cycle of the cancel.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
+      restart_waiting <= 1'b0;
+    end else if (restart_cancel) begin
       restart_waiting <= 1'b0;
     end else if (restart_strobe) begin
       restart_waiting <= 1'b1;

@@ -79,6 +79,7 @@ module gulbene_ctd
   config_t                        send_config;
   logic                           send_restart;
   logic                           send_taken;
+  logic                           restart_cancel;
   logic [STATUS_WORDS-1:0][15:0]  ring_status_words;
   logic [5:0]                     ring_flags;
 
@@ -284,8 +285,10 @@ module gulbene_ctd
     .send_config   (send_config),
     .send_restart  (send_restart),
     .send_taken    (send_taken),
+    .restart_cancel(restart_cancel),
     .clk           (clk),
     .core_reset    (core_reset),
+    .inputs_open   (inputs_open),
     .config_valid  (config_valid),
     .config_data   (config_data),
     .config_restart(config_restart)
@@ -324,7 +327,8 @@ module gulbene_ctd
     .send_request  (send_request),
     .send_config   (send_config),
     .send_restart  (send_restart),
-    .send_taken    (send_taken)
+    .send_taken    (send_taken),
+    .restart_cancel(restart_cancel)
   );
 
   // SCAN

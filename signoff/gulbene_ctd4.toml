@@ -90,8 +90,8 @@ reason = "status flags, each a core register read by one two-flop synchronizer i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status_crossing.request*", "u_config_crossing.acknowledge*"]
-reason = "request of the status handshake and acknowledge of the configuration handshake"
+from = ["u_status_crossing.request*", "u_config_crossing.acknowledge*", "u_config_crossing.cancel_request*"]
+reason = "request of the status handshake, acknowledge of the configuration handshake and request of the restart cancel"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,8 +101,8 @@ reason = "counter copy, held from the request until the acknowledge; the ring lo
 # RING TO CORE
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_crossing.request*", "u_status_crossing.acknowledge*"]
-reason = "request of the configuration handshake and acknowledge of the status handshake"
+from = ["u_config_crossing.request*", "u_status_crossing.acknowledge*", "u_config_crossing.cancel_acknowledge*"]
+reason = "request of the configuration handshake, acknowledge of the status handshake and acknowledge of the restart cancel"
 
 [[crossing]]
 scheme = "qualified"
