@@ -221,9 +221,10 @@ one a cycle. The last part goes nine bits a cycle. ``bits_ready`` is 0 from the
 cycle after ``res_resume`` until the skip has completed, which takes about
 S/32 + 5 cycles for S bits when the words are there.
 
-A returned position below ``res_state_bitpos`` gives a stream error, and the
-position stays as it is. The decoder takes the returned range and offset in
-either case.
+A ``res_resume`` below ``res_state_bitpos`` gives a stream error and leaves
+the position as it is. The parser never sends one, since it refuses such a
+response itself, so the decoder keeps its own range, offset and position (see
+`Coding-unit parser`_).
 
 Row end and the packet's end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -773,7 +774,7 @@ row's first ``ctu_begin`` to the decision of its last terminate bin, except
 those in which:
 
 - a residual request is transferred or outstanding, or its response has come
-  and the next request has not been taken yet;
+  and the next bin request has not been taken yet;
 - the walker waits for ``ctu_ready`` while ``wait_above`` is 1;
 - a request, or a due CTU filter request, waits while the bitstream unit's
   ``bits_ready`` is 0;

@@ -153,7 +153,7 @@ Traffic rules
 -------------
 
 - Row ``s`` in decoding order, counted from 0 after each core reset, goes to
-  engine ``s mod 3``.
+  engine ``s mod ENGINES``.
 - The residual parser may hold one request per engine. It answers on the same
   engine's response port and reads the same substream from the DMA on its own.
 - A commit during decoding is applied once every engine has finished its row,

@@ -52,7 +52,11 @@ Core reset alone (``rst_n``)
   reset starts a picture and the row above is then unavailable. The core sets
   its configuration-lost bit and its inputs-closed bit, and every engine holds
   ``sub_tready`` at 0 until the inputs are opened by a restart (see
-  `Restart after a core reset`_). The ring keeps its registers and keeps
+  `Restart after a core reset`_). The residual link has no tag, so an answer
+  to an abandoned request that came after the engine's first request after the
+  restart would be taken as that request's answer. The residual parser is
+  therefore reset with the core, or answers every abandoned request before the
+  host writes ``RESTART``. The ring keeps its registers and keeps
   forwarding frames. While its last committed configuration exists, the ring
   node sends it again as soon as it sees the configuration-lost bit, so the
   configuration needs no host action unless no commit has been made since the
@@ -194,7 +198,9 @@ port                    dir   width  function
 The bit position counts from bit 0 of the row's substream and includes the nine
 bits that initialization reads. An engine holds at most one request: it raises
 ``res_req_valid`` only while no request is outstanding, and a request stays
-outstanding from its transfer until the transfer of its response.
+outstanding from its transfer until the transfer of its response. Row ``s``
+raises no request in CTU ``x`` before row ``s - 1`` has raised every request of
+CTU ``x``. Responses of row ``s - 1`` in that CTU may still be outstanding.
 
 ``res_rsp_ready`` is 1 whenever the core is out of reset. A response that
 arrives while the engine has no request outstanding is taken and dropped. A
@@ -346,7 +352,10 @@ addr     name             type  reset     fields
                                           MaxBtSizeY, ``[10:8]`` log2 MaxTtSizeY,
                                           ``[15:12]`` MaxMttDepthY
 0x04     ``CHROMA_TREE``  RW    0x3652    the same for the chroma tree, in luma
-                                          samples
+                                          samples. In 4:2:2 ``[2:0]`` holds log2
+                                          MinQtSizeC less 1, and at least 2
+                                          (`Coding-tree syntax`, "Differences
+                                          and open points")
 0x05     ``TOOLS``        RW    0x063F    ``[0]`` MIP, ``[1]`` MRL, ``[2]`` ISP,
                                           ``[3]`` BDPCM, ``[4]`` CCLM enabled,
                                           ``[6:5]`` chroma_format_idc, ``[9:7]`` log2
@@ -355,7 +364,12 @@ addr     name             type  reset     fields
 0x10     ``STATUS``       RO    --        ``[0]`` configuration lost, ``[1]`` core
                                           idle, ``[2]`` reserved (0), ``[3]``
                                           stream error, ``[4]`` commit pending,
-                                          ``[5]`` inputs closed
+                                          ``[5]`` inputs closed. Core idle means
+                                          that every engine is between rows (a
+                                          header that has not been taken counts
+                                          as between rows). Descriptors of ended
+                                          rows may still wait at the descriptor
+                                          port.
 0x11     ``CU_COUNT``     RO    --        descriptors sent by all engines, modulo 65,536
 0x12     ``ROW_COUNT``    RO    --        rows completed by all engines, modulo 65,536
 0x20+2e  ``PERF_BINS``    RO    --        bins decoded by engine ``e``, modulo 65,536
@@ -372,8 +386,9 @@ MinQtSize), MaxMttDepth of 0 to 10, and log2 MaxTsSize of 2 to 5. The CTU size i
 
 The performance counters count from the core reset. A decoding cycle is a cycle
 in which the engine owns a CTU, except the cycles from the transfer of a
-residual request to the first bin after its response, and the cycles in which
-it waits on the row above, on an empty input or on a full descriptor FIFO.
+residual request to the cycle in which the first bin request after its response
+is taken, and the cycles in which it waits on the row above, on an empty input
+or on a full descriptor FIFO.
 Snapshot copies, implicit splits and coding-unit boundaries count as decoding
 cycles, and bypass and terminate bins count as bins.
 
@@ -383,9 +398,15 @@ flag multi-type depth exceeded, which `Revision B` specifies.
 The status bits of the core (configuration lost, core idle, stream error,
 commit pending and inputs closed) reach the ring through two-flop
 synchronizers, and the counters through a request and acknowledge handshake that the core repeats as
-soon as the previous copy has been taken. A status read therefore shows the
-core as it was a few ring cycles before. Stream error is cleared when the core
-applies a configuration.
+soon as the previous copy has been taken. A read returns flags and counts that
+the core held at most 9 ring cycles before the ring edge that samples the
+read's byte 2, with the clocks above. A count waits up to one copy period (6
+ring cycles) in the ring after up to 3 ring cycles in which its copy's request
+passes two synchronizer stages and loads it, while a flag is only its two
+stages (2 ring cycles) old. Until the first copy after a core reset has
+arrived, about 11 ring cycles after the reset ends, the counts are those of
+before the reset. Stream error is cleared when the core applies a
+configuration.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -394,11 +415,14 @@ A commit sends the whole committed set to the core through a request and
 acknowledge handshake, so the core never sees a half-written field. The core
 keeps the set as a staged copy and sets commit pending. While a staged copy
 waits, engines finish their current rows but start no new one. The copy is
-applied on the first cycle in which every engine is idle, and commit pending
-and configuration lost then clear. An engine that holds a row header but has
-not started the row is idle, so a row that waits for a configuration never
-blocks it. A transfer carries one more bit, the restart mark, which opens the
-substream inputs when its set is applied.
+applied on the first cycle in which the core is idle (``STATUS[1]``), and
+commit pending and configuration lost then clear. An engine starts row ``s``
+when it takes the row's header: once the header is in, its previous row has
+ended, the engine of row ``s - 1`` has started row ``s - 1``, a configuration
+has been applied and no commit is pending. A started row keeps the set that was
+applied when it started, also while it waits on the row above. A transfer
+carries one more bit, the restart mark, which opens the substream inputs when
+its set is applied.
 
 Decoding starts only after a set with the restart mark has been applied since
 the last core reset.
@@ -415,36 +439,38 @@ wavefront. The engine sets the sticky stream-error bit and goes on as follows:
 - the syntax needs bits past the word with ``sub_tlast``: they are read as 0,
   and no word of the next packet is taken;
 - a residual response whose bit position lies below the request's: the engine
-  ignores the response and goes on with its own range, offset and bit position.
+  keeps its own range, offset and bit position, and uses the response's
+  ``res_rsp_tu``.
 
 Where requests meet
 -------------------
 
-==========================================  ============================================================
-case                                        outcome
-==========================================  ============================================================
-two engines on one bank in one cycle        the bank's round-robin arbiter grants one and the other
-                                            holds its request. The order between engines is free, and
-                                            each engine's own requests complete in issue order.
-read and write of one column, two engines   cannot meet: WPP lets a row read a column only after the row
-                                            above has written it, and write it only after its own read
-                                            of it.
-snapshot store against load                 the snapshot-valid flag orders them: the load waits for the
-                                            flag, and the next store waits for it to clear.
-commit while engines decode                 applied once every engine has finished its row, before any
-                                            new row starts.
-commit while a staged copy waits            the later set replaces the staged copy, and only the later
-                                            one is applied.
-response with no request outstanding        taken and dropped.
-core reset with a request outstanding       the request is abandoned, and a response to it is dropped as
-                                            above.
-ring frame during a core reset              forwarded and executed as usual. A transfer that is up when
-                                            the core leaves reset is acknowledged and dropped, and the
-                                            committed set is sent again (see `Restart after a core
-                                            reset`_).
-substream word during a core reset or       not taken: ``sub_tready`` stays 0 until the restart.
-before the restart
-rows of two pictures at once                ordered by ``row_seq``, which continues across pictures: the
-                                            first row of a picture waits for the last row of the one
-                                            before, as any row waits for the row above it.
-==========================================  ============================================================
+========================================================  ============================================================
+case                                                      outcome
+========================================================  ============================================================
+two engines on one bank in one cycle                      the bank's round-robin arbiter grants one and the other
+                                                          holds its request. The order between engines is free, and
+                                                          each engine's own requests complete in issue order.
+read and write of one column, two engines                 cannot meet: WPP lets a row read a column only after the row
+                                                          above has written it, and write it only after its own read
+                                                          of it.
+snapshot store against load                               the snapshot-valid flag orders them: the load waits for the
+                                                          flag, and the next store waits for it to clear.
+commit while engines decode                               applied once every engine has finished its row, before any
+                                                          new row starts.
+commit while a staged copy waits                          the later set replaces the staged copy, and only the later
+                                                          one is applied.
+commit while a started row waits on the row above         the row keeps the set that was applied when it started.
+response with no request outstanding                      taken and dropped.
+core reset with a request outstanding                     the request is abandoned. The residual parser answers it
+                                                          before the restart or not at all (see `Resets`_), and an
+                                                          answer is dropped as above.
+ring frame during a core reset                            forwarded and executed as usual. A transfer that is up when
+                                                          the core leaves reset is acknowledged and dropped, and the
+                                                          committed set is sent again (see `Restart after a core
+                                                          reset`_).
+substream word during a core reset or before the restart  not taken: ``sub_tready`` stays 0 until the restart.
+rows of two pictures at once                              ordered by ``row_seq``, which continues across pictures: the
+                                                          first row of a picture waits for the last row of the one
+                                                          before, as any row waits for the row above it.
+========================================================  ============================================================

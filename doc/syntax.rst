@@ -392,6 +392,21 @@ Differences and open points
 - Narrow chroma blocks in 4:2:2. Rules N1 to N3 are off for 4:2:2 in this
   revision, so chroma-tree splits that the standard forbids in 4:2:2 can be
   signalled.
+- MinQtSizeC in 4:2:2. The standard's allowed quad split process (H.266,
+  6.4.1) compares a chroma-tree node with MinQtSizeC * SubHeightC / SubWidthC,
+  which is MinQtSizeC / 2 in 4:2:2. Its allowed binary split process (6.4.2)
+  takes MinQtSizeC itself for the rule on a node that crosses both the right
+  and the bottom edge. The engine takes both from the one MinQtSize field of
+  ``CHROMA_TREE``, which holds the quad split's value in 4:2:2 (the register
+  table in the interface document gives it). The quad split then follows the
+  standard, apart from N1. A chroma node of exactly MinQtSizeC that crosses
+  both edges allows no binary split in the engine, so the engine infers a quad
+  split where the standard codes split_qt_flag. This needs MinQtSizeC of 16 or
+  more and a picture whose width and height are both not multiples of
+  MinQtSizeC. In 4:2:0 both values are MinQtSizeC, which the field holds, and
+  the engine follows the standard. This comparison covered only the use of
+  MinQtSize in the two processes and the coding tree semantics (7.4.11.4), and
+  it was made from the standard's wording as we know it, not against a copy.
 - The initialization table above has not been checked against a copy of the
   standard. No conformance bitstream has been decoded, so agreement with the
   standard rests on this note.
