@@ -103,12 +103,16 @@ the host therefore writes the configuration, commits it and writes
 open sends the committed configuration again, which is applied between rows,
 and leaves the inputs open.
 
-A transfer that is already on its way when a core reset ends may have been
-loaded before the reset, so the core acknowledges it without using it. The ring
-node then sends its committed configuration again, because it sees the
-configuration-lost bit, but without the restart mark unless a new ``RESTART``
-waits. A ``RESTART`` that meets a core reset can therefore be lost. Bit 5 of
-``STATUS`` shows this, and the host writes ``RESTART`` again.
+A core reset that finds the inputs open cancels a waiting ``RESTART``, so only
+a ``RESTART`` written after that reset opens them. One written while the inputs
+are closed keeps waiting through a further core reset that finds them still
+closed. A transfer that is already on its way when a core reset ends may have
+been loaded before the reset, so the core acknowledges it without using it. The
+ring node then sends its committed configuration again, because it sees the
+configuration-lost bit, with the restart mark only if a ``RESTART`` still
+waits. A ``RESTART`` that meets a core reset (written during it or within a few
+ring cycles of it) can therefore be lost. Bit 5 of ``STATUS`` shows this, and
+the host writes ``RESTART`` again.
 
 Substream input (``sub_``)
 --------------------------
@@ -445,32 +449,34 @@ wavefront. The engine sets the sticky stream-error bit and goes on as follows:
 Where requests meet
 -------------------
 
-========================================================  ============================================================
-case                                                      outcome
-========================================================  ============================================================
-two engines on one bank in one cycle                      the bank's round-robin arbiter grants one and the other
-                                                          holds its request. The order between engines is free, and
-                                                          each engine's own requests complete in issue order.
-read and write of one column, two engines                 cannot meet: WPP lets a row read a column only after the row
-                                                          above has written it, and write it only after its own read
-                                                          of it.
-snapshot store against load                               the snapshot-valid flag orders them: the load waits for the
-                                                          flag, and the next store waits for it to clear.
-commit while engines decode                               applied once every engine has finished its row, before any
-                                                          new row starts.
-commit while a staged copy waits                          the later set replaces the staged copy, and only the later
-                                                          one is applied.
-commit while a started row waits on the row above         the row keeps the set that was applied when it started.
-response with no request outstanding                      taken and dropped.
-core reset with a request outstanding                     the request is abandoned. The residual parser answers it
-                                                          before the restart or not at all (see `Resets`_), and an
-                                                          answer is dropped as above.
-ring frame during a core reset                            forwarded and executed as usual. A transfer that is up when
-                                                          the core leaves reset is acknowledged and dropped, and the
-                                                          committed set is sent again (see `Restart after a core
-                                                          reset`_).
-substream word during a core reset or before the restart  not taken: ``sub_tready`` stays 0 until the restart.
-rows of two pictures at once                              ordered by ``row_seq``, which continues across pictures: the
-                                                          first row of a picture waits for the last row of the one
-                                                          before, as any row waits for the row above it.
-========================================================  ============================================================
+=========================================================  ============================================================
+case                                                       outcome
+=========================================================  ============================================================
+two engines on one bank in one cycle                       the bank's round-robin arbiter grants one and the other
+                                                           holds its request. The order between engines is free, and
+                                                           each engine's own requests complete in issue order.
+read and write of one column, two engines                  cannot meet: WPP lets a row read a column only after the row
+                                                           above has written it, and write it only after its own read
+                                                           of it.
+snapshot store against load                                the snapshot-valid flag orders them: the load waits for the
+                                                           flag, and the next store waits for it to clear.
+commit while engines decode                                applied once every engine has finished its row, before any
+                                                           new row starts.
+commit while a staged copy waits                           the later set replaces the staged copy, and only the later
+                                                           one is applied.
+commit while a started row waits on the row above          the row keeps the set that was applied when it started.
+response with no request outstanding                       taken and dropped.
+core reset with a request outstanding                      the request is abandoned. The residual parser answers it
+                                                           before the restart or not at all (see `Resets`_), and an
+                                                           answer is dropped as above.
+ring frame during a core reset                             forwarded and executed as usual. A transfer that is up when
+                                                           the core leaves reset is acknowledged and dropped, and the
+                                                           committed set is sent again (see `Restart after a core
+                                                           reset`_).
+``RESTART``, then a core reset that finds the inputs open  the ``RESTART`` is cancelled, and the inputs stay closed
+                                                           until a ``RESTART`` written after the reset.
+substream word during a core reset or before the restart   not taken: ``sub_tready`` stays 0 until the restart.
+rows of two pictures at once                               ordered by ``row_seq``, which continues across pictures: the
+                                                           first row of a picture waits for the last row of the one
+                                                           before, as any row waits for the row above it.
+=========================================================  ============================================================

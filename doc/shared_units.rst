@@ -152,7 +152,9 @@ A write of 1 to bit 0 of ``CONTROL`` sets ``restart_waiting``. While a
 committed set exists, the node then sends it with the restart mark, which is
 ``restart_waiting`` at the cycle that the transfer is loaded, and loading it
 clears the flag. Without a committed set the flag waits for the next commit.
-A ring reset clears it.
+A ring reset clears it, and so does the ring cycle in which the configuration
+crossing first sees a restart cancel (below), also for a ``RESTART`` written in
+that cycle.
 
 Clock-domain crossings
 ----------------------
@@ -164,6 +166,8 @@ configuration request          ring to core     ``ctd_sync``, four-phase with it
 configuration acknowledge      core to ring     ``ctd_sync``
 committed set (65 bits) and    ring to core     held in the transfer registers, taken by the core
 restart mark                                    on the first cycle that it sees the request
+restart cancel request         core to ring     ``ctd_sync``, four-phase with its acknowledge
+restart cancel acknowledge     ring to core     ``ctd_sync``
 status request                 core to ring     ``ctd_sync``, four-phase with its acknowledge
 status acknowledge             ring to core     ``ctd_sync``
 status copy (16-bit words)     core to ring     held in the copy register, taken by the ring on
@@ -185,6 +189,32 @@ without the data changing. On the core side ``request_low_seen`` is cleared by
 a core reset and set once the synchronized request is 0. A request that is up
 before that is acknowledged but not staged, because it may have been loaded
 before the reset, and the node sends its set again on configuration lost.
+
+A core reset that finds the inputs open cancels a waiting ``RESTART`` through
+a second handshake in the configuration crossing:
+
+- On the core side ``cancel_request``, a register that a core reset does not
+  clear, is set at the first edge of such a reset. It is cleared once the core
+  sees ``cancel_acknowledge`` through a two-flop synchronizer. While
+  ``cancel_request`` or the synchronized acknowledge is 1, a set that the core
+  stages loses its restart mark, and it is still staged and applied as a
+  configuration.
+- On the ring side ``cancel_acknowledge`` follows the synchronized request. In
+  the ring cycle in which the ring first sees the request, with the
+  acknowledge still 0, the node clears ``restart_waiting``. While the
+  synchronized request or the acknowledge is 1, no transfer is loaded, so a
+  ``RESTART`` written after that cycle waits and is sent with the mark once
+  the handshake has ended.
+- A ring reset sets ``cancel_acknowledge``. This ends any cancel, and it gives
+  ``cancel_request`` a known value at power-up.
+
+A transfer loaded before the ring saw the request reaches the core while the
+request or the synchronized acknowledge is still 1, so its mark is dropped.
+With the core at 850 MHz and the ring at 100 MHz, the cycle in which the ring
+sees the request ends two to three ring cycles after the reset starts, and the
+cancel ends five to six ring cycles after it. A ``RESTART`` written from the
+reset up to the end of the cycle that sees the request is lost, which
+``STATUS[5]`` shows.
 
 The status copy is repeated as soon as the previous one has been taken, about
 every six ring cycles. After a core reset the ring can still see the old request
@@ -248,7 +278,7 @@ core control                 default ``cfg``, configuration lost, inputs closed 
                              counters 0
 status crossing              request down, first copy after 63 cycles
 configuration crossing       acknowledge down, a request still up is acknowledged and
-                             dropped
+                             dropped, restart cancel requested if the inputs were open
 ===========================  ===========================================================
 
 ===========================  ===========================================================
@@ -258,7 +288,8 @@ ring node                    defaults in the working registers, no committed set
                              restart waiting, byte count 0, ``ring_out_valid`` 0 while
                              the reset lasts
 ring status registers        0 until the next status copy
-configuration crossing       request down, transfer register kept
+configuration crossing       request down, transfer register kept, restart cancel
+                             acknowledged
 ===========================  ===========================================================
 
 Memories and library cells
