@@ -70,7 +70,7 @@ fakeram7_64x28 = 1.5
 
 # GOALS
 [[goal]]
-figure = "bench_engine_bins_per_cycle"   # one regular bin every two cycles per engine
+figure = "bench_engine_bins_per_cycle"   # bins of every kind per decoding cycle, lowest engine; the regular-bin rate is a project check
 min = 0.5
 
 [[goal]]
