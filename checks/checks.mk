@@ -15,7 +15,7 @@ CHECK_NETLIST = $(if $(filter placed,$(CHECK_LAYOUT)),$(FLOW_PLACED_NETLIST),$(F
 SCAN_CHAIN_FILE = $(if $(filter placed,$(CHECK_LAYOUT)),$(BUILD)/flow/scan_chains.txt,$(BUILD)/flow/scan_order.txt)
 PROJECT_CHECKS := xprop-rtl xprop-synth xprop-layout scan-shift slvt-share spares hold-buffers
 
-.PHONY: project-checks $(PROJECT_CHECKS)
+.PHONY: project-checks $(PROJECT_CHECKS) regular-bins
 
 # $(call check_simulation,WORK_DIR,TOP,FILES)
 define check_simulation
@@ -84,3 +84,30 @@ spares: $(CHECK_DEF) $(SCAN_CHAIN_FILE)
 # Hold buffers on the scan hops, at most 500 since release 1.1
 hold-buffers: $(CHECK_DEF)
 	@$(PYTHON) checks/hold_buffers.py $(CHECK_DEF) --limit 500 --self-test
+
+# REGULAR BINS
+# The workload run's log comes from the level's sign-off run. The model's bin
+# log of the same case gives each engine's bins by kind.
+LEVEL_ENGINES := $(or $(patsubst CTD_ENGINES=%,%,$(filter CTD_ENGINES=%,$(RTL_DEFINES))),3)
+WORKLOAD_CASE := $(if $(wildcard tests/cases/workload_e$(LEVEL_ENGINES)),workload_e$(LEVEL_ENGINES),workload)
+WORKLOAD_LOG ?= build/signoff/$(LEVEL)/bench/run.test=workload.log
+REGULAR_BINS_DIR := $(CHECKS_DIR)/regular_bins
+REGULAR_BINS_KEY := $(if $(filter $(BASE_LEVEL),$(LEVEL)),,ctd4_)regular_bins
+
+# The script exits with 1 when the rate is missed and 2 when it could not
+# measure it. A miss with the level's row in signoff/pending leaves a mark in
+# $(CHECKS_DIR)/pending, which the level's sign-off reports as pending. A row
+# left there after the rate is met fails, as sign-off's own rows do.
+regular-bins:
+	@rm -rf $(REGULAR_BINS_DIR) $(CHECKS_DIR)/pending/regular-bins
+	@mkdir -p $(REGULAR_BINS_DIR)
+	@$(PYTHON) model/make_cases.py --bins $(REGULAR_BINS_DIR)/workload.bins $(WORKLOAD_CASE)
+	@$(PYTHON) checks/regular_bins.py --level $(LEVEL) --engines $(LEVEL_ENGINES) --log '$(WORKLOAD_LOG)' \
+		--bins $(REGULAR_BINS_DIR)/workload.bins --self-test; status=$$?; \
+	if grep -q '^$(REGULAR_BINS_KEY)[[:space:]]' signoff/pending; then listed=1; else listed=0; fi; \
+	if [ $$status = 1 ] && [ $$listed = 1 ]; then \
+		mkdir -p $(CHECKS_DIR)/pending; touch $(CHECKS_DIR)/pending/regular-bins; \
+		echo "regular-bins: the miss is listed in signoff/pending as $(REGULAR_BINS_KEY)"; fi; \
+	if [ $$status = 0 ] && [ $$listed = 1 ]; then \
+		echo "regular-bins: the rate is met, so the row $(REGULAR_BINS_KEY) in signoff/pending must be removed"; exit 1; fi; \
+	exit $$status
