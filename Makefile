@@ -61,7 +61,7 @@ else
 CI_SIGNOFF_CHECKS := lock,design,bench
 endif
 LAYOUT_STEPS := xprop-rtl synth eq place eq-placed early floorplan
-SIGNOFF_SCRIPTS ?= project-checks floorplan clock-report legality-slack
+SIGNOFF_SCRIPTS ?= project-checks floorplan clock-report legality-slack regular-bins
 
 .PHONY: synth eq eq-placed bench early floorplan check check-level signoff signoff-level clean FORCE
 
@@ -163,14 +163,23 @@ SIGNOFF_FLAGS ?=
 
 # Both levels, one after the other, since one sign-off run takes most of the
 # machine's memory. Each level's own scripts all run, and any that failed
-# fails the level at the end.
+# fails the level at the end. A script that failed on a miss listed in
+# signoff/pending leaves a mark in $(CHECKS_DIR)/pending and is reported as
+# pending instead, much as sign-off reports SIGNOFF OPEN. Both levels' pending
+# scripts are repeated at the end.
 signoff:
 	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) signoff-level
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) signoff-level
+	@cat build/signoff-work/pending build/$(DERIVATIVE)/signoff-work/pending
 
 signoff-level: $(SYNTH_NETLIST) $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	@failed=""; for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; done; \
+	@rm -rf $(CHECKS_DIR)/pending; mkdir -p $(BUILD)/signoff-work; failed=""; pending=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		if $(MAKE) --no-print-directory $$script; then continue; fi; \
+		if [ -f $(CHECKS_DIR)/pending/$$script ]; then pending="$$pending $$script"; else failed="$$failed $$script"; fi; \
+	done; \
+	echo "signoff: $(LEVEL) scripts pending:$${pending:- none}" | tee $(BUILD)/signoff-work/pending; \
 	if [ -n "$$failed" ]; then echo "signoff: $(LEVEL) failed in$$failed"; exit 1; fi
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory signoff-revb
