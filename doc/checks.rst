@@ -1,11 +1,12 @@
 Project checks
 ==============
 
-The sign-off command judges most of the block. Seven targets that it does
+The sign-off command judges most of the block. Eight targets that it does
 not measure are checked by our own scripts: the scan shift through every
 chain, a four-state run from power-up through the resets, the SLVT share, the
-spare cells, the hold buffers on scan hops and the hand-off abstract in
-``checks/``, and the XOR of rev B against rev A in ``eco/``. Each prints one line per figure and exits non-zero on a
+spare cells, the hold buffers on scan hops, the hand-off abstract and the
+regular-bin rate of each engine in ``checks/``, and the XOR of rev B against
+rev A in ``eco/``. Each prints one line per figure and exits non-zero on a
 miss, and also when an input is missing, a line cannot be read, the simulator
 fails or the run times out.
 
@@ -24,14 +25,25 @@ target             reads                           passes when
 ``views``          the abstract, the Liberty       the abstract and the Liberty area describe the L
                    views and the routed DEF        (below)
 ``revb-xor``       rev A's and rev B's GDS         no shape differs on any layer below M1
+``regular-bins``   the workload run's bench log,   every engine decodes at least 0.5 regular bins per
+                   the model's bin log             decoding cycle
 =================  ==============================  ==================================================
 
 ``make project-checks`` runs the first seven, ``make views`` ends with the
-abstract check, and ``make signoff-revb`` runs the XOR. Each can run alone. The layout
+abstract check, ``make signoff-revb`` runs the XOR, and ``make signoff`` runs
+``regular-bins`` after each level's sign-off run. Each can run alone. The layout
 targets read the routed block, or the placed one with ``CHECK_LAYOUT=placed``.
 Logs and generated files go to ``build/checks``. A miss is listed in
 ``signoff/pending`` under ``reset_xprop``, ``scan_shift``, ``slvt_share``,
-``spares`` or ``hold_buffers``.
+``spares``, ``hold_buffers`` or ``regular_bins``.
+
+The regular-bin rate is missed on both levels and listed. ``regular-bins``
+still exits non-zero on it. When it finds the level's row in the pending list
+it also leaves a mark in ``build/checks/pending``, and ``make signoff`` then
+reports the script as pending for the level and goes on, as the sign-off
+command does with SIGNOFF OPEN. ``make signoff`` repeats each level's pending
+scripts at its end. Any other failure of the script fails the level, and so
+does a row that is left in the pending list once the rate is met.
 
 ``make ctd4-project-checks`` runs the same checks on the four-engine level,
 in ``build/gulbene_ctd4/checks``, and its misses take the prefix ``ctd4_``.
@@ -154,6 +166,27 @@ Rev B used 52 of the spares. Its gates that read the configuration took spares
 near the configuration registers rather than those near split legality, for
 the slew of the long wires, as `Revision B` explains.
 
+Regular-bin rate
+----------------
+
+``checks/regular_bins.py`` reads the lines ``case workload: engine E decoded B
+bins in C decoding cycles`` of the ``workload`` run. They come from
+``build/signoff/LEVEL/bench/run.test=workload.log``, which the level's sign-off
+run leaves, and ``WORKLOAD_LOG`` can name another run's log. The reference
+model writes the bin log of the same case (``make_cases.py --bins``), and row
+``r`` of the case is counted to engine ``r mod ENGINES``, with ``ENGINES`` from
+the level's ``CTD_ENGINES``. Each engine's bins must equal the bench's. For
+every engine the script prints the bins, the regular, bypass and terminate
+bins, the decoding cycles, the regular bins per decoding cycle, and the cycles
+per regular bin once one cycle for each bypass and terminate bin is taken
+out. It then names the lowest engine.
+
+The script exits with 0 when the lowest engine reaches 0.5 regular bins per
+decoding cycle and with 1 when it does not. It exits with 2 when it could not
+measure: a file is missing, an engine line is missing, repeated or does not
+parse, the log has no ``BENCH PASS`` line, a bin of the bin log is out of
+sequence, or an engine's bins differ.
+
 Hand-off abstract
 -----------------
 
@@ -187,8 +220,8 @@ Bad inputs
 ----------
 
 Each script must fail on a bad input. ``slvt-share``, ``spares``,
-``hold-buffers`` and ``scan-shift`` run their own bad copies every time (``--self-test``) and fail
-if a copy passes:
+``hold-buffers``, ``scan-shift`` and ``regular-bins`` run their own bad copies
+every time (``--self-test``) and fail if a copy passes:
 
 - For the SLVT share, a third of the cells are turned SLVT, and one cell is
   given a foreign library.
@@ -205,6 +238,9 @@ if a copy passes:
   same check also failed once on a settings file with a die width of
   241.164 um, with ``die_width is 241.164 in the settings but 239.004 in the
   layout``.
+- For the regular-bin rate, the bench log is cut before its last engine line,
+  one engine's bins are raised by one, an engine line is cut short, and the
+  bin log is cut in its last row.
 - For the XOR, one filler cell of rev B is moved by 1 nm.
 - For the abstract, the bounding rectangle is obstructed on every layer, M8
   is obstructed, the ``OVERLAP`` footprint is left out, a signal pin is left

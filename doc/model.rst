@@ -181,7 +181,8 @@ has no ``filters.hex``.
 ``python3 model/make_cases.py --bins FILE CASE`` writes the engine's bins of a
 case to a file, one line per bin with the context, range, offset, bit position
 and context state before the bin, and one line per residual hand-over. This
-helps to find the first bin at which the RTL and the model part.
+helps to find the first bin at which the RTL and the model part, and the
+regular-bin check counts each engine's bins by kind from it.
 
 Limits
 ------

@@ -22,25 +22,25 @@ The engine count is the top's parameter ``ENGINES``, planned at 4 and accepted
 from 3 to 5. The first synthesis of the full RTL counted the cells at both
 likely values (SS libraries, before scan, spares and repair):
 
-=========  ==============  =======  ======  ===========================
-ENGINES    standard cells  flops    SRAMs   bins per cycle (block)
-=========  ==============  =======  ======  ===========================
+=========  ==============  =======  ======  =========================================
+ENGINES    standard cells  flops    SRAMs   bins of every kind per cycle (block)
+=========  ==============  =======  ======  =========================================
 4          71,243          18,256   20      2.0
 3          51,183          13,758   18      1.5
-=========  ==============  =======  ======  ===========================
+=========  ==============  =======  ======  =========================================
 
 The neighbor store is larger than the plan's estimate, because it keeps both
 trees at 4-sample granularity (about 2,600 flops an engine instead of 2,000).
 Placement adds the spares (2% of cell area), buffers and repair, which took
 earlier blocks of this kind 10 to 15% over the synthesized count. Three engines
 then come nearest the specification's 50,000 placed cells, so ``ENGINES`` is 3.
-The block decodes 1.5 bins per cycle (1.28 Gbin/s), which still leaves about
-10,400 coding-tree bins per CTU at 8K60. The line buffer keeps its twelve banks,
-which its 8,192-sample width sets, and the engines take six SRAMs.
+The block decodes 1.5 bins of every kind per cycle (1.28 Gbin/s), which still
+leaves about 10,400 coding-tree bins per CTU at 8K60. The line buffer keeps its
+twelve banks, which its 8,192-sample width sets, and the engines take six SRAMs.
 
 A second configuration, ``gulbene_ctd4``, is the same RTL with four engines,
-for streams of higher bin rate: 2.0 bins per cycle and 20 SRAMs, with the
-same clocks, modes, port budgets and targets. The define ``CTD_ENGINES`` sets
+for streams of higher bin rate: 2.0 bins of every kind per cycle and 20
+SRAMs, with the same clocks, modes, port budgets and targets. The define ``CTD_ENGINES`` sets
 ``ENGINES`` for the RTL and the testbench, and is 3 where a build does not set
 it. Every rule of this specification holds for either count: row ``r`` goes to
 engine ``r mod ENGINES``, and the last engine's snapshot seeds engine 0.
@@ -191,21 +191,27 @@ neighbor compares, so the bin drives only a final 2:1 select in cycle B. Split
 legality is computed once per node and registered. It must keep at least 0.20 ns
 of slack after routing at SS, because rev B adds about 25 gates to it.
 
-Bypass and terminate bins are decoded one per cycle. They give the headroom that
-coding-unit boundaries, implicit splits and snapshot copies take, so that the
-lowest engine keeps one regular bin every two cycles on average.
+Bypass and terminate bins are decoded one per cycle, which lifts the workload's
+bins of every kind above 0.5 per decoding cycle. Each of them is still a
+decoding cycle without a regular bin, as is every coding-unit boundary,
+implicit split and snapshot copy. An engine therefore decodes fewer than one
+regular bin every two decoding cycles, which misses the specification's rate.
+The miss is listed as pending (`Verification`, Throughput).
 
 Throughput
 ~~~~~~~~~~
 
-With three engines at 0.5 bins per cycle the block decodes 1.5 bins per cycle,
-or 1.28 Gbin/s at 850 MHz. An 8K60 picture stream (7,680 x 4,320 at 60 pictures
-per second) has 60 x 34 CTUs per picture, or 122,400 CTUs per second, which
-leaves about 10,400 coding-tree bins per CTU.
+With three engines at 0.5 bins of every kind per cycle the block decodes 1.5
+bins per cycle, or 1.28 Gbin/s at 850 MHz. An 8K60 picture stream (7,680 x
+4,320 at 60 pictures per second) has 60 x 34 CTUs per picture, or 122,400 CTUs
+per second, which leaves about 10,400 coding-tree bins per CTU.
 
 The testbench's workload run reads each engine's bin and decoding-cycle counters
-over the ring and prints the lowest ratio as ``engine_bins_per_cycle``. The goal
-is 0.5 or more.
+over the ring and prints the lowest ratio, bins of every kind per decoding
+cycle, as ``engine_bins_per_cycle``. Its goal is 0.5 or more. The counters do
+not tell regular bins from the others, so the regular bins per decoding cycle
+are measured by the project check ``regular-bins``, which takes each engine's
+bins by kind from the reference model (`Project checks`, Regular-bin rate).
 
 Above-row reads
 ~~~~~~~~~~~~~~~

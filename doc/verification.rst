@@ -235,17 +235,17 @@ and ``PERF_CYCLES`` of every engine over the ring every 4,000 core cycles and
 adds up what each counter moved, modulo 65,536, so the totals do not wrap. At
 the end the bins must equal the case's bins. The run prints each engine's ratio
 and then ``FIGURE engine_bins_per_cycle X``, where X is the lowest engine's
-bins per decoding cycle. The goal is 0.5 or more. Every run also prints
-``FIGURE cycles N``, the core cycles from the start of the DMA to the last
-descriptor, summed over its cases.
+bins of every kind (regular, bypass and terminate) per decoding cycle. Its goal
+is 0.5 or more. Every run also prints ``FIGURE cycles N``, the core cycles from
+the start of the DMA to the last descriptor, summed over its cases.
 
 The figure is the workload's, but every case prints each engine's ratio. The
 lowest engine of each run, from the twelve runs on the RTL of release 1.0
 (unchanged since the second review), is:
 
-==============  ====================  ======  ======  ======  ==============
-run             case                  engine  bins    cycles  bins per cycle
-==============  ====================  ======  ======  ======  ==============
+==============  ====================  ======  ======  ======  ============================
+run             case                  engine  bins    cycles  bins of every kind per cycle
+==============  ====================  ======  ======  ======  ============================
 workload        ``workload``          1       22,389  40,111  0.558
 stalls +seed=1  ``uneven``            2       2,425   4,659   0.521
 stalls +seed=2  ``snapshot``          2       1,761   3,401   0.518
@@ -258,7 +258,7 @@ idle_reset      ``bare_rows``         2       997     1,830   0.545
 ring_reset      ``two_pictures``      0       2,640   4,624   0.571
 commit          ``snapshot``          2       1,761   3,205   0.550
 stream_error    ``snapshot``          2       1,761   3,259   0.540
-==============  ====================  ======  ======  ======  ==============
+==============  ====================  ======  ======  ======  ============================
 
 Two engines fall below 0.5, both in ``limits``: engine 1 of ``wide8192`` at
 0.303, and engine 1 of ``picture_seam`` at 0.476 (826 bins in 1,736 cycles),
@@ -282,6 +282,38 @@ behind decoding, and that is what the workload measures. The sparse cases
 stay listed as open because the figure is defined per engine, not because
 they miss a frame rate.
 
+Regular bins
+~~~~~~~~~~~~
+
+The specification asks each engine for one regular bin every two cycles. The
+ring's counters count bins of every kind, so ``make regular-bins`` (`Project
+checks`, Regular-bin rate) takes the bins and decoding cycles of each engine
+from the level's ``workload`` log and the bins of each kind from the reference
+model, which decodes the same rows. On the current RTL every engine of both
+levels misses the rate:
+
+=============  ======  ======  =======  =========  ========  =================  ================
+level          engine  bins    regular  bypass,    decoding  regular bins per   cycles per
+                                        terminate  cycles    decoding cycle     regular bin
+=============  ======  ======  =======  =========  ========  =================  ================
+gulbene_ctd    0       26,298  20,001   6,297      46,352    0.4315             2.0026
+gulbene_ctd    1       22,389  17,163   5,226      40,111    0.4279             2.0326
+gulbene_ctd    2       18,393  13,970   4,423      32,505    0.4298             2.0102
+gulbene_ctd4   0       15,756  12,011   3,745      27,859    0.4311             2.0077
+gulbene_ctd4   1       17,645  13,437   4,208      31,278    0.4296             2.0146
+gulbene_ctd4   2       17,306  13,105   4,201      30,717    0.4266             2.0233
+gulbene_ctd4   3       16,373  12,581   3,792      29,365    0.4284             2.0327
+=============  ======  ======  =======  =========  ========  =================  ================
+
+The last column takes one cycle for each bypass and terminate bin out of the
+decoding cycles and divides the rest by the regular bins. At 2.00 to 2.03 the
+regular bins run at the bin loop's two cycles, and coding-unit boundaries,
+implicit splits, snapshot copies and waits on ``ctu_ready`` add at most 1.6%.
+The rate is set by the mix of bins. About a quarter of each engine's bins are
+bypass or terminate bins, and each of them is a decoding cycle without a
+regular bin. The design keeps its two-cycle loop, and the miss is listed in
+``signoff/pending`` under ``regular_bins`` and ``ctd4_regular_bins``.
+
 Review findings
 ---------------
 
@@ -300,7 +332,7 @@ R5    ``commit`` (uncommitted write, commit during decoding, a second commit
 R6    ``limits`` on ``one_row``, ``few_rows`` and ``two_pictures``
 R7    ``idle_reset``
 R8    ``core_reset``
-R13   ``workload`` (``FIGURE engine_bins_per_cycle``)
+R13   ``workload`` (``FIGURE engine_bins_per_cycle``) and ``make regular-bins``
 ====  ===========================================================================
 
 Running
@@ -330,7 +362,7 @@ seconds in all.
 ====================  ===========  ======  ================================
 run                   core cycles  time    result
 ====================  ===========  ======  ================================
-workload              81,779       2.9 s   pass, 0.5582 bins per cycle
+workload              81,779       2.9 s   pass, 0.5582 bins of every kind per cycle
 stalls +seed=1        44,141       1.5 s   pass
 stalls +seed=2        34,905       1.2 s   pass
 stalls +seed=3        47,822       1.5 s   pass
@@ -519,9 +551,9 @@ commit                34,678              34,712
 stream_error          32,817              32,817
 ====================  ==================  ==================
 
-The lowest engine of ``workload`` decodes 0.5582 bins per decoding cycle on
-three engines (engine 1) and 0.5576 on four (engine 3), against the goal of
-0.5. A cycle of the four-engine model costs about 1.4 times as much
+The lowest engine of ``workload`` decodes 0.5582 bins of every kind per
+decoding cycle on three engines (engine 1) and 0.5576 on four (engine 3),
+against the goal of 0.5. A cycle of the four-engine model costs about 1.4 times as much
 simulation time as one of the three-engine model, where the three-engine runs
 take 27 to 33 s. The sign-off command's figure for the four-engine runs was
 33.8 s in a whole run with nothing else on the machine, within the bench's

@@ -143,7 +143,8 @@ global-route overflow (tracks)      0            64               8
 DRC, LVS, routing                   clean        clean            clean
 IR drop VDD, VSS (%)                3            1.72, 1.69       1.72, 1.69
 power on the workload at TT (mW)    --           109.7            109.7
-lowest engine, bins per cycle       0.5          0.5576           0.5576
+lowest engine, bins of every kind   0.5          0.5576           0.5576
+per decoding cycle
 clock skew, insertion at SS (ps)    60, 350      31.0, 318.4      30.8, 325.9
 clock slew at TT (ps)               60           26.8             25.9
 split legality, engines 0 to 3      200          259.7, 256.3,    270.0, 260.2,

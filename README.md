@@ -17,8 +17,9 @@ metal-only rev B. One RTL builds two configurations, set by the define
 |---|---|---|---|
 | setup at SS with OCV, 1.176 ns | met | +0.068 ns | +0.064 ns |
 | hold at FF | met | +0.013 ns | +0.013 ns |
-| engines, bins per cycle of the block | 3 to 5 | 3, 1.5 | 4, 2.0 |
-| lowest engine on the workload | 0.5 bins per cycle | 0.5582 | 0.5576 |
+| engines, bins of every kind per cycle of the block | 3 to 5 | 3, 1.5 | 4, 2.0 |
+| lowest engine on the workload, bins of every kind per decoding cycle | goal 0.5 | 0.5582 | 0.5576 |
+| lowest engine on the workload, regular bins per decoding cycle | 0.5 | 0.4279 (engine 1), missed | 0.4266 (engine 2), missed |
 | cells, synthesized and placed | about 50,000 | 51,279, 60,268 | 69,771, 81,052 |
 | SRAMs | 18 to 22 | 18 | 20 |
 | utilization over the L, with spares | 53% | 52.8% | 53.0% |
@@ -70,11 +71,16 @@ Open:
 - release 1.2: the release run, one `make signoff` of both levels in both
   revisions from a clean checkout; its derivative half (run QR1, 76 minutes)
   passed both revisions with `record` compared;
+- the specification's regular-bin rate, which every engine of both levels
+  misses on the workload. A regular bin takes the bin loop's two cycles, and
+  each bypass and terminate bin, about a quarter of the bins, takes a cycle
+  without one. The design keeps its loop, and the miss is listed as pending;
 - the bench's four-engine runs take 52 s in a whole sign-off run, over the
   40 s at which sign-off warns that gatesim and mutants slow down (under 40 s
   with the machine otherwise idle);
-- sparse-CTU throughput below 0.5 on engines outside the workload (0.30 on
-  `wide8192`, 0.48 on `picture_seam`, `doc/verification.rst`);
+- bins of every kind per decoding cycle below 0.5 on sparse CTUs outside the
+  workload (0.30 on `wide8192`, 0.48 on `picture_seam`,
+  `doc/verification.rst`);
 - thin margins: hold of 13.0 and 12.8 ps at FF, and 0.5 points of VDD IR
   margin on the base;
 - two surviving mutants on each level (a status handshake's reset value and
@@ -82,7 +88,8 @@ Open:
 - syntax and context initialization typed from H.266 and not checked against
   a copy of the standard or a conformance stream.
 
-The pending list `signoff/pending` is empty.
+The pending list `signoff/pending` holds the regular-bin rate's two rows,
+`regular_bins` and `ctd4_regular_bins`.
 
 ## Building and checking
 
@@ -100,6 +107,13 @@ off rev A, runs the project's checks, writes the hand-off views, then builds
 and signs off rev B, runs its XOR and checks, and writes its views, first for
 the base and then for the derivative. `make ctd4-TARGET` makes any target for
 the derivative alone.
+
+After each level's sign-off run, `make signoff` also runs the regular-bin
+check (`make regular-bins`, `doc/checks.rst`) on that run's bench log. The
+check exits non-zero while the rate is missed. Because the miss is listed in
+`signoff/pending`, the level reports the check as pending and goes on, and
+`make signoff` ends with each level's pending scripts. Any other failure of
+the check fails the level.
 
 Required tools: the sign-off command `signoff`, whose SIGNOFF PASS alone
 counts as signed off; the synthesis, place-and-route, simulation and
