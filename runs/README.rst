@@ -79,6 +79,8 @@ QBSO2  5789aaf, QB3           4           rev B, record     +0.058    0         
 CI2    2d34a36 (clean)        3 and 4     check, 692 s      --        --        --          --        --     --          ``release_1_2.rst``
 CI3    c762f5b (clean)        3 and 4     check, 399 s      --        --        --          --        --     --          ``release_1_2.rst``
 QR1    a969956 (clean)        4           both revisions    +0.064    0         +0.013      --        0      81,052      ``release_1_2.rst``
+W1     2221198                3           regular bins      --        --        --          --        --     --          ``regular_bins.rst``
+QW1    2221198                4           regular bins      --        --        --          --        --     --          ``regular_bins.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -128,6 +130,8 @@ QBSO1 and QBSO2 are whole sign-offs of QB3 with ``--record``, QBSO1 failing
 ``.ci/run`` on clean clones, CI2 beside QBSO1 and CI3 alone on the machine.
 QR1 is the derivative's half of ``make signoff`` on a clean clone, which
 compared both revisions' figures with QSO5's and QBSO2's.
+W1 and QW1 are the bench check of each level followed by the regular-bin
+check on its ``workload`` log.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of

@@ -290,3 +290,7 @@ What was not checked or stays open
 - QSO4, a whole sign-off of Q7, was stopped after its ``routing`` check once
   Q7's insertion missed, so it judged nothing after that check.
 
+- Neither level meets the specification's regular-bin rate on the workload
+  (0.4279 and 0.4266 regular bins per decoding cycle, runs W1 and QW1 in
+  ``regular_bins.rst``), and the miss is listed as pending. The release run
+  will show ``regular-bins`` as pending on both levels.
