@@ -292,5 +292,5 @@ What was not checked or stays open
 
 - Neither level meets the specification's regular-bin rate on the workload
   (0.4279 and 0.4266 regular bins per decoding cycle, runs W1 and QW1 in
-  ``regular_bins.rst``), and the miss is listed as pending. The release run
+  `Regular-bin rate on the workload`), and the miss is listed as pending. The release run
   will show ``regular-bins`` as pending on both levels.

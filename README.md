@@ -109,11 +109,11 @@ the base and then for the derivative. `make ctd4-TARGET` makes any target for
 the derivative alone.
 
 After each level's sign-off run, `make signoff` also runs the regular-bin
-check (`make regular-bins`, `doc/checks.rst`) on that run's bench log. The
-check exits non-zero while the rate is missed. Because the miss is listed in
-`signoff/pending`, the level reports the check as pending and goes on, and
-`make signoff` ends with each level's pending scripts. Any other failure of
-the check fails the level.
+check (`make regular-bins`, Project checks, Regular-bin rate) on that run's
+bench log. The check exits non-zero while the rate is missed. Because the
+miss is listed in `signoff/pending`, the level reports the check as pending
+and goes on, and `make signoff` ends with each level's pending scripts. Any
+other failure of the check fails the level.
 
 Required tools: the sign-off command `signoff`, whose SIGNOFF PASS alone
 counts as signed off; the synthesis, place-and-route, simulation and
