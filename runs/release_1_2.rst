@@ -143,7 +143,8 @@ global-route overflow (tracks)      0            64               8
 DRC, LVS, routing                   clean        clean            clean
 IR drop VDD, VSS (%)                3            1.72, 1.69       1.72, 1.69
 power on the workload at TT (mW)    --           109.7            109.7
-lowest engine, bins per cycle       0.5          0.5576           0.5576
+lowest engine, bins of every kind   0.5          0.5576           0.5576
+per decoding cycle
 clock skew, insertion at SS (ps)    60, 350      31.0, 318.4      30.8, 325.9
 clock slew at TT (ps)               60           26.8             25.9
 split legality, engines 0 to 3      200          259.7, 256.3,    270.0, 260.2,
@@ -289,3 +290,7 @@ What was not checked or stays open
 - QSO4, a whole sign-off of Q7, was stopped after its ``routing`` check once
   Q7's insertion missed, so it judged nothing after that check.
 
+- Neither level meets the specification's regular-bin rate on the workload
+  (0.4279 and 0.4266 regular bins per decoding cycle, runs W1 and QW1 in
+  `Regular-bin rate on the workload`), and the miss is listed as pending. The release run
+  will show ``regular-bins`` as pending on both levels.
