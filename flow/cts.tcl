@@ -128,6 +128,58 @@ if {$macro_parent_buffer ne ""} {
     $driver swapMaster $stronger
   }
 }
+
+# LONG TRUNKS
+# A tree net whose farthest pin stands more than clock_trunk_limit um from
+# its driver is slowed by its wire alone. The ring clock's first net ran
+# 137 um from the port's buffer to the ring registers and read 59 ps at TT
+# against the 55 ps aim. Such a net gets a buffer of its driver's size
+# halfway to the farthest pin, and every load moves behind it.
+set clock_trunk_limit 110.0
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set pin [driver_of $net]
+  if {$pin eq "" || ![regexp {^BUF} [base_master [[[$pin getInst] getMaster] getName]]]} {
+    continue
+  }
+  set driver [$pin getInst]
+  lassign [center_of $driver] driver_x driver_y
+  set far 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    lassign [center_of [$iterm getInst]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far} {
+      set far $distance
+      set far_point [list $x $y]
+    }
+  }
+  if {[to_um $far] <= $clock_trunk_limit} {
+    continue
+  }
+  set trunk [odb::dbNet_create $block clknet_trunk_$index]
+  $trunk setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_trunk_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $trunk
+  lassign $far_point x y
+  $buffer setLocation [expr {int(($driver_x + $x) / 2)}] [expr {int(($driver_y + $y) / 2)}]
+  $buffer setPlacementStatus PLACED
+  utl::report [format "%s: %.1f um to its farthest pin, buffer %s halfway" [plain_name $net] [to_um $far] \
+    [plain_name $buffer]]
+  incr index
+}
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE
