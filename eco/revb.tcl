@@ -76,7 +76,6 @@ proc find_net {name} {
   return $net
 }
 
-set core_reset [find_net core_reset]
 set apply [find_net u_core_control.apply]
 for {set bit 0} {$bit < 2} {incr bit} {
   set format_n($bit) [inverted_output u_core_control.cfg\[[expr {4 + $bit}]\]]
@@ -316,6 +315,21 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set limits_side [centroid $limit_registers]
 
+# Up to three engines' limit gates and the far engines' copy read a limit
+# register's QN, and their branches broke the slew limit at 352 ps on one
+# layout. Each limit bit leaves its register through an inverter pair beside
+# it, and rev B's gates read the pair.
+for {set bit 0} {$bit < 4} {incr bit} {
+  set sent [gate INVx2 $limit_side($bit) "chroma limit $bit, sent" revb_chroma_limit${bit}_copy_n \
+    [list A $chroma_limit_n($bit)]]
+  set chroma_limit_n($bit) [gate INVx2 $limit_side($bit) "chroma limit $bit, copy" revb_chroma_limit${bit}_copy \
+    [list A $sent]]
+  set sent [gate INVx2 $limit_side($bit) "luma limit $bit, sent" revb_luma_limit${bit}_copy_n \
+    [list A $luma_limit_n($bit)]]
+  set luma_limit_n($bit) [gate INVx2 $limit_side($bit) "luma limit $bit, copy" revb_luma_limit${bit}_copy \
+    [list A $sent]]
+}
+
 # ENGINE REGISTERS
 proc engine_sources {engine} {
   set parser gen_engine\[$engine\].u_engine.u_cu_parser
@@ -354,7 +368,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
 }
 
 # FAR ENGINES
-# With four engines the lower arm's engines sit about 150 um from the
+# With four engines the lower arm's engines sat about 150 um from the
 # configuration. Wired as the others, their limit gates, chroma bit, narrow
 # rules and exceeded signals broke the slew limit, and setup by 45 ps. Such an
 # engine selects its limit beside its own registers instead, from a repeated
@@ -370,14 +384,12 @@ proc repeat {net from to role name} {
 }
 
 set far_engines {}
-if {$engines == 4} {
-  foreach pair $order {
-    lassign $pair engine distance
-    set distance [to_um [expr {round($distance)}]]
-    utl::report [format "Engine %d is %.0f um from the configuration" $engine $distance]
-    if {$distance > $far_reach} {
-      lappend far_engines $engine
-    }
+foreach pair $order {
+  lassign $pair engine distance
+  set distance [to_um [expr {round($distance)}]]
+  utl::report [format "Engine %d is %.0f um from the configuration" $engine $distance]
+  if {$distance > $far_reach} {
+    lappend far_engines $engine
   }
 }
 if {[llength $far_engines] > 0} {
@@ -496,6 +508,21 @@ if {$engines == 4} {
     [list A $quiet_high B $quiet_last]]
 }
 set clear [gate AND2x2 $target "flag clear" revb_flag_clear [list A $quiet_low B $quiet_high]]
+
+# CORE RESET
+# The layout's repair may rebuild the synchronized core reset's tree, and the
+# net then keeps no name. The flag takes a copy of its own beside the
+# synchronizer, test_reset | (!test_mode & stages[1]), repeated when the
+# synchronizer stands far from the flag.
+set reset_reach 60.0
+set reset_side [center_of [find_register u_core_reset_sync.stages\[1\]]]
+set reset_running [gate NOR2x1 $reset_side "core reset, running" revb_core_reset_running \
+  [list A [[$block findBTerm test_mode] getNet] B [inverted_output u_core_reset_sync.stages\[1\]]]]
+set core_reset [gate OR2x2 $reset_side "core reset" revb_core_reset \
+  [list A [find_net u_core_reset_sync.test_reset] B $reset_running] $target]
+if {[to_um [expr {round([distance_between $reset_side $target])}]] > $reset_reach} {
+  set core_reset [repeat $core_reset $reset_side $target "core reset" revb_core_reset_far]
+}
 set flag_next [gate NOR2x1 $target "flag next" revb_flag_next [list A $core_reset B $clear]]
 attach $flag D $flag_next
 set flag_out [gate INVx2 $target "flag to synchronizer" revb_flag [list A $flag_n]]

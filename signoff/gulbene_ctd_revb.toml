@@ -105,7 +105,7 @@ reason = "request of the status handshake, acknowledge of the configuration hand
 # lists in build/revb/flow/spares.rpt.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_15_flop_0"]
+from = ["spare_13_flop_0"]
 reason = "sticky multi-type depth flag, read through an inverter by the reserved bit's two-flop synchronizer in the ring domain"
 
 [[crossing]]
