@@ -64,6 +64,12 @@ Clock tree
   as much as a leaf of registers, so its buffer is always the largest leaf
   buffer (BUFx12f). A copy of the nearest leaf, often a BUFx4, left the banks
   up to 50 ps behind the registers and the clock 5 ps over its skew target.
+- A tree net whose farthest pin stands more than 110 um from its driver gets
+  a buffer of its driver's size halfway to that pin. On the base the ring
+  tree's first net ran 137 um from the root buffer at the port to the ring
+  registers, and its far buffer read 59.1 ps at TT against the flow's aim of
+  55 ps. The derivative's tree, with its cells at most 60 um apart, has no
+  such net.
 - The SDC is read again with ``clock_tree_built`` set, so the port delays
   count from the registers' mean clock arrival. Setup repair and legalization
   follow.
@@ -72,8 +78,9 @@ On the placed netlist the core tree has 12,421 sinks, 416 buffers and 20 SRAM
 leaf buffers, and the ring tree 182 sinks and 14 buffers.
 
 The derivative's wider die needs two settings of its own, which the base
-leaves empty. The tree's cells stand at most 50 um apart
-(``clock_buffer_distance``), and the driver of a tree net that takes SRAM leaf
+leaves empty. The tree's cells stand at most 60 um apart
+(``clock_buffer_distance``; 50 um gave 362.9 ps of insertion once engine 0
+was compact, and 70 um broke the clock slew aim at TT), and the driver of a tree net that takes SRAM leaf
 buffers becomes a BUFx24 (``macro_parent_buffer``), whose input loads the net
 above as much as a BUFx12f's. Without them two tree nets of the derivative,
 one of 198 um of wire with two SRAM leaf buffers and one of 145 um with three,

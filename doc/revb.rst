@@ -29,9 +29,10 @@ in each engine's tree walker (``narrow_rules``), so change 1 only rewires its D
 input. The flag's whole read path is built in rev A, from a tie in core
 control through the status crossing's synchronizer to the ring's read data, so
 change 2 rewires the synchronizer's input to a spare flop on an ungated clock
-leaf beside the crossing. The synchronized core reset (``core_reset``) and the
-apply strobe (``u_core_control.apply``) keep their names in the netlist for the
-flag's logic.
+leaf beside the crossing. The apply strobe (``u_core_control.apply``) keeps its
+name in the netlist for the flag's logic. The synchronized core reset does
+not, because the layout's repair may rebuild its tree, so the flag takes a copy
+of its own from the reset synchronizer.
 
 Sources
 -------
@@ -84,14 +85,24 @@ so each register is read through QN.
   limit, which is the depth's excess over the limit, and a NOR2 with
   ``hold_valid`` gives ``exceed``.
 - Change 2, for the flag: four NOR2 gates and one AND2 gate combine the three
-  ``exceed`` signals, the flag's own value, ``apply`` and ``core_reset`` into
+  ``exceed`` signals, the flag's own value, ``apply`` and the core reset into
   the D input of a spare flop on an ungated ``clk`` leaf, and an inverter
   drives the reserved bit's synchronizer from the flop's QN. The inverter is
   the only cell between the flop and the synchronizer's first stage. It has
   one input, so it cannot glitch, and the sign-off configuration lists the
   flop as the crossing's source.
 
-The gates that read the configuration sit within 25 um of its registers, on
+- The core reset for the flag: beside the reset synchronizer a NOR2 of
+  ``test_mode`` and the second stage's QN and an OR2 with
+  ``u_core_reset_sync.test_reset`` rebuild ``test_reset | (!test_mode &
+  stages[1])``, and an INVx2 pair repeats it when the flag stands more than
+  60 um away.
+
+Each limit bit (the inverted MaxMttDepth bits of both trees) leaves its
+register through an INVx2 pair beside it, and every rev B gate reads the pair.
+Tapped directly by three engines' limit gates and the far engines' copy, one
+register's QN reached 352 ps of slew against the limit of 320 ps on the
+four-engine level. The gates that read the configuration sit within 25 um of its registers, on
 the spares nearest their engine, and take each configuration bit from the
 nearest point of its existing buffer tree. Built with every gate beside its
 engine instead, the configuration's QN nets reached 41 fF and 754 ps of slew,
@@ -116,8 +127,7 @@ Four engines
 
 The four-engine level makes its rev B from its own rev A with ``make
 LEVEL=gulbene_ctd4 revb-layout``. The script counts the engines from the
-netlist's ports and stops on any count but three or four. Three engines are
-wired exactly as above.
+netlist's ports and stops on any count but three or four.
 
 With four engines the flag's clear term has five inputs. Engine 3's exceeded
 signal takes a NOR2 of its own with the kept value, and an AND2 joins it to
@@ -125,17 +135,22 @@ engine 2's NOR2, so the flag uses five NOR2 gates and two AND2 gates from the
 spares beside the status crossing. The flag is set by any of the four engines,
 as in the patched RTL.
 
-The four-engine floorplan puts engines 2 and 3 in the lower arm, 147 and 166 um
-from the configuration registers. Wired as the other engines, their limit
-gates, chroma bits, narrow-rule inputs and exceeded signals reached 489 ps of
-slew against the limit of 320 ps, and the flag missed setup by 45 ps at SS. An
+Far engines
+-----------
+
+An engine can stand far from the configuration registers: on the first
+four-engine layout engines 2 and 3 stood 147 and 166 um away, and on the base's
+layout with the restart cancel engine 2 stood 137 um away. Wired as the other
+engines, such an engine's limit gates, chroma bit, narrow-rule input and
+exceeded signal reached 489 ps of slew against the limit of 320 ps, and the
+flag missed setup by 45 ps at SS. On either level, an
 engine more than 100 um from the configuration therefore selects its limit with
 its own four AOI22 gates beside its hold register, and the far engines share
 one copy of the eight limit bits. Each long wire (a limit bit, a far engine's
 narrow-rule input or its exceeded signal) is driven by an INVx2 beside its
 source and repeated by a second INVx2 half-way, because one INVx2 meets the
-slew limit over about 130 um and these wires reach 180 um. Engines 0 and 1 are
-wired as in the base.
+slew limit over about 130 um and these wires reach 180 um. The other engines
+are wired as above.
 
 Sign-off
 --------

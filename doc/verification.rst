@@ -95,43 +95,48 @@ Runs are named by their plusargs. ``+cases=a,b`` replaces a run's case list,
 and ``+case_dir=DIR`` reads the cases from another folder. Each run adds
 ``+period_ns``, which sets the period of ``clk``. ``ring_clk`` is always 10 ns.
 
-======================  ======================================  ===============================================
-run                     cases                                   what it exercises
-======================  ======================================  ===============================================
-``+test=workload``      ``workload``                            the sustained run with no stall on any port and
-                                                                a residual delay of two cycles; prints the
-                                                                throughput figure
-``+test=stalls``        ``uneven``, ``two_pictures``            random gaps on every stream, ``res_req_ready``
-``+seed=1``                                                     and ``cu_ready`` low at random and in bursts of
-                                                                up to 70 cycles, residual delays up to 160
-                                                                cycles, gaps of 100 to 300 cycles before each
-                                                                row's first substream word and in mid-row,
-                                                                idle ring cycles inside frames, and up to four
-                                                                words after each row's syntax
-``+test=stalls``        ``residual_mix``, ``snapshot``          the same with another seed
+========================  ======================================  ===============================================
+run                       cases                                   what it exercises
+========================  ======================================  ===============================================
+``+test=workload``        ``workload``                            the sustained run with no stall on any port and
+                                                                  a residual delay of two cycles; prints the
+                                                                  throughput figure
+``+test=stalls``          ``uneven``, ``two_pictures``            random gaps on every stream, ``res_req_ready``
+``+seed=1``                                                       and ``cu_ready`` low at random and in bursts of
+                                                                  up to 70 cycles, residual delays up to 160
+                                                                  cycles, gaps of 100 to 300 cycles before each
+                                                                  row's first substream word and in mid-row,
+                                                                  idle ring cycles inside frames, and up to four
+                                                                  words after each row's syntax
+``+test=stalls``          ``residual_mix``, ``snapshot``          the same with another seed
 ``+seed=2``
-``+test=stalls``        ``odd_size``, ``few_rows``, ``deep``    the same with another seed
+``+test=stalls``          ``odd_size``, ``few_rows``, ``deep``    the same with another seed
 ``+seed=3``
-``+test=limits``        ``wide8192``, ``one_row``,              an 8,192-wide picture, a one-row picture, fewer
-                        ``few_rows``, ``odd_size``,             rows than engines, sizes that are not multiples
-                        ``two_pictures``, ``edges``,            of the CTU, two pictures back to back, picture
-                        ``picture_seam``                        edges on every engine, rows of two pictures in
-                                                                flight at once
-``+test=snapshot``      ``snapshot``, ``uneven``                snapshot contexts used early in the next row,
-                                                                rows above that finish early or run ahead
-``+test=residual``      ``residual_mix``, ``chroma422``,        empty and long residual segments with every
-                        ``tools_off``, ``chroma420_limits``,    ``res_rsp_tu`` value, 4:2:2, tools disabled,
-                        ``chroma422_limits``,                   the chroma area limits in 4:2:0 and 4:2:2, the
-                        ``above_columns``, ``mode_pairs``,      line buffer under requests from several
-                        ``filters``                             engines at once, the boundary cases of the MPM
-                                                                list, CTU filter requests in some slices and
-                                                                not in others
-``+test=core_reset``    ``snapshot``                            see `Resets and commits`_
-``+test=idle_reset``    ``two_pictures``, ``bare_rows``         see `Resets and commits`_
-``+test=ring_reset``    ``two_pictures``                        see `Resets and commits`_
-``+test=commit``        ``snapshot``                            see `Resets and commits`_
-``+test=stream_error``  ``snapshot``                            see `Stream errors`_
-======================  ======================================  ===============================================
+``+test=limits``          ``wide8192``, ``one_row``,              an 8,192-wide picture, a one-row picture, fewer
+``+cases=...``            ``few_rows``, ``odd_size``,             rows than engines, sizes that are not multiples
+                          ``two_pictures``, ``edges``,            of the CTU, two pictures back to back, picture
+                          ``picture_seam``, ``snapshot``,         edges on every engine, rows of two pictures in
+                          ``uneven``                              flight at once, snapshot contexts used early in
+                                                                  the next row, rows above that finish early or
+                                                                  run ahead
+``+test=residual``        ``residual_mix``, ``chroma422``,        empty and long residual segments with every
+                          ``tools_off``, ``chroma420_limits``,    ``res_rsp_tu`` value, 4:2:2, tools disabled,
+                          ``chroma422_limits``,                   the chroma area limits in 4:2:0 and 4:2:2, the
+                          ``above_columns``, ``mode_pairs``,      line buffer under requests from several
+                          ``filters``                             engines at once, the boundary cases of the MPM
+                                                                  list, CTU filter requests in some slices and
+                                                                  not in others
+``+test=core_reset``      ``snapshot``                            see `Resets and commits`_
+``+test=idle_reset``      ``two_pictures``, ``bare_rows``         see `Resets and commits`_
+``+test=ring_reset``      ``two_pictures``                        see `Resets and commits`_
+``+test=commit``          ``snapshot``                            see `Resets and commits`_
+``+test=stream_error``    ``snapshot``                            see `Stream errors`_
+``+test=restart_reset``   ``smoke``                               see `Resets and commits`_
+========================  ======================================  ===============================================
+
+The sign-off command takes twelve runs at most. The ``limits`` and
+``snapshot`` tests set nothing but their case lists, so one run takes both
+lists through ``+cases``.
 
 Between two cases of a run the testbench resets the ring and then the core, so
 the ring holds no committed set and the core waits for the next case's
@@ -202,6 +207,20 @@ carries a transfer.
   last row. The host holds that row back and the row above it, lets the last
   row's header wait in its idle engine, and commits the right height. The set
   must be applied and the last row must decode with it.
+
+- ``restart_reset``. After ``smoke`` has decoded, the host sends a commit frame
+  and, right behind it, a write of ``RESTART``, so that the ``RESTART`` waits
+  while the commit's transfer crosses. ``rst_n`` then falls for three cycles,
+  from 1.3 to 125.3 ns after the edge that takes the frame's last byte (0 to 12
+  ring cycles, at varied phases), in 16 passes. In 6 more passes the inputs
+  are open and the case decodes, the ring is reset, the host writes
+  ``RESTART`` with nothing committed, ``rst_n`` falls for 2 to 7 cycles while
+  the DMA is in the middle of a row, and the host configures the block and
+  commits without a new ``RESTART``. In every pass ``sub_tready`` must stay 0
+  on every engine and two ``STATUS`` reads must show inputs closed for about
+  500 cycles. The host then flushes the DMA, writes ``RESTART`` (again if bit 5
+  still reads 1, at most three times) and the whole case must decode, with
+  ``STATUS`` at 0x0002 and the counters right at the end.
 
 Stream errors
 ~~~~~~~~~~~~~
@@ -513,7 +532,7 @@ case                     engine 0                   engine 1                   e
                                                                                                           lines high)
 ``filters_e4``           filters in row 0, none in  filters in row 1, none in  filters in row 2, none in  none in row 3, filters in
                          row 4                      row 5                      row 6                      row 7 at the bottom edge
-``chroma422_e4``         4:2:2 chroma trees (row 0)  the same in row 1          the same in row 2          the same in row 3
+``chroma422_e4``         4:2:2 chroma trees, row 0  the same in row 1          the same in row 2          the same in row 3
 ``chroma420_limits_e4``  346 chroma blocks of 16    326 (row 1)                314 (row 2)                290 (row 3)
                          samples or less (row 0)
 ``chroma422_limits_e4``  560 chroma blocks of 16    614 and 248 (row 1)        580 and 248 (row 2)        578 and 219 (row 3)
