@@ -81,6 +81,17 @@ CI3    c762f5b (clean)        3 and 4     check, 399 s      --        --        
 QR1    a969956 (clean)        4           both revisions    +0.064    0         +0.013      --        0      81,052      ``release_1_2.rst``
 W1     2221198                3           regular bins      --        --        --          --        --     --          ``regular_bins.rst``
 QW1    2221198                4           regular bins      --        --        --          --        --     --          ``regular_bins.rst``
+T1     d549bb5 + test         3 and 4     bench, failed     --        --        --          --        --     --          ``restart_cancel.rst``
+T2     0b77d76                3 and 4     bench, mutants    --        --        --          --        --     --          ``restart_cancel.rst``
+U1     6c96624                3           clock nets        --        --        --          n/r       --     --          ``restart_cancel.rst``
+U2     c850d98 (7 thr)        3           final (routed)    +0.055    0         +0.014      1         0      60,520      ``restart_cancel.rst``
+U3     6c96624 (ctd4)         4           final (routed)    +0.080    0         +0.014      21        0      81,186      ``restart_cancel.rst``
+UB1    U3 (rev B)             4           rev B, slew       --        --        --          --        --     --          ``restart_cancel.rst``
+UB2    U2 (rev B)             3           rev B, stopped    --        --        --          --        --     --          ``restart_cancel.rst``
+UB3    U2 (rev B)             3           rev B, slew       --        --        --          --        --     --          ``restart_cancel.rst``
+UB4    5db6f84, U2            3           rev B layout      +0.046    0         +0.014      --        0      60,520      ``restart_cancel.rst``
+UB5    5db6f84, U3            4           rev B layout      +0.075    0         +0.014      --        0      81,186      ``restart_cancel.rst``
+P4     5db6f84, U3            4           sign-off, part    +0.088    0         +0.013      --        --     81,186      ``restart_cancel.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -132,6 +143,14 @@ QR1 is the derivative's half of ``make signoff`` on a clean clone, which
 compared both revisions' figures with QSO5's and QBSO2's.
 W1 and QW1 are the bench check of each level followed by the regular-bin
 check on its ``workload`` log.
+
+T1 to P4 are the restart cancel's (``restart_cancel.rst``). T1 is the bench
+with ``restart_reset`` on the RTL before the fix, and T2 the bench, mutants and
+coverage after it. U1 to U3 are the new layouts of both levels in the working
+tree (U2 with 7 threads, the release run's with 8), UB1 to UB5 rev B's script
+on them, UB1 to UB3 stopped by the causes in the record, and P4 sign-off's
+``crossings``, ``slack`` and ``electrical`` checks on U3, whose slacks are
+sign-off's.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of
