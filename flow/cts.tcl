@@ -58,6 +58,75 @@ proc buffered_from {net} {
   return $net
 }
 
+# SPARE-ONLY LEAVES
+# Spare flops take the clock of their nearest register before the tree is
+# built, but the builder may still group a clock gate's spares into a leaf of
+# their own (on the base, four spares 8 um from the other registers of engine
+# 0's first column gate). A spare flop must hang on a leaf that registers use,
+# so such spares move to the nearest leaf below the same gate or port, and
+# their leaf buffer is removed.
+proc is_spare_flop {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[is_scan_flop $inst] && [string match spare_* [plain_name $inst]]}]
+}
+
+set spare_leaves {}
+set register_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^BUF} [base_master [[[$driver getInst] getMaster] getName]]]} {
+    continue
+  }
+  set spare_sinks {}
+  set register_sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[is_spare_flop $iterm]} {
+      lappend spare_sinks $iterm
+    } elseif {[is_scan_flop [$iterm getInst]]} {
+      incr register_sinks
+    }
+  }
+  set source [buffered_from $net]
+  if {$register_sinks > 0} {
+    dict lappend register_leaves $source [list $net [$driver getInst]]
+  } elseif {[llength $spare_sinks] > 0 && [llength [$net getITerms]] == [llength $spare_sinks] + 1} {
+    lappend spare_leaves [list $net [$driver getInst] $source $spare_sinks]
+  }
+}
+
+foreach entry $spare_leaves {
+  lassign $entry net buffer source sinks
+  lassign [center_of $buffer] x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate [expr {[dict exists $register_leaves $source] ? [dict get $register_leaves $source] : {}}] {
+    lassign $candidate other other_buffer
+    lassign [center_of $other_buffer] a b
+    set distance [expr {abs($a - $x) + abs($b - $y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 102 "no leaf with registers below [plain_name $source] for the spares of [plain_name $net]"
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  utl::report [format "%d spare flops of %s move to %s, %.1f um away" [llength $sinks] [plain_name $net] \
+    [plain_name $best] [to_um $best_distance]]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
