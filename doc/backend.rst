@@ -64,6 +64,12 @@ Clock tree
   as much as a leaf of registers, so its buffer is always the largest leaf
   buffer (BUFx12f). A copy of the nearest leaf, often a BUFx4, left the banks
   up to 50 ps behind the registers and the clock 5 ps over its skew target.
+- Spare flops take the clock of their nearest register before the tree is
+  built. Where the builder still puts a gate's spares on a leaf of their own,
+  they move to the nearest leaf of registers below the same gate or port and
+  the empty leaf's buffer is removed, so every spare flop shares a leaf with
+  registers. On the base this moves four spares of engine 0's first luma
+  column gate.
 - A tree net whose farthest pin stands more than 110 um from its driver gets
   a buffer of its driver's size halfway to that pin. On the base the ring
   tree's first net ran 137 um from the root buffer at the port to the ring
