@@ -75,7 +75,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
-      "+test=limits +cases=wide8192,one_row,few_rows,odd_size,two_pictures,edges,picture_seam,snapshot,uneven",
+      "+test=limits +cases=wide8192,one_row,few_rows,odd_size,two_pictures,edges,picture_seam,snapshot,uneven,chroma422_corner",
       "+test=residual",
       "+test=core_reset",
       "+test=idle_reset",

@@ -358,8 +358,8 @@ addr     name             type  reset     fields
 0x04     ``CHROMA_TREE``  RW    0x3652    the same for the chroma tree, in luma
                                           samples. In 4:2:2 ``[2:0]`` holds log2
                                           MinQtSizeC less 1, and at least 2
-                                          (`Coding-tree syntax`, "Differences
-                                          and open points")
+                                          (`Coding-tree syntax`, "Split
+                                          legality")
 0x05     ``TOOLS``        RW    0x063F    ``[0]`` MIP, ``[1]`` MRL, ``[2]`` ISP,
                                           ``[3]`` BDPCM, ``[4]`` CCLM enabled,
                                           ``[6:5]`` chroma_format_idc, ``[9:7]`` log2

@@ -187,6 +187,11 @@ The limits come from the tree's register (``LUMA_TREE`` or ``CHROMA_TREE``):
 MinQtSize, MaxBtSize, MaxTtSize and MaxMttDepth. MaxTbSizeY is 64 when
 ``TOOLS[10]`` is 1, else 32. maxMtt is MaxMttDepth + depthOffset. The chroma
 width and area are cw = w / SubWidthC and ca = cw * (h / SubHeightC).
+In a 4:2:2 chroma tree the register's MinQtSize is MinQtSizeC / 2, the bound
+of the standard's allowed quad split process (H.266, 6.4.1), and the rule on
+a node that crosses both picture edges takes MinQtSizeC itself, as the
+allowed binary split process does (6.4.2). In 4:2:0 and in the luma tree
+MinQtSizeC or MinQtSizeY is the register's MinQtSize.
 
 The narrow-chroma rules N1 to N3 below apply only when chroma_format_idc is 1
 (4:2:0). In 4:2:2 they are off, and a later revision is planned to turn them on
@@ -208,7 +213,8 @@ horizontal) is false if any of:
 - N2: tree is chroma, cw == 4 and the split is vertical;
 - the split is vertical and y0 + h > pic_height;
 - the split is horizontal, x0 + w > pic_width and y0 + h <= pic_height;
-- x0 + w > pic_width, y0 + h > pic_height and w > MinQtSize;
+- x0 + w > pic_width, y0 + h > pic_height and w > MinQtSizeC (twice the
+  register's MinQtSize in a 4:2:2 chroma tree, MinQtSize otherwise);
 - mttDepth > 0, partIdx == 1 and the parent's split is TT in the same direction.
 
 allowTt (for each direction, split side s as above) is false if any of:
@@ -392,21 +398,6 @@ Differences and open points
 - Narrow chroma blocks in 4:2:2. Rules N1 to N3 are off for 4:2:2 in this
   revision, so chroma-tree splits that the standard forbids in 4:2:2 can be
   signalled.
-- MinQtSizeC in 4:2:2. The standard's allowed quad split process (H.266,
-  6.4.1) compares a chroma-tree node with MinQtSizeC * SubHeightC / SubWidthC,
-  which is MinQtSizeC / 2 in 4:2:2. Its allowed binary split process (6.4.2)
-  takes MinQtSizeC itself for the rule on a node that crosses both the right
-  and the bottom edge. The engine takes both from the one MinQtSize field of
-  ``CHROMA_TREE``, which holds the quad split's value in 4:2:2 (the register
-  table in the interface document gives it). The quad split then follows the
-  standard, apart from N1. A chroma node of exactly MinQtSizeC that crosses
-  both edges allows no binary split in the engine, so the engine infers a quad
-  split where the standard codes split_qt_flag. This needs MinQtSizeC of 16 or
-  more and a picture whose width and height are both not multiples of
-  MinQtSizeC. In 4:2:0 both values are MinQtSizeC, which the field holds, and
-  the engine follows the standard. This comparison covered only the use of
-  MinQtSize in the two processes and the coding tree semantics (7.4.11.4), and
-  it was made from the standard's wording as we know it, not against a copy.
 - The initialization table above has not been checked against a copy of the
   standard. No conformance bitstream has been decoded, so agreement with the
   standard rests on this note.

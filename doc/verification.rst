@@ -116,9 +116,11 @@ run                       cases                                   what it exerci
 ``+cases=...``            ``few_rows``, ``odd_size``,             rows than engines, sizes that are not multiples
                           ``two_pictures``, ``edges``,            of the CTU, two pictures back to back, picture
                           ``picture_seam``, ``snapshot``,         edges on every engine, rows of two pictures in
-                          ``uneven``                              flight at once, snapshot contexts used early in
+                          ``uneven``, ``chroma422_corner``        flight at once, snapshot contexts used early in
                                                                   the next row, rows above that finish early or
-                                                                  run ahead
+                                                                  run ahead, and the 4:2:2 chroma node of
+                                                                  MinQtSizeC at the bottom-right corner on every
+                                                                  engine
 ``+test=residual``        ``residual_mix``, ``chroma422``,        empty and long residual segments with every
                           ``tools_off``, ``chroma420_limits``,    ``res_rsp_tu`` value, 4:2:2, tools disabled,
                           ``chroma422_limits``,                   the chroma area limits in 4:2:0 and 4:2:2, the

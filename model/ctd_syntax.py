@@ -384,6 +384,10 @@ class RowSyntax:
         crosses_right = x0 + width > config.width
         crosses_bottom = y0 + height > config.height
 
+        # In a 4:2:2 chroma tree the register's MinQtSize is the quad split's
+        # bound, MinQtSizeC / 2; a node that crosses both edges compares with
+        # MinQtSizeC itself.
+        corner_min_qt = limits.min_qt * (2 if chroma and config.chroma_format == 2 else 1)
         allow_qt = not (mtt_depth > 0 or width <= limits.min_qt or (narrow and chroma_width <= 4))
 
         def binary(vertical):
@@ -398,7 +402,7 @@ class RowSyntax:
                 return False
             if not vertical and crosses_right and not crosses_bottom:
                 return False
-            if crosses_right and crosses_bottom and width > limits.min_qt:
+            if crosses_right and crosses_bottom and width > corner_min_qt:
                 return False
             if mtt_depth > 0 and part_idx == 1 and parent_split == (SPLIT_TT_VER if vertical else SPLIT_TT_HOR):
                 return False

@@ -264,6 +264,18 @@ def case_picture_seam(rng):
     return config, headers, SeamPolicy(rng, empty_residual=0.6, residual_bins=8)
 
 
+# 4:2:2 with MinQtSizeC 16 (CHROMA_TREE holds log2 8) on pictures of one CTU
+# row whose width and height are not multiples of 16: in CTU 1 the chroma
+# tree reaches the 16x16 node at (224, 64), which crosses both edges and codes
+# split_qt_flag. One picture per engine.
+def case_chroma422_corner(rng, pictures=3):
+    registers = {REG_PIC_WIDTH: 232, REG_PIC_HEIGHT: 72, REG_LUMA_TREE: 0x4662, REG_CHROMA_TREE: 0x2553,
+                 REG_TOOLS: 0x065F}
+    config = Config.from_registers(registers)
+    headers = row_headers(config, pictures, (20, 45), 0.0, rng)
+    return config, headers, Policy(rng, detail=(7.0, 11.0))
+
+
 CASES = [
     ("smoke", 1, case_smoke,
      "One 256x256 picture (two rows of two CTUs) with the registers' reset configuration."),
@@ -324,6 +336,9 @@ CASES = [
      "Two 512x512 pictures of four rows each, row_seq 0 to 7. The first two CTUs of the first picture's last "
      "row are heavy and the second picture's first row is flat, so that it must wait on the row above across "
      "the picture boundary while rows of both pictures are in flight."),
+    ("chroma422_corner", 22, case_chroma422_corner,
+     "Three 232x72 pictures in 4:2:2 with MinQtSizeC 16, one row each, so that every engine decodes the "
+     "chroma node of MinQtSizeC at the bottom-right corner, which crosses both edges and codes split_qt_flag."),
 ]
 
 
@@ -358,6 +373,9 @@ COPIES = {
          "A 360x936 picture of eight rows in three slices (rows 0 to 2, 3 to 6 and 7) with ctu_filters 1, 0 and "
          "1, so that every engine decodes a row with filters and one without, and engine 3 the bottom row with "
          "filters."),
+        ("chroma422_corner", {"pictures": 4},
+         "Four pictures of chroma422_corner, so that every engine, engine 3 included, decodes the chroma node of "
+         "MinQtSizeC at the bottom-right corner."),
     ],
 }
 

@@ -44,6 +44,8 @@ module ctd_split_legality
   // SIZE AND DEPTH LIMITS
   logic       depth_reached;
   logic       above_min_qt;
+  logic [3:0] log2_corner_min;
+  logic       above_corner_min;
   logic       bt_size_ok;
   logic [2:0] log2_tt_limit;
   logic       tt_size_ok;
@@ -55,6 +57,11 @@ module ctd_split_legality
   // needs no adder here.
   assign depth_reached = mtt_budget == 5'd0;
   assign above_min_qt = log2_width > limits.log2_min_qt;
+  // A node that crosses both picture edges compares with MinQtSize of its
+  // tree. In a 4:2:2 chroma tree the register holds the quad split's bound,
+  // log2 MinQtSizeC less 1, so the binary splits' bound is the field plus 1.
+  assign log2_corner_min = {1'b0, limits.log2_min_qt} + {3'b000, chroma && chroma_422};
+  assign above_corner_min = {1'b0, log2_width} > log2_corner_min;
   assign bt_size_ok = (log2_width <= limits.log2_max_bt) && (log2_height <= limits.log2_max_bt);
   assign log2_tt_limit = (!max_tb_64 && limits.log2_max_tt > 3'd5) ? 3'd5 : limits.log2_max_tt;
   assign tt_size_ok = (log2_width <= log2_tt_limit) && (log2_height <= log2_tt_limit);
@@ -83,7 +90,7 @@ module ctd_split_legality
   logic bt_common;
 
   assign bt_common = bt_size_ok && !depth_reached && !chroma_area_16
-                     && !(crosses_right && crosses_bottom && above_min_qt);
+                     && !(crosses_right && crosses_bottom && above_corner_min);
   assign allow_bt_ver = bt_common && (log2_width > 3'd2) && !n2_bt_ver && !crosses_bottom && !forbid_bt_ver;
   assign allow_bt_hor = bt_common && (log2_height > 3'd2) && !(crosses_right && !crosses_bottom) && !forbid_bt_hor;
 
