@@ -458,26 +458,33 @@ utl::report "Found [dict size $known] flops that are known after reset and may e
 # makes the ninth. Where a chain's last flop is not known after reset, a
 # known flop, preferably of its own leaf, moves to the end. Of those, the one
 # with the shortest way from the last flop to the scan_out port buffer
-# through it is taken. Flops of chains already cut are not taken.
+# through it is taken. Flops of chains already cut are taken only where the
+# rest of the walk holds no known flop (the last chain's part can hold none);
+# that chain is then one flop shorter, and the ends already chosen stay.
 proc end_on_known {sequence start target port_place} {
   set last [lindex $sequence $target]
   if {[dict exists $::known $last]} {
     return $sequence
   }
-  set best ""
-  set best_cost 1e18
   set place [center_of $last]
-  foreach flop [lrange $sequence $start end] {
-    if {![dict exists $::known $flop]} {
-      continue
+  set best ""
+  foreach range [list [list $start end] [list 0 [expr {$start - 1}]]] {
+    set best_cost 1e18
+    foreach flop [lrange $sequence {*}$range] {
+      if {![dict exists $::known $flop] || [dict exists $::chain_ends $flop]} {
+        continue
+      }
+      set cost [expr {[distance [center_of $flop] $place] + [distance [center_of $flop] $port_place]}]
+      if {[dict get $::leaf_of $flop] ne [dict get $::leaf_of $last]} {
+        set cost [expr {$cost + 1e9}]
+      }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $flop
+      }
     }
-    set cost [expr {[distance [center_of $flop] $place] + [distance [center_of $flop] $port_place]}]
-    if {[dict get $::leaf_of $flop] ne [dict get $::leaf_of $last]} {
-      set cost [expr {$cost + 1e9}]
-    }
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $flop
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
@@ -493,13 +500,21 @@ proc end_on_known {sequence start target port_place} {
 
 set core [dict get $walks clk]
 set total [llength $core]
-set chains {}
+set ::chain_ends {}
 set start 0
 for {set index 0} {$index < $scan_core_chains} {incr index} {
   set target [expr {round($total * ($index + 1) / double($scan_core_chains)) - 1}]
   set core [end_on_known $core $start $target [scan_port_place scan_out\[$index\]]]
-  lappend chains [lrange $core $start $target]
+  dict set ::chain_ends [lindex $core $target] $index
   set start [expr {$target + 1}]
+}
+# Each core chain runs from the flop after the previous chain's end to its own.
+set chains {}
+set start 0
+dict for {end index} $::chain_ends {
+  set position [lsearch -exact $core $end]
+  lappend chains [lrange $core $start $position]
+  set start [expr {$position + 1}]
 }
 set ring [dict get $walks ring_clk]
 lappend chains [end_on_known $ring 0 [expr {[llength $ring] - 1}] [scan_port_place scan_out\[$scan_core_chains\]]]
