@@ -109,10 +109,13 @@ from = ["u_status_crossing.request*", "u_config_crossing.acknowledge*", "u_confi
 reason = "request of the status handshake, acknowledge of the configuration handshake and request of the restart cancel"
 
 # The rev B flag is held in the spare flop that eco/revb.tcl chooses and
-# lists in build/gulbene_ctd4/revb/flow/spares.rpt.
+# lists in build/gulbene_ctd4/revb/flow/spares.rpt. The choice follows rev A's
+# placement, so the entry names the spare flops by pattern; the flag's is the
+# only one that rev B wires to anything, and the check still finds its
+# synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_19_flop_0"]
+from = ["spare_*_flop_*"]
 reason = "sticky multi-type depth flag, read through an inverter by the reserved bit's two-flop synchronizer in the ring domain"
 
 [[crossing]]
