@@ -330,6 +330,19 @@ for {set bit 0} {$bit < 4} {incr bit} {
     [list A $sent]]
 }
 
+# The chroma-format registers also feed split legality. With four engines
+# their QN would drive four narrow-rule XOR2 gates up to 25 um away, and the
+# slew on cfg[4]'s QN took engine 2's legality paths under 200 ps, so there
+# each format bit leaves its register through an inverter pair beside it and
+# the XOR2 gates read the pair. With three engines the gates read the
+# registers.
+if {$engines > 3} {
+  for {set bit 0} {$bit < 2} {incr bit} {
+    set sent [gate INVx2 $format_side "format bit $bit, sent" revb_format${bit}_copy_n [list A $format_n($bit)]]
+    set format_n($bit) [gate INVx2 $format_side "format bit $bit, copy" revb_format${bit}_copy [list A $sent]]
+  }
+}
+
 # ENGINE REGISTERS
 proc engine_sources {engine} {
   set parser gen_engine\[$engine\].u_engine.u_cu_parser
