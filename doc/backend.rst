@@ -68,8 +68,8 @@ Clock tree
   built. Where the builder still puts a gate's spares on a leaf of their own,
   they move to the nearest leaf of registers below the same gate or port and
   the empty leaf's buffer is removed, so every spare flop shares a leaf with
-  registers. On the base this moves four spares of engine 0's first luma
-  column gate.
+  registers. The present layouts of both levels have no such leaf, so the step
+  moves nothing there.
 - A tree net whose farthest pin stands more than 110 um from its driver gets
   a buffer of its driver's size halfway to that pin. On the base the ring
   tree's first net ran 137 um from the root buffer at the port to the ring
@@ -97,8 +97,8 @@ Scan order
 ----------
 
 The chains are stitched on the first global placement, before the clock
-tree exists (see the floorplan note). Along that Hilbert curve 8,438 of the
-13,952 hops joined flops on different clock leaves. A scan hop has no logic
+tree exists (see the floorplan note). On release 1.0's layout 8,438 of the
+13,952 hops along that Hilbert curve joined flops on different clock leaves. A scan hop has no logic
 between QN and the next SI, so at FF a hop into a later leaf misses hold.
 Release 1.0's repair buffered 3,033 scan inputs directly and strung 512 more
 buffers before them.
@@ -123,7 +123,9 @@ chains again, before any hold repair:
   known flop moves to its end, preferably one of the same leaf. Of those, the
   flop with the shortest way from the last flop to the chain's ``scan_out``
   port buffer through it is taken, so the end's wire runs toward the port.
-  The ring walk makes chain 8 in the same way.
+  The flop comes from the rest of the walk, and only where that holds no
+  known flop from a chain already cut (not its end), which is then one flop
+  shorter. The ring walk makes chain 8 in the same way.
 - Each SI leaves its old hop and joins the QN net of the flop before it. The
   buffers and inverter pairs that earlier repairs put on the old hops, and
   that now drive nothing, are removed. The port buffer of each ``scan_out``
@@ -147,13 +149,13 @@ chain's leaf crossings, crossings into a later leaf, scan wire within and
 across leaves, and the hops under the repair's 15 ps hold margin and under
 zero at FF. The scan enable tree and the spare flops are not touched.
 
-On the current netlist the walk crosses leaves 983 times where the placement's
-order crossed 8,438 times, and leaves 190 hops under the hold margin at FF
-where there were 2,731. Five of them miss hold before repair, three of them
-on the short paths from ``scan_in`` to a chain's first flop. The scan wire
-grows from 21.9 to 44.4 mm, because a leaf's flops stand among those of
-other leaves. The record of release 1.1
-(``runs/release_1_1.rst``) shows the attempts that led here.
+On the base's present netlist the walk crosses leaves 826 times where the
+placement's order crossed 8,284 times, and leaves 212 hops under the hold
+margin at FF where there were 2,632. Two of them miss hold before repair.
+The scan wire grows from 21.7 to 40.5 mm, because a leaf's flops stand among
+those of other leaves. The last core chain's part of the walk holds no known
+flop there, so its end comes from chain 1, 104.7 um away. The record of
+release 1.1 (``runs/release_1_1.rst``) shows the attempts that led here.
 
 Timing repair
 -------------

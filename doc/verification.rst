@@ -551,9 +551,14 @@ case                     engine 0                   engine 1                   e
                          while row 1 waits, reads   while row 2 waits, reads   while row 3 waits, reads   while row 4 waits, reads
                          row 3 two CTUs ahead       rows 0 and 4 two CTUs      row 5 two CTUs ahead       rows 2 and 6 two CTUs
                                                     ahead                                                 ahead
+``chroma422_corner_e4``  4:2:2 chroma node of       the same, split_qt_flag 1  the same, split_qt_flag 1  the same, split_qt_flag 0
+                         MinQtSizeC at the bottom-  (picture 1)                (picture 2)                (picture 3)
+                         right corner,
+                         split_qt_flag 0 (picture
+                         0)
 =======================  =========================  =========================  =========================  =========================
 
-All twelve runs pass on both levels.
+All twelve runs pass on both levels. Their cycles in the release run SO18:
 
 ====================  ==================  ==================
 run                   cycles, 3 engines   cycles, 4 engines
@@ -562,26 +567,25 @@ workload              81,779              67,790
 stalls +seed=1        44,141              44,745
 stalls +seed=2        34,905              35,299
 stalls +seed=3        47,822              48,351
-limits                77,738              74,162
-snapshot              31,283              31,369
+limits                117,295             114,922
 residual              124,846             153,345
 core_reset            34,269              34,269
 idle_reset            60,886              67,485
 ring_reset            12,823              11,668
 commit                34,678              34,712
 stream_error          32,817              32,817
+restart_reset         187,297             187,297
 ====================  ==================  ==================
 
 The lowest engine of ``workload`` decodes 0.5582 bins of every kind per
 decoding cycle on three engines (engine 1) and 0.5576 on four (engine 3),
 against the goal of 0.5. A cycle of the four-engine model costs about 1.4 times as much
-simulation time as one of the three-engine model, where the three-engine runs
-take 27 to 33 s. The sign-off command's figure for the four-engine runs was
-33.8 s in a whole run with nothing else on the machine, within the bench's
-40 s, and 47 to 53 s when other simulations shared the machine (in CI, beside
-the base's mutants). Run in turn on a quiet machine, the four-engine runs took
-40.9 s with the copies and 41.6 s with the base cases alone, so the copies do
-not add to it. We list the margin as open.
+simulation time as one of the three-engine model, whose runs stayed under
+40 s in SO18 (sign-off printed no note). The sign-off command's figure for the four-engine runs was
+41 s in SO18, just over the bench's 40 s, 33.8 s in an earlier whole run with
+nothing else on the machine (QSO3, before the ``restart_reset`` run and the
+corner case), and 47 to 53 s when other simulations shared the machine (in CI,
+beside the base's mutants). The margin is listed as open.
 
 Not covered
 -----------

@@ -2,17 +2,21 @@ Release 1.2: the four-engine derivative closed in both revisions
 ================================================================
 
 Release 1.2 adds the four-engine configuration ``gulbene_ctd4`` to the
-three-engine block of release 1.1, which it leaves as it was: after every
-change below the base's synthesized netlist, final DEF and rev B DEF were
-byte for byte release 1.1's (md5 f665bcd1, f42ef495 and 4e11ddad), and its
-GDS equal in content. The derivative's first full pass (run Q6,
-``ctd4_first_pass.rst``) left four items open: engine 0's cells in the
-elbow's left band with a clock detour bound of 20 um, 6 ps of hold at FF on
-a port, no outline goal, and no whole sign-off of rev B. This record covers
-their causes and fixes and the derivative's sign-off runs on the final
-layout. Layout runs used 8 threads unless noted, and sign-off 8. The release
-run itself, one ``make signoff`` of both levels from a clean checkout, is
-still to come, and its results will be added here.
+three-engine block of release 1.1, and two corrections that both levels take:
+a core reset that finds the substream inputs open now cancels a waiting
+``RESTART`` (``restart_cancel.rst``), and a 4:2:2 chroma node that crosses
+both picture edges compares with MinQtSizeC (``chroma422_corner.rst``). The
+derivative's first full pass (run Q6, ``ctd4_first_pass.rst``) left four items
+open: engine 0's cells in the elbow's left band with a clock detour bound of
+20 um, 6 ps of hold at FF on a port, no outline goal, and no whole sign-off of
+rev B. This record covers their causes and fixes and the derivative's sign-off
+runs on its layout before the corrections (runs Q7 to QR1), during which the
+base stayed byte for byte release 1.1's. The corrections changed the RTL of
+both levels, so both were laid out once more, in the release run SO18
+(``chroma422_corner.rst``, The release runs), which signed off both levels in
+both revisions from a clean checkout; SO19 made and signed off the
+derivative's rev B again after a change to rev B's script. Layout runs used 8 threads unless noted,
+and sign-off 8.
 
 The left band
 -------------
@@ -269,28 +273,19 @@ the name ``gulbene_ctd4``, with the functional and scan-shift SDC.
 What was not checked or stays open
 ----------------------------------
 
-- The release run, one ``make signoff`` of both levels in both revisions from
-  a clean checkout beside the locked files, has not been run yet. QR1 ran
-  the derivative's half of it. The base's figures are release 1.1's, and its
-  DEFs and GDS were checked equal to release 1.1's after each change here,
-  but its whole sign-off was not run again, nor its new rev B views and
-  scan-shift SDC view from a clean checkout.
-- The bench's twelve four-engine runs took 52 s in QSO5, beside the run's
-  other checks, where sign-off notes that over 40 s slows gatesim and
-  mutants. They took 33.8 s alone on the machine (QSO3), and under 40 s in
-  CI3.
-- The left band still holds 996 cells: 592 of the line buffer's bank logic,
-  which faces the pins of the first luma column's R0 banks, and 245 of engine
-  1's store logic at the band's top. The ring node stands in the lower arm, as
-  in the base.
-- The two port-register boxes keep other cells out of 256 um2, of which the
-  registers use about 40%.
-- Hold at FF is 12.8 ps between registers (a spare flop's scan hop), 0.2 ps
-  under the ECO's aim, which the flow read as 13.1 ps.
+The release's open items after SO18 and SO19 are listed in
+``chroma422_corner.rst`` (What stays open) and in the README. Of the items
+met on the way here:
+
+- The figures of this record (Q7 to QR1) are those of the derivative's
+  layout before the corrections; the left band's 996 cells, the port-register
+  boxes' use and the 12.8 ps of hold at FF were not measured again on the
+  release layout.
 - QSO4, a whole sign-off of Q7, was stopped after its ``routing`` check once
   Q7's insertion missed, so it judged nothing after that check.
-
+- The bench's four-engine runs took 52 s in QSO5 and 41 s in SO18, over the
+  40 s at which sign-off notes that gatesim and mutants slow down.
 - Neither level meets the specification's regular-bin rate on the workload
   (0.4279 and 0.4266 regular bins per decoding cycle, runs W1 and QW1 in
-  `Regular-bin rate on the workload`), and the miss is listed as pending. The release run
-  will show ``regular-bins`` as pending on both levels.
+  `Regular-bin rate on the workload`, and again in SO18), and the miss is
+  listed as pending.

@@ -63,9 +63,9 @@ New layouts
 -----------
 
 The RTL change reaches both levels, so both were laid out again from
-synthesis and both revisions signed off. Runs U1 to UB5 ran in the working
-tree, the base with 7 threads and the derivative with 8. Slacks are the
-flow's own.
+synthesis. Runs U1 to UB5 ran in the working tree, the base with 7 threads and
+the derivative with 8. Slacks are the flow's own. None of these layouts was
+signed off as a whole; see `Release runs`_.
 
 - U1, the base: the clock-nets stage stopped. The ring tree's first buffer
   stood at the ring registers, 137 um from the root buffer at the port, and its
@@ -103,3 +103,40 @@ beside the release run, and all three passed: the new crossing entries matched,
 setup at SS was +0.088 ns and hold at FF +0.0126 ns in ``func``. Its
 ``clocks`` check was stopped after 20 minutes, unfinished, to give the
 release run the machine.
+
+Release runs
+------------
+
+Run SO14 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone
+of 5db6f84 beside the locked files. The base's sign-off passed (setup +0.067154
+ns at SS, hold +0.011991 ns at FF):
+
+.. code-block:: text
+
+   SIGNOFF PASS gulbene_ctd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+but the project's spare check failed, and ``make`` stopped before the views,
+rev B and the derivative:
+
+.. code-block:: text
+
+   spare_flops_on_clock_leaves 170 of 174
+       spare flop spare_21_flop_0 is not on a leaf of an existing clock (root clk)
+       spare flop spare_21_flop_1 is not on a leaf of an existing clock (root clk)
+       spare flop spare_22_flop_0 is not on a leaf of an existing clock (root clk)
+       spare flop spare_22_flop_1 is not on a leaf of an existing clock (root clk)
+   spares: FAIL
+
+The tree builder had put these four spares of engine 0's first luma column
+gate on a leaf of their own (``clknet_leaf_3__014574_``), about 8 um from the
+gate's registers. U2 had the same leaf, and the check had not been run on it.
+The tree step now moves the spares of such a leaf to the nearest leaf of
+registers below the same gate or port and removes the empty leaf's buffer
+(de517f8). On the base it moved the four spares to ``clknet_leaf_2__014574_``,
+17.2 um away; the derivative has no such leaf. The regular-bin check reported
+its listed miss as pending in SO14, as intended.
+
+Run SO15, the same on a clean clone of de517f8, was ended by a stop of the
+machine before it finished and left no result. The layouts and the release
+run that sign off the restart cancel are those of the 4:2:2 chroma corner
+(``chroma422_corner.rst``), which changed the RTL once more: runs U4 to SO17.
