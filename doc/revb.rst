@@ -119,8 +119,8 @@ and the detailed router. It checks that every cell keeps its master, place and
 orientation, and stops on a missing name, a spare out of reach, a slew or
 capacitance limit, or a routing violation. ``make revb-layout`` runs it and
 merges the GDS, and writes the spare assignment to
-``build/revb/flow/spares.rpt``. The change takes 52 of rev A's 1,305 spare
-gates and flops: 45 gates in the engines, and 6 gates and 1 flop for the flag.
+``build/revb/flow/spares.rpt``. The spares that each level's change takes are
+listed under `Results`_.
 
 Four engines
 ------------
@@ -134,6 +134,12 @@ signal takes a NOR2 of its own with the kept value, and an AND2 joins it to
 engine 2's NOR2, so the flag uses five NOR2 gates and two AND2 gates from the
 spares beside the status crossing. The flag is set by any of the four engines,
 as in the patched RTL.
+
+With four engines the chroma-format bits also leave their registers through
+an inverter pair beside them, and the four narrow-rule XOR2 gates read the
+pair. The format registers start split-legality paths (the corner term reads
+the chroma format), and four XOR2 loads on a register's QN left engine 2's
+legality at 183.2 ps on the release layout; with the pair it keeps 261.0 ps.
 
 Far engines
 -----------
@@ -169,26 +175,34 @@ constant outputs and its power sources. The power sources must follow those of
 Results
 -------
 
-Run SO12 (``make signoff`` from a clean checkout, recorded in
-`Release 1.1: scan chains stitched along the clock tree`) signed off both
-revisions on the base whose chains are stitched along the clock tree, whose
-clock nets have double spacing and whose cells took their threshold
-voltages after routing. The script ran unchanged and took the same 52
-spares. Rev B met setup by 0.068 ns at SS and hold by 0.013 ns at FF.
-``frozen`` counted no cell added, removed, resized or moved and 116 nets
-rerouted, ``equiv`` and ``rtl`` proved every register and output equal to
-the patched RTL, the rev B bench passed its 16 items, and the XOR found no
-difference below M1. The new paths keep at least 218.5 ps of setup at SS
-and 57.4 ps of hold at FF. On release 1.0's base (run SO5) they kept 233.9
-and 59.9 ps, with 119 nets rerouted.
+Run SO18 (``make signoff`` from a clean checkout of c5538af, recorded in `The
+4:2:2 chroma corner and the release run`) made and signed off rev B of both
+levels on the layouts that carry the restart cancel and the 4:2:2 chroma
+corner. The base's figures below are SO18's; its rev B DEF is the same with
+the present script (run UB8). The derivative's are those of run SO19, which
+made and signed off its rev B again with the format bits' inverter pair, in
+SO18's build folder.
 
-The four-engine rev B was checked with ``lock``, ``design``, ``bench``,
-``frozen``, ``equiv`` and ``rtl`` and the XOR, all of which passed, and it
-awaits a full sign-off run. The script took 93 of rev A's 1,740 spare gates and
-flops (4 XOR2, 33 INVx2, 16 AOI22, 16 OR2, 12 AO22, 9 NOR2, 2 AND2 and 1 flop)
-and rerouted 168 nets. Setup at SS fell from 55.2 to 46.8 ps, on a rev A path
-from the chroma-format register ``u_core_control.cfg[5]``, whose QN now also
-drives four XOR2 gates. Hold at FF stayed at 13.1 ps. The new paths keep at
-least 105.0 ps of setup at SS and 69.8 ps of hold at FF, and the worst slew on
-a new net is 202 ps. The base's rev B is unchanged: its final DEF is equal to
-release 1.1's byte for byte.
+=====================================  ==========================  ==========================
+figure                                 ``gulbene_ctd``             ``gulbene_ctd4``
+=====================================  ==========================  ==========================
+spares taken, of rev A's               72 of 1,392                 115 of 1,872
+INVx2, OR2x2, AOI22x1, AO22x1          25, 13, 12, 9               53, 17, 16, 12
+NOR2x1, XOR2x1, AND2x2, flop           8, 3, 1, 1                  10, 4, 2, 1
+nets rerouted                          131                         198
+setup at SS, sign-off (rev A)          +0.073 ns (+0.073)          +0.068 ns (+0.068)
+hold at FF, sign-off (rev A)           +0.012 ns (+0.011)          +0.013 ns (+0.013)
+new paths: least setup at SS           241.9 ps                    82.4 ps
+new paths: least hold at FF            61.3 ps                     50.2 ps
+split-legality slack, worst engine     261.8 ps                    261.0 ps
+sign-off                               SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+XOR below M1 against rev A             empty                       empty
+rev B checks (reset, scan, legality)   3 passed                    3 passed
+=====================================  ==========================  ==========================
+
+In both runs ``frozen`` counted no change to ports, pins, pin order, outline,
+clock tree, placement or base layers, ``equiv`` and ``rtl`` proved every
+register and output equal to the patched RTL, and the rev B bench passed its
+16 items. The new paths' slacks are the script's own report after
+extraction. The flag register is ``spare_15_flop_1`` on the base and
+``spare_93_flop_0`` on the derivative.

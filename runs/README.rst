@@ -92,6 +92,20 @@ UB3    U2 (rev B)             3           rev B, slew       --        --        
 UB4    5db6f84, U2            3           rev B layout      +0.046    0         +0.014      --        0      60,520      ``restart_cancel.rst``
 UB5    5db6f84, U3            4           rev B layout      +0.075    0         +0.014      --        0      81,186      ``restart_cancel.rst``
 P4     5db6f84, U3            4           sign-off, part    +0.088    0         +0.013      --        --     81,186      ``restart_cancel.rst``
+SO14   5db6f84 (clean)        3           rev A sign-off    +0.067    0         +0.012      --        0      --          ``restart_cancel.rst``
+SO15   de517f8 (clean)        3 and 4     stopped           --        --        --          --        --     --          ``restart_cancel.rst``
+T3     de517f8, 8dd8043       3 and 4     bench             --        --        --          --        --     --          ``chroma422_corner.rst``
+SO16   8dd8043 (clean)        3           scan order        --        --        --          --        --     --          ``chroma422_corner.rst``
+U4     SO16 + 07496e7         3           scan order        --        --        --          --        --     --          ``chroma422_corner.rst``
+U5     8dd8043 (6 thr)        4           final (routed)    +0.057    0         +0.013      6         0      81,227      ``chroma422_corner.rst``
+UB6    U5 (rev B)             4           rev B layout      +0.057    0         +0.013      --        0      81,227      ``chroma422_corner.rst``
+SO17   07496e7 (clean)        3           rev A sign-off    +0.073    0         +0.011      7         0      60,028      ``chroma422_corner.rst``
+SO18   c5538af (clean)        3           both revisions    +0.073    0         +0.011      7         0      60,028      ``chroma422_corner.rst``
+SO18   c5538af (clean)        4           both revisions    +0.068    0         +0.013      6         0      81,465      ``chroma422_corner.rst``
+UB7    e5624cb, U5            4           rev B, checks     +0.057    0         +0.013      --        0      81,227      ``chroma422_corner.rst``
+UB8    e5624cb, SO18          3           rev B layout      --        --        --          --        0      --          ``chroma422_corner.rst``
+SO19   e5624cb, SO18          4           rev B sign-off    +0.068    0         +0.013      --        0      81,465      ``chroma422_corner.rst``
+CI4    e5624cb (clean)        3 and 4     check, 606 s      --        --        --          --        --     --          ``chroma422_corner.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -151,6 +165,24 @@ tree (U2 with 7 threads, the release run's with 8), UB1 to UB5 rev B's script
 on them, UB1 to UB3 stopped by the causes in the record, and P4 sign-off's
 ``crossings``, ``slack`` and ``electrical`` checks on U3, whose slacks are
 sign-off's.
+
+SO14 to SO18 are release runs, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on clean clones. SO14 signed off the base's rev A and
+stopped on the project's spare check, and SO15 was ended by a stop of the
+machine (``restart_cancel.rst``). T3 is the bench with the new case
+``chroma422_corner`` on the RTL before and after its fix. SO16 stopped in the
+base's scan order stage, and U4 is that stage alone on SO16's tree database
+with the fix of 07496e7. U5 and UB6 are the derivative's layout and rev B in
+the working tree with 6 threads. SO17 signed off the base's rev A and stopped
+on rev B's crossings check. SO18 signed off both revisions of both levels and
+stopped on the derivative's rev B legality check; its line for each level
+gives rev A's sign-off slacks, the flow's overflow and sign-off's placed
+cells. UB7 is rev B's script with the format bits' inverter pair and its
+checks on U5 in the working tree, whose final DEF is SO18's (the flow's
+slacks), UB8 the base's rev B layout with the same script (equal to SO18's),
+and SO19 the derivative's rev B made and signed off again in SO18's build
+folder. CI4 is ``.ci/run`` on a clean clone of e5624cb with an empty HOME,
+beside SO19.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of

@@ -13,28 +13,37 @@ metal-only rev B. One RTL builds two configurations, set by the define
 
 ## Targets and results
 
+Every figure below comes from run SO18, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit c5538af with an empty
+build folder, which laid out both levels from the RTL and signed off both
+revisions of each, and, for the derivative's rev B, from run SO19, which made
+and signed off that rev B again at commit e5624cb in SO18's build folder
+(`runs/chroma422_corner.rst`, The release runs).
+
 | target | specification | `gulbene_ctd` | `gulbene_ctd4` |
 |---|---|---|---|
-| setup at SS with OCV, 1.176 ns | met | +0.068 ns | +0.064 ns |
-| hold at FF | met | +0.013 ns | +0.013 ns |
+| setup at SS with OCV, 1.176 ns | met | +0.073 ns | +0.068 ns |
+| hold at FF | met | +0.011 ns | +0.013 ns |
 | engines, bins of every kind per cycle of the block | 3 to 5 | 3, 1.5 | 4, 2.0 |
 | lowest engine on the workload, bins of every kind per decoding cycle | goal 0.5 | 0.5582 | 0.5576 |
 | lowest engine on the workload, regular bins per decoding cycle | 0.5 | 0.4279 (engine 1), missed | 0.4266 (engine 2), missed |
-| cells, synthesized and placed | about 50,000 | 51,279, 60,268 | 69,771, 81,052 |
+| cells, synthesized and placed | about 50,000 | 51,235, 60,028 | 69,919, 81,465 |
 | SRAMs | 18 to 22 | 18 | 20 |
-| utilization over the L, with spares | 53% | 52.8% | 53.0% |
+| utilization over the L, with spares | 53% | 52.9% | 53.1% |
 | die (bounding rectangle), goal | frozen outline | 197.64 x 184.14 um, 36,393 um2 | 239.004 x 187.38 um, 44,784.6 um2 |
-| static IR drop, VDD and VSS | 3% | 2.46%, 1.87% | 1.72%, 1.69% |
-| clock skew and insertion at SS | 60 ps, 350 ps | 32.4, 272.1 ps | 30.8, 325.9 ps |
-| split-legality slack, worst engine | 0.20 ns | 0.258 ns | 0.255 ns |
-| SLVT share, spares | 32%, about 2% | 0.30%, 1.85% | 0.25%, 1.84% |
-| coverage, mutants caught | 90%; 26 of 30 | 100%, 28 of 30 | 100%, 28 of 30 |
-| DRC, LVS, routing | clean | clean | clean, 8 tracks of overflow |
-| sign-off, rev A | SIGNOFF PASS | 29 checks (SO12) | 28 checks (QSO5, with `--record`) |
-| sign-off, rev B | SIGNOFF PASS | 30 checks (SO12) | 29 checks (QBSO2, with `--record`) |
+| static IR drop, VDD and VSS | 3% | 2.47%, 1.87% | 1.72%, 1.69% |
+| clock skew and insertion at SS | 60 ps, 350 ps | 26.3, 281.1 ps | 26.5, 333.3 ps |
+| split-legality slack, worst engine | 0.20 ns | 0.279 ns (rev B 0.262 ns) | 0.261 ns (rev B 0.261 ns) |
+| SLVT share, spares | 32%, about 2% | 0.09%, 1.85% | 0.11%, 1.86% |
+| coverage (lines), mutants caught | 90%; 26 of 30 | 100%, 28 of 30 | 100%, 28 of 30 |
+| DRC, LVS, routing | clean | clean | clean |
+| sign-off, rev A | SIGNOFF PASS | 28 checks | 28 checks |
+| sign-off, rev B | SIGNOFF PASS | 29 checks | 29 checks (SO19) |
+| rev B: XOR below M1 against rev A | empty | empty | empty |
 
 IR drop and power rest on the SRAMs' stated power and are estimates. Skew,
-insertion and legality slack come from the project's own reports.
+insertion and legality slack come from the project's own reports in the same
+run, and so do utilization, SLVT share and spares.
 
 ## Releases
 
@@ -42,54 +51,58 @@ insertion and legality slack come from the project's own reports.
 |---|---|---|---|
 | 1.0 | 3ec6ce7 | SO6 | three engines, rev A and rev B |
 | 1.1 | 6d83cb9 | SO12, SO13 | scan chains stitched along the clock tree |
-| 1.2 | in progress | -- | the four-engine derivative in both revisions |
+| 1.2 | e5624cb | SO18, SO19 | the four-engine derivative; the restart cancel and the 4:2:2 chroma corner on both levels; both revisions of both levels laid out and signed off again |
 
-The base's figures are release 1.1's (run SO12, commit b0833e6). Since then
-its synthesized netlist, final DEF and rev B DEF have stayed byte for byte
-release 1.1's. The derivative's figures come from run QSO5, a whole sign-off
-of its final layout (run Q10, the flow of commit 1bb020f), QBSO2 on its
-rev B, and the project's checks on the same builds (`runs/release_1_2.rst`).
+Between c5538af (SO18) and e5624cb only the four-engine branch of rev B's
+script changed; the base's rev B DEF made with it is byte for byte SO18's
+(run UB8). The commits after e5624cb add only run records, the figures of
+`runs/signoff.csv`, the layout pictures and documents; none changes a file
+that a build reads.
 
 ## Status
 
 Closed:
 
-- both levels' rev A, with the project's checks: scan shift through nine
-  chains, four-state reset on RTL, synthesized and routed netlists, SLVT
-  share, spares, hold buffers on scan, floorplan and pin sides, skew and
-  insertion, split-legality slack;
-- the derivative's left band, freed of engine 0's neighbor store (996 cells
-  stay, most of them the line buffer's bank logic), with the base's clock
-  detour bound of 10 um, and its port hold at FF of 13.2 ps;
-- rev B of both levels: the derivative's signed off on its final layout,
-  with the XOR below M1 empty and its project checks passed;
-- hand-off views written for both levels, with the derivative's cell named
-  `gulbene_ctd4` (`doc/integration.rst`).
+- both levels' rev A and rev B, signed off from a clean checkout (SO18, and
+  SO19 for the derivative's rev B after its script's change), with the
+  project's checks: scan shift through nine chains, four-state reset on RTL,
+  synthesized and routed netlists, SLVT share, spares, hold buffers on scan,
+  floorplan and pin sides, skew and insertion, split-legality slack; rev B's
+  XOR below M1 against rev A empty and its checks passed on both levels;
+- a core reset that finds the substream inputs open cancels a waiting
+  `RESTART` (bench run `restart_reset`, `runs/restart_cancel.rst`);
+- a 4:2:2 chroma node of MinQtSizeC that crosses both picture edges decodes
+  split_qt_flag (case `chroma422_corner` in the `limits` run,
+  `runs/chroma422_corner.rst`);
+- hand-off views written for both levels and revisions, with the
+  derivative's cell named `gulbene_ctd4` (`doc/integration.rst`).
 
 Open:
 
-- release 1.2: the release run, one `make signoff` of both levels in both
-  revisions from a clean checkout; its derivative half (run QR1, 76 minutes)
-  passed both revisions with `record` compared;
+- one `make signoff` of both levels from a clean checkout of e5624cb itself:
+  SO18 ran it on c5538af, and SO19 remade only what e5624cb changed;
 - the specification's regular-bin rate, which every engine of both levels
   misses on the workload. A regular bin takes the bin loop's two cycles, and
   each bypass and terminate bin, about a quarter of the bins, takes a cycle
   without one. The design keeps its loop, and the miss is listed as pending;
-- the bench's four-engine runs take 52 s in a whole sign-off run, over the
-  40 s at which sign-off warns that gatesim and mutants slow down (under 40 s
-  with the machine otherwise idle);
+- the bench's four-engine runs took 41 s in SO18, over the 40 s at which
+  sign-off warns that gatesim and mutants slow down;
 - bins of every kind per decoding cycle below 0.5 on sparse CTUs outside the
   workload (0.30 on `wide8192`, 0.48 on `picture_seam`,
   `doc/verification.rst`);
-- thin margins: hold of 13.0 and 12.8 ps at FF, and 0.5 points of VDD IR
-  margin on the base;
-- two surviving mutants on each level (a status handshake's reset value and
-  the wavefront registers' reset);
+- thin margins: hold at FF of 10.9 ps on the base and 12.7 ps on the
+  derivative, and 0.5 points of VDD IR margin on the base;
+- surviving mutants: the status handshake's request reset value in every
+  run, and the wavefront registers' reset (`u_wpp_control`) in both levels'
+  rev A runs (their rev B runs set that mutant aside by rule);
 - syntax and context initialization typed from H.266 and not checked against
   a copy of the standard or a conformance stream.
 
 The pending list `signoff/pending` holds the regular-bin rate's two rows,
-`regular_bins` and `ctd4_regular_bins`.
+`regular_bins` and `ctd4_regular_bins`. Every ECO and metal-change script in
+the tree runs in the present flow: the flow's ECO stage still adds hold
+buffers on both levels, and rev B's script and patch make rev B, so none is
+kept aside.
 
 ## Building and checking
 
