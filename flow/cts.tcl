@@ -61,8 +61,7 @@ proc buffered_from {net} {
 # SPARE-ONLY LEAVES
 # Spare flops take the clock of their nearest register before the tree is
 # built, but the builder may still group a clock gate's spares into a leaf of
-# their own (on the base, four spares 8 um from the other registers of engine
-# 0's first column gate). A spare flop must hang on a leaf that registers use,
+# their own. A spare flop must hang on a leaf that registers use,
 # so such spares move to the nearest leaf below the same gate or port, and
 # their leaf buffer is removed.
 proc is_spare_flop {iterm} {
