@@ -175,13 +175,10 @@ constant outputs and its power sources. The power sources must follow those of
 Results
 -------
 
-Run SO18 (``make signoff`` from a clean checkout of c5538af, recorded in `The
+Run SO20 (``make signoff`` from a clean checkout of f42a8cd, recorded in `The
 4:2:2 chroma corner and the release run`) made and signed off rev B of both
 levels on the layouts that carry the restart cancel and the 4:2:2 chroma
-corner. The base's figures below are SO18's; its rev B DEF is the same with
-the present script (run UB8). The derivative's are those of run SO19, which
-made and signed off its rev B again with the format bits' inverter pair, in
-SO18's build folder.
+corner; the figures below are SO20's.
 
 =====================================  ==========================  ==========================
 figure                                 ``gulbene_ctd``             ``gulbene_ctd4``

@@ -106,6 +106,8 @@ UB7    e5624cb, U5            4           rev B, checks     +0.057    0         
 UB8    e5624cb, SO18          3           rev B layout      --        --        --          --        0      --          ``chroma422_corner.rst``
 SO19   e5624cb, SO18          4           rev B sign-off    +0.068    0         +0.013      --        0      81,465      ``chroma422_corner.rst``
 CI4    e5624cb (clean)        3 and 4     check, 606 s      --        --        --          --        --     --          ``chroma422_corner.rst``
+SO20   f42a8cd (clean)        3           both revisions    +0.073    0         +0.011      7         0      60,028      ``chroma422_corner.rst``
+SO20   f42a8cd (clean)        4           both revisions    +0.068    0         +0.013      6         0      81,465      ``chroma422_corner.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -166,7 +168,7 @@ on them, UB1 to UB3 stopped by the causes in the record, and P4 sign-off's
 ``crossings``, ``slack`` and ``electrical`` checks on U3, whose slacks are
 sign-off's.
 
-SO14 to SO18 are release runs, ``make signoff THREADS=8
+SO14 to SO18 and SO20 are release runs, ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on clean clones. SO14 signed off the base's rev A and
 stopped on the project's spare check, and SO15 was ended by a stop of the
 machine (``restart_cancel.rst``). T3 is the bench with the new case
@@ -182,7 +184,10 @@ checks on U5 in the working tree, whose final DEF is SO18's (the flow's
 slacks), UB8 the base's rev B layout with the same script (equal to SO18's),
 and SO19 the derivative's rev B made and signed off again in SO18's build
 folder. CI4 is ``.ci/run`` on a clean clone of e5624cb with an empty HOME,
-beside SO19.
+beside SO19. SO20 is the release run on a clean clone of f42a8cd, whose
+build inputs differ from e5624cb's by a comment in the clock tree script; it
+passed end to end, and its lines
+give rev A's sign-off slacks, the flow's overflow and sign-off's placed cells.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of

@@ -150,10 +150,32 @@ three the script is unchanged.
 SO19 took 45 minutes beside CI4. Its rev B took 115 spares and rerouted 198
 nets; the flag register is ``spare_93_flop_0``.
 
-A whole ``make signoff`` from a clean checkout of e5624cb was not run: it
-takes 2 hours 40 minutes, and the only build input that changed after
-c5538af is the four-engine branch of rev B's script, whose results SO19
-remade.
+Run SO20 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
+clone of f42a8cd with an empty build folder. Its build inputs are e5624cb's
+but for a comment in ``flow/cts.tcl`` that named a spare-only leaf of an
+earlier layout. It took 2 hours 34 minutes and passed end to end; ``make``
+ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS gulbene_ctd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: gulbene_ctd scripts pending: regular-bins
+   SIGNOFF PASS gulbene_ctd_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   xor: PASS
+   revb-checks: gulbene_ctd 3 passed
+   SIGNOFF PASS gulbene_ctd4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: gulbene_ctd4 scripts pending: regular-bins
+   SIGNOFF PASS gulbene_ctd4_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   xor: PASS
+   revb-checks: gulbene_ctd4 3 passed
+
+The four final DEFs, rev A and rev B of each level, are byte for byte those of
+SO18 and SO19 (md5 9f6b7060, fc31c944, 30f77a8a and da43ed1d), and the
+figures that ``record`` wrote to ``runs/signoff.csv`` are the same, so the
+table below holds for SO20 as well. The derivative's rev B legality slacks
+were 277.5, 273.2, 261.0 and 271.8 ps again. The four-engine bench took 40 s
+in all, and sign-off printed its note that over 40 s gatesim and mutants slow
+down.
 
 ``record`` wrote each run's figures to ``runs/signoff.csv`` (committed with
 this record, the derivative's rev B rows from SO19); it compares nothing in a
@@ -197,16 +219,12 @@ e5624cb with an empty HOME, beside SO19: both levels passed 8 of 8 steps in
 What stays open
 ---------------
 
-- One ``make signoff`` from a clean checkout of e5624cb itself (see above).
 - The regular-bin rate on the workload, missed on every engine of both levels
   and listed as pending.
 - Hold at FF of 10.9 ps on the base's rev A, the thinnest margin of the run.
-- The four-engine bench's 41 s, over sign-off's 40 s note.
+- The four-engine bench's 41 s in SO18 and 40 s in SO20, at or over the
+  40 s at which sign-off notes that gatesim and mutants slow down.
 - Two surviving mutants on each level; no test was added for them here.
 - The corner case reaches the corner node on every engine with split_qt_flag
   0 and 1, but only with MinQtSizeC 16 and MaxMttDepthC 2; the configuration
   with MinQtSizeC 32 or 64 was not drawn.
-- A comment in ``flow/cts.tcl`` still names the four spares that sat on a
-  leaf of their own on an earlier base layout; neither present layout has
-  such a leaf. It was left as it is so that no build input changes after the
-  release runs.

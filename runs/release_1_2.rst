@@ -12,11 +12,10 @@ open: engine 0's cells in the elbow's left band with a clock detour bound of
 rev B. This record covers their causes and fixes and the derivative's sign-off
 runs on its layout before the corrections (runs Q7 to QR1), during which the
 base stayed byte for byte release 1.1's. The corrections changed the RTL of
-both levels, so both were laid out once more, in the release run SO18
-(``chroma422_corner.rst``, The release runs), which signed off both levels in
-both revisions from a clean checkout; SO19 made and signed off the
-derivative's rev B again after a change to rev B's script. Layout runs used 8 threads unless noted,
-and sign-off 8.
+both levels, so both were laid out once more, in the release runs SO18 to
+SO20 (``chroma422_corner.rst``, The release runs); SO20 signed off both levels
+in both revisions from a clean checkout, end to end. Layout runs used 8
+threads unless noted, and sign-off 8.
 
 The left band
 -------------
@@ -273,7 +272,7 @@ the name ``gulbene_ctd4``, with the functional and scan-shift SDC.
 What was not checked or stays open
 ----------------------------------
 
-The release's open items after SO18 and SO19 are listed in
+The release's open items after SO20 are listed in
 ``chroma422_corner.rst`` (What stays open) and in the README. Of the items
 met on the way here:
 
@@ -283,8 +282,9 @@ met on the way here:
   release layout.
 - QSO4, a whole sign-off of Q7, was stopped after its ``routing`` check once
   Q7's insertion missed, so it judged nothing after that check.
-- The bench's four-engine runs took 52 s in QSO5 and 41 s in SO18, over the
-  40 s at which sign-off notes that gatesim and mutants slow down.
+- The bench's four-engine runs took 52 s in QSO5, 41 s in SO18 and 40 s in
+  SO20, at or over the 40 s at which sign-off notes that gatesim and mutants
+  slow down.
 - Neither level meets the specification's regular-bin rate on the workload
   (0.4279 and 0.4266 regular bins per decoding cycle, runs W1 and QW1 in
   `Regular-bin rate on the workload`, and again in SO18), and the miss is

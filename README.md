@@ -13,12 +13,12 @@ metal-only rev B. One RTL builds two configurations, set by the define
 
 ## Targets and results
 
-Every figure below comes from run SO18, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean checkout of commit c5538af with an empty
-build folder, which laid out both levels from the RTL and signed off both
-revisions of each, and, for the derivative's rev B, from run SO19, which made
-and signed off that rev B again at commit e5624cb in SO18's build folder
-(`runs/chroma422_corner.rst`, The release runs).
+Every figure below comes from run SO20, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit f42a8cd with an empty
+build folder, which laid out both levels from the RTL, signed off both
+revisions of each and passed end to end (`runs/chroma422_corner.rst`, The
+release runs). Its four final DEFs and recorded figures are byte for byte
+those of the earlier release runs SO18 and SO19.
 
 | target | specification | `gulbene_ctd` | `gulbene_ctd4` |
 |---|---|---|---|
@@ -38,7 +38,7 @@ and signed off that rev B again at commit e5624cb in SO18's build folder
 | coverage (lines), mutants caught | 90%; 26 of 30 | 100%, 28 of 30 | 100%, 28 of 30 |
 | DRC, LVS, routing | clean | clean | clean |
 | sign-off, rev A | SIGNOFF PASS | 28 checks | 28 checks |
-| sign-off, rev B | SIGNOFF PASS | 29 checks | 29 checks (SO19) |
+| sign-off, rev B | SIGNOFF PASS | 29 checks | 29 checks |
 | rev B: XOR below M1 against rev A | empty | empty | empty |
 
 IR drop and power rest on the SRAMs' stated power and are estimates. Skew,
@@ -51,21 +51,19 @@ run, and so do utilization, SLVT share and spares.
 |---|---|---|---|
 | 1.0 | 3ec6ce7 | SO6 | three engines, rev A and rev B |
 | 1.1 | 6d83cb9 | SO12, SO13 | scan chains stitched along the clock tree |
-| 1.2 | e5624cb | SO18, SO19 | the four-engine derivative; the restart cancel and the 4:2:2 chroma corner on both levels; both revisions of both levels laid out and signed off again |
+| 1.2 | f42a8cd | SO20 | the four-engine derivative; the restart cancel and the 4:2:2 chroma corner on both levels; both revisions of both levels laid out and signed off again |
 
-Between c5538af (SO18) and e5624cb only the four-engine branch of rev B's
-script changed; the base's rev B DEF made with it is byte for byte SO18's
-(run UB8). The commits after e5624cb add only run records, the figures of
-`runs/signoff.csv`, the layout pictures and documents; none changes a file
+Release 1.2's build inputs are e5624cb's with one comment changed in the clock
+tree script; SO18 (c5538af) and SO19 (e5624cb) made the same layouts. The
+commits after f42a8cd add only run records and documents; none changes a file
 that a build reads.
 
 ## Status
 
 Closed:
 
-- both levels' rev A and rev B, signed off from a clean checkout (SO18, and
-  SO19 for the derivative's rev B after its script's change), with the
-  project's checks: scan shift through nine chains, four-state reset on RTL,
+- both levels' rev A and rev B, signed off by one `make signoff` from a
+  clean checkout (SO20), with the project's checks: scan shift through nine chains, four-state reset on RTL,
   synthesized and routed netlists, SLVT share, spares, hold buffers on scan,
   floorplan and pin sides, skew and insertion, split-legality slack; rev B's
   XOR below M1 against rev A empty and its checks passed on both levels;
@@ -79,14 +77,12 @@ Closed:
 
 Open:
 
-- one `make signoff` of both levels from a clean checkout of e5624cb itself:
-  SO18 ran it on c5538af, and SO19 remade only what e5624cb changed;
 - the specification's regular-bin rate, which every engine of both levels
   misses on the workload. A regular bin takes the bin loop's two cycles, and
   each bypass and terminate bin, about a quarter of the bins, takes a cycle
   without one. The design keeps its loop, and the miss is listed as pending;
-- the bench's four-engine runs took 41 s in SO18, over the 40 s at which
-  sign-off warns that gatesim and mutants slow down;
+- the bench's four-engine runs took 40 s in SO20 (41 s in SO18), at the
+  40 s over which sign-off notes that gatesim and mutants slow down;
 - bins of every kind per decoding cycle below 0.5 on sparse CTUs outside the
   workload (0.30 on `wide8192`, 0.48 on `picture_seam`,
   `doc/verification.rst`);
