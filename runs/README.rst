@@ -108,6 +108,7 @@ SO19   e5624cb, SO18          4           rev B sign-off    +0.068    0         
 CI4    e5624cb (clean)        3 and 4     check, 606 s      --        --        --          --        --     --          ``chroma422_corner.rst``
 SO20   f42a8cd (clean)        3           both revisions    +0.073    0         +0.011      7         0      60,028      ``chroma422_corner.rst``
 SO20   f42a8cd (clean)        4           both revisions    +0.068    0         +0.013      6         0      81,465      ``chroma422_corner.rst``
+CI5    b933db4 (clean)        3 and 4     check, 463 s      --        --        --          --        --     --          ``chroma422_corner.rst``
 =====  =====================  ==========  ================  ========  ========  ==========  ========  =====  ==========  ========================================
 
 Layout slacks are from the flow's own timing after extraction (L, E, P, C,
@@ -186,8 +187,9 @@ and SO19 the derivative's rev B made and signed off again in SO18's build
 folder. CI4 is ``.ci/run`` on a clean clone of e5624cb with an empty HOME,
 beside SO19. SO20 is the release run on a clean clone of f42a8cd, whose
 build inputs differ from e5624cb's by a comment in the clock tree script; it
-passed end to end, and its lines
-give rev A's sign-off slacks, the flow's overflow and sign-off's placed cells.
+passed end to end, and its lines give rev A's sign-off slacks, the flow's
+overflow and sign-off's placed cells. CI5 is ``.ci/run`` on a clean clone of
+b933db4 with an empty HOME.
 
 Synthesis slacks are the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, and leave out the ``ring_rst_n`` path of

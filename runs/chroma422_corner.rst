@@ -214,7 +214,9 @@ registers' reset (``rtl/ctd_wpp_control.sv``, line 26, ``core_reset`` stuck at
 CI4 is ``.ci/run`` (``make check`` of both levels) on a clean clone of
 e5624cb with an empty HOME, beside SO19: both levels passed 8 of 8 steps in
 606 s. The layout pictures in ``doc/`` were drawn from SO18's final DEFs
-(``make final-picture layout-picture`` and their ``ctd4-`` forms).
+(``make final-picture layout-picture`` and their ``ctd4-`` forms). CI5,
+``.ci/run`` on a clean clone of b933db4 with an empty HOME after SO20, passed
+both levels in 463 s.
 
 What stays open
 ---------------
